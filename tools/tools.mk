@@ -1,0 +1,35 @@
+# ==============================================================================
+# tools.mk
+# Commands of the synthesis, layout, simulation and equivalence tools
+# ==============================================================================
+
+# Every tool runs on a pinned thread count, so that runs repeat exactly.
+THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTHESIS         := gatesyn
+SYNTHESIS_SCRIPT  := tools/synth.tcl
+SYNTHESIS_RUN      = THREADS=$(THREADS) $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+LAYOUT            := laypnr
+LAYOUT_HOOKS      := tools/layout_hooks.tcl
+LAYOUT_RUN         = THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -exit
+LAYOUT_VERSION    := $(shell $(LAYOUT) --version 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# Simulation and equivalence
+# ------------------------------------------------------------------------------
+
+SIMULATOR         := poppy
+SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null)
+
+EQUIVALENCE         := eqcheck
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
