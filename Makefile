@@ -1,0 +1,123 @@
+# ==============================================================================
+# Makefile
+# Builds block atl from RTL to a placed layout
+# ==============================================================================
+
+BLOCK := atl
+BUILD := build/$(BLOCK)
+LOGS  := $(BUILD)/logs
+
+include tools/tools.mk
+
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+
+SETUP    := flow/$(BLOCK)/setup.tcl
+SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+
+.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early image versions clean FORCE
+
+all: place check-floorplan
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+place:     $(BUILD)/place.def
+cts:       $(BUILD)/cts.def
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stamp,FILES,WORDS) rewrites the stamp only when the hash of the files'
+# content and the words changes, so a stage is redone on a change of content
+# and never on a change of date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(BUILD)/synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call stamp,$(wildcard design.json) $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SETUP) $(SDC),$(SYNTHESIS_VERSION) $(THREADS) $(RTL_INCLUDES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(LOGS)
+	RTL_INCLUDES="$(RTL_INCLUDES)" $(SYNTHESIS_RUN) $(BUILD) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/floorplan.tcl $(SETUP) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	@cat $(BUILD)/reports/floorplan.summary
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/place.tcl $(SETUP) $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	@cat $(BUILD)/reports/place.summary
+
+$(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(BUILD)/reports/cts.summary
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/place.def
+	python3 scripts/check_floorplan.py $(BUILD)/place.def $(BUILD)/place.settings
+
+# The check must refuse a floorplan that breaks its targets, and a DEF that it
+# can't read.
+test-check-floorplan:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.settings > $(BUILD)/check_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "gap" $(BUILD)/check_bad.log && grep -q "orientation" $(BUILD)/check_bad.log && grep -q "side" $(BUILD)/check_bad.log \
+	    || { cat $(BUILD)/check_bad.log; echo "check_floorplan refused the bad floorplan for the wrong reason"; exit 1; }
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_unparsed.def tests/cases/floorplan_bad.settings > $(BUILD)/check_unparsed.log 2>&1; then \
+	    echo "check_floorplan passed an unreadable DEF"; exit 1; fi
+	@grep -q "unparsed" $(BUILD)/check_unparsed.log || { cat $(BUILD)/check_unparsed.log; exit 1; }
+	@echo "check_floorplan refused both bad inputs"
+
+early: $(BUILD)/place.def
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out build/signoff-early
+
+# ------------------------------------------------------------------------------
+# Pictures and housekeeping
+# ------------------------------------------------------------------------------
+
+STAGE ?= place
+image: $(BUILD)/$(STAGE).def
+	BLOCK=$(BLOCK) STAGE=$(STAGE) IMAGE=$(CURDIR)/$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1
+
+versions:
+	@echo "$(SYNTHESIS_VERSION)"
+	@echo "$(LAYOUT_VERSION)"
+	@echo "$(SIMULATOR_VERSION)"
+	@echo "$(EQUIVALENCE_VERSION)"
+
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,24 @@
+# ==============================================================================
+# clock.tcl
+# Clock tree settings of block atl
+# ==============================================================================
+
+# The clock pin and the chip's root buffer sit at the southwest corner, and
+# the sinks lie north and east of it, up to 4.8 mm away. The tree must stay
+# within 3.0 ns of insertion and 0.6 ns of skew, memories included.
+set clock(max_latency)   3.0
+set clock(max_skew)      0.6
+
+# The kit's fanout limit of 8 binds the tree too, so leaves take 8 sinks at
+# most.
+set clock(root_buffer)   sg13g2_buf_16
+set clock(buffers)       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock(cluster_size)  8
+set clock(cluster_width) 60
+
+# Clock wires go on Metal3 to Metal5, away from the crowded Metal2.
+set clock(layers)        Metal3-Metal5
+
+# Hold into the memories binds at the slow corner, so repair leaves a margin.
+set clock(hold_margin)   0.1
+set clock(setup_margin)  0.0

@@ -1,0 +1,133 @@
+# ==============================================================================
+# setup.tcl
+# Design, kit and sizes of block atl
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design(name)    atl
+set design(top)     atl
+set design(build)   build/atl
+if {[info exists ::env(BUILD_DIR)]} { set design(build) $::env(BUILD_DIR) }
+set design(threads) 8
+if {[info exists ::env(THREADS)]} { set design(threads) $::env(THREADS) }
+
+set design(sdc,func)  constraints/atl_func.sdc
+set design(sdc,shift) constraints/atl_shift.sdc
+set design(modes)     {func shift}
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+# The flow platform's views, which sign-off reads too, since its technology
+# LEF differs from the kit's own in its via rules. The memory's Liberty comes
+# from the kit, because the platform's copy limits A_DOUT to 6.4e-14 pF where
+# the kit gives 0.064 pF, and repair would buffer every read bit.
+set kit(platform)  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(sram)      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(memory)    RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set kit(tech_lef)  $kit(platform)/lef/sg13g2_tech.lef
+set kit(lefs)      [list $kit(platform)/lef/sg13g2_stdcell.lef $kit(platform)/lef/$kit(memory).lef]
+
+set kit(lib,slow)  [list $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit(sram)/lib/$kit(memory)_slow_1p08V_125C.lib]
+set kit(lib,typ)   [list $kit(platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib   $kit(sram)/lib/$kit(memory)_typ_1p20V_25C.lib]
+set kit(lib,fast)  [list $kit(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit(sram)/lib/$kit(memory)_fast_1p32V_m55C.lib]
+
+set kit(site)        CoreSite
+set kit(tie_high)    {sg13g2_tiehi L_HI}
+set kit(tie_low)     {sg13g2_tielo L_LO}
+set kit(fill_cells)  {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set kit(clock_gate)  sg13g2_slgcp_1
+
+# Probe, hold-state and two-drive reset flops are barred as the platform does.
+# Latch clock gates are barred too, so the only gate is the wrapper's own.
+set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# Plain flops and their scan twins, for the swap after the floorplan.
+set kit(scan_twin) {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Parasitics of the platform's correlation, in kohm and pF per um.
+set kit(layer_rc) {
+    Metal1 8.54576e-03 1e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+set kit(signal_rc) {2.07259e-03 1.73072e-04}
+set kit(clock_rc)  {2.48603e-03 1.44812e-04}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set layers(signal)    Metal1-Metal5
+set layers(route)     Metal2-Metal5
+set layers(pins_h)    Metal3
+set layers(pins_v)    Metal4
+
+# The platform's tracks miss the cells' grid, so every signal layer takes the
+# cell pitch both ways.
+set layers(track_x)   0.48
+set layers(track_y)   0.42
+
+set layers(adjust) {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Core at 60 % utilization and 3:2 for the placed area of the trial netlist
+# (1.02 mm2 of cells and 2.10 mm2 of memories), in place of the plan's first
+# 3,080 x 2,055 um. The place stage reports the outline that its own area
+# gives (derived_core_um), and the outline is fixed at RTL freeze.
+set outline(core_width)   2790.0
+set outline(core_height)  1860.0
+set outline(core_margin)    10.0
+set outline(utilization)    60.0
+set outline(aspect)          1.5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros(halo)          5.0
+set macros(pair_gap)     10.0
+set macros(step_channel) 190.0
+set macros(south_band)   360.0
+set macros(top_margin)    10.0
+
+# Side and inner channels of the lane columns share the free width in this ratio.
+set macros(side_share)    152.0
+set macros(inner_share)   212.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan(enable)        scan_en
+set scan(core_clock)    clk
+set scan(core_chains)   16
+set scan(other_clocks)  ring_clk
+set scan(port_buffer)   sg13g2_buf_2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place(density)        0.68
+set place(seed)           1
