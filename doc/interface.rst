@@ -240,8 +240,9 @@ active triangle emits one span for line ``L``, in the order of section
 4.2, and is then unlinked if ``L`` is at least its bottom line.
 
 A line is complete when its last span has entered the output stage.
-A ``line_start`` that is sampled while a line is in progress or a flush
-is running is held, one deep, and starts the next line as soon as the
+A ``line_start`` that is sampled while a line is in progress, a flush
+is running or an append holds the bucket memories (at most 8 cycles) is
+held, one deep, and starts the next line as soon as the
 current one is complete. A ``line_start`` that arrives while one is
 already held is dropped and counted in ``LINE_DROPS``.
 

@@ -130,7 +130,10 @@ In the loop cycle, with candidate ``C`` and held ``H``:
 * If ``C`` precedes ``H``, ``C`` is emitted and ``H`` stays held. The
   next read is ``C.next``, or ``H.next`` if ``C.end``.
 * Otherwise ``H`` is emitted and ``C`` becomes held. The next read is
-  ``H.next``, or ``C.next`` if ``H.end``.
+  ``H.next``, or ``C.next`` if ``H.end`` or if one list is already
+  exhausted. Once one list is exhausted, ``H`` and ``C`` come from the
+  same list, so every later visit takes this case and reads
+  ``C.next``.
 
 When both lists are exhausted, the held record is emitted in a final
 visit without a read. The next-address select therefore has three
@@ -194,17 +197,35 @@ registers, before the ``top`` and ``bottom`` gating of the mask.
 4.4 Flow control
 ----------------
 
-Each span queue holds four entries. The list manager counts credits for
-the spans it has emitted and not yet seen popped, and starts a visit
-only when a credit is free. The end-of-line marker takes a credit as
-well. A stall stops visits only, never a record already emitted, so the
-cycle table holds for every emitted record.
+Each span queue holds four entries. The list manager counts a credit
+for every span and marker that it has emitted and not yet seen popped.
+A pop reaches the counter through one register beside the queue. A
+loop cycle that would emit waits until a credit is free, and its
+candidate waits in the word-0 pin register meanwhile, because no read
+disturbs it. A loop cycle that only makes the candidate the held record
+needs no credit. A credit returns in time for an emission eight cycles
+after its own when the merge pops at once, so four credits sustain one
+emission every two cycles. A stall never delays a record already
+emitted, so the cycle table holds for every emitted record.
+
+4.5 Abort
+---------
+
+An abort stops the walk and cancels the records already emitted: their
+write-backs, links and frees are dropped, the queue is emptied and no
+marker is pushed. Every record of a line in progress belongs to the old
+frame, which the flush that follows frees, so no stale write can land
+in a reused record. ``busy`` stays high for one cycle after the abort.
 
 5 Lane interface
 ================
 
 Each lane is one instance of ``atl_lane``. Its ports are given in the
-table below. Pulses last one cycle.
+table below. Pulses last one cycle. Every input except ``q_pop`` is
+driven from a register, because ``rec_data`` reaches the data pins of
+words 1 to 3 without one. ``q_span`` holds only its line field while
+``q_marker`` is set, and ``free_valid`` falls for one cycle after each
+``alloc``.
 
 ====================  ===  =====  ===========================================================
 Port                  Dir  Width  Meaning
@@ -216,8 +237,8 @@ Port                  Dir  Width  Meaning
 ``line_num``          in   10     Line number, valid with ``line_go`` and held after it
 ``bucket_valid``      in   1      The line's bucket list is not empty, with ``line_go``
 ``bucket_head``       in   9      Head of the line's bucket list, with ``line_go``
-``abort``             in   1      Pulse: stop the line in progress, discard its spans and
-                                  queue, push no marker
+``abort``             in   1      Pulse: stop the line in progress, cancel the records
+                                  already emitted, empty the queue, push no marker
 ``flush``             in   1      Pulse: free every record whose frame bit equals
                                   ``flush_frame`` and empty the active list. Only while
                                   ``busy`` is low
@@ -272,12 +293,27 @@ line as started for intake. The line is complete when the merge has
 taken every lane's marker. A held ``line_start`` then starts the next
 line.
 
-At a ``frame_start``, line control aborts a line in progress and waits
-until every lane is idle. It then pulses ``flush`` with the old frame's
-bit, clears the bucket words of the lines not yet started (even and odd
-memories in parallel, at most 512 cycles), toggles the frame bit and
-zeroes the line counter. A triangle that intake accepted before the
-strobe is appended before line 0 may start.
+When a ``frame_start`` is accepted, line control toggles the frame bit
+and restarts the line count. It keeps the old frame's bit for the flush
+and the first line not yet started for the clear. It aborts a line in
+progress and waits until every lane is idle, pulses ``flush`` with the
+old frame's bit, and clears the bucket words of the lines not yet
+started (even and odd memories in parallel, at most 512 cycles).
+Intake tags each triangle, one edge after acceptance, with the inverse
+of the frame bit. A triangle whose tag equals the frame bit is appended
+before any line starts.
+
+An ``abort`` can reach a lane up to two cycles after its line has
+completed, when a ``frame_start`` meets the merge taking the last
+markers. An abort with no line in progress has no effect.
+
+6.3 Output stage
+----------------
+
+The merge keeps one registered head for every lane and feeds a
+two-entry skid buffer. ``span_valid`` and ``span_data`` come from its
+registers. ``span_ready`` reaches only the load enables of the two
+entries, so that a span is never sent twice.
 
 7 Ring crossing
 ===============
@@ -296,4 +332,7 @@ alone leaves no transfer lost or doubled.
 Status is read the same way in the other direction: the ring side
 raises a request level, the core captures its status bytes into a held
 register and acknowledges, and the ring side copies the held register
-into its snapshot. The ring side repeats this continuously.
+into its snapshot. The ring side repeats this continuously. The ring
+side of this handshake and the snapshot are cleared by the core reset,
+synchronized to ``ring_clk``, and keep running through a ring reset, so
+a read just after a ring reset still returns fresh status.
