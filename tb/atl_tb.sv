@@ -1,0 +1,1828 @@
+// ============================================================
+// atl_tb.sv
+// Self-checking top-level testbench of atl
+// ============================================================
+
+`timescale 1ns / 1ps
+
+module atl_tb;
+  import atl_model_pkg::*;
+
+  // ------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------
+
+  localparam realtime RING_PERIOD     = 50.0;
+  localparam realtime RESET_MIN       = 150.0;
+  localparam int      FIRST_SPAN_MAX  = 40;
+  localparam int      FULL_LINE_MAX   = 1600;
+  localparam int      LINE_PERIOD     = 1953;
+  localparam int      FLUSH_MAX       = 600;
+  localparam int      READY_AFTER_RST = 700;
+  localparam int      BUCKET_CLEAR    = 512;
+  localparam int      CTRL_COPY_RING  = 10;
+  localparam int      STATUS_AGE_RING = 16;
+  localparam int      ERROR_LIMIT     = 12;
+  localparam int      FULL_LOAD       = LANES * LANE_RECORDS;
+
+  // An empty line gives no span to wait for, so the next strobe follows
+  // after this many cycles, twice what an empty line was seen to take. A
+  // slower empty line shows as a count in LINE_DROPS.
+  localparam int      EMPTY_LINE_GAP  = 24;
+
+  localparam longint  NEVER           = 64'h3fff_ffff_ffff_ffff;
+
+  // ------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic         tri_valid;
+  logic         tri_ready;
+  logic [255:0] tri_data;
+  logic         span_valid;
+  logic         span_ready;
+  logic [223:0] span_data;
+  logic         line_start;
+  logic         frame_start;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data_pin;
+  logic         ring_in_valid_pin;
+
+  // Ring pin drivers. In Verilator a write to the ring inputs from the
+  // test class raises no event, so the node's input logic would not rerun
+  // before the next edge. The pins copy the test's values from module-level
+  // code just after each falling edge and just before each rising edge.
+  always @(negedge ring_clk) begin
+    #0.25;
+    ring_in_data_pin  = ring_in_data;
+    ring_in_valid_pin = ring_in_valid;
+    #(RING_PERIOD / 2.0 - 0.5);
+    ring_in_data_pin  = ring_in_data;
+    ring_in_valid_pin = ring_in_valid;
+  end
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en;
+  logic         test_mode;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  atl dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tri_valid      (tri_valid),
+    .tri_ready      (tri_ready),
+    .tri_data       (tri_data),
+    .span_valid     (span_valid),
+    .span_ready     (span_ready),
+    .span_data      (span_data),
+    .line_start     (line_start),
+    .frame_start    (frame_start),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data_pin),
+    .ring_in_valid  (ring_in_valid_pin),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Bench state
+  // ------------------------------------------------------------
+
+  typedef struct {
+    span_t span;
+    int    id;
+  } expected_t;
+
+  typedef struct {
+    int     id;
+    int     line;
+    int     spans;
+    int     remaining;
+    longint strobe_edge;
+    bit     started;
+    bit     held;
+    bit     by_flush;
+    bit     timed;
+    bit     ready_low;
+    longint first_edge;
+  } line_entry_t;
+
+  // run
+  string       test_name;
+  string       phase;
+  int          seed;
+  realtime     period;
+  realtime     ring_phase;
+  int          errors;
+  int          checked_spans;
+  int          accepted_total;
+  int          ring_packets;
+
+  // core scoreboard
+  atl_model    model;
+  expected_t   expected[$];
+  expected_t   old_spans[$];
+  int          old_allowance;
+  int          old_after_strobe;
+  line_entry_t lines[$];
+  int          line_ids;
+  longint      edge_count;
+  longint      released_edges;
+  longint      reset_edges;
+  bit          core_checks_on;
+  longint      last_accept_edge;
+  longint      idle_after_edge;
+  longint      flush_edge;
+  longint      flush_sure_end;
+  longint      flush_over_edge;
+  bit          waiting;
+  int          waiting_line;
+  bit          span_pending;
+  span_t       span_pending_data;
+  longint      ready_deadline;
+  int          full_line_max;
+  int          full_lines;
+  int          ignored_strobes;
+  longint      line0_first_edge;
+  int          first_span_worst;
+
+  // configuration as the ring holds it, and when the core must follow
+  bit          ctrl_intake;
+  realtime     intake_off_from;
+
+  // ring scoreboard
+  longint      ring_edge;
+  bit          ring_checks_on;
+  bit          ring_reset_seen;
+  int          ring_discard;
+  int          ring_position;
+  bit          ring_served;
+  bit          ring_write;
+  logic [7:0]  ring_address;
+  bit          ring_ctrl;
+  bit          expect_valid;
+  logic [7:0]  expect_data;
+  bit          expect_known;
+  bit          expect_read;
+  logic [7:0]  ring_reads[$];
+  realtime     ctrl_write_time;
+  realtime     ring_release_time;
+  bit          ring_stop;
+
+  // stimulus
+  record_t     feed[$];
+  bit          feeder_on;
+  int          feed_gap_pct;
+  int          feed_withdraw_pct;
+  int          ready_pct;
+  bit          ready_hold_low;
+  int          line_gap_max;
+
+  // ------------------------------------------------------------
+  // Run options and clocks
+  // ------------------------------------------------------------
+
+  initial begin
+    real period_arg;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period_arg)) period = period_arg;
+    else period = 8.0;
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 0);
+    ring_phase = 3.0 + ($urandom_range(4000) / 100.0);
+    phase      = "reset";
+  end
+
+  initial begin
+    clk = 0;
+    #1;
+    forever #(period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1;
+    #(ring_phase);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t cycle %0d [%s: %s] %s", $realtime, edge_count, test_name, phase, message);
+    if (errors >= ERROR_LIMIT) finish_bench();
+  endfunction
+
+  function automatic void finish_bench();
+    $display("run %s: %0d cycles, %0d triangles accepted, %0d spans checked, %0d ring packets served, %0d errors",
+             test_name, edge_count, accepted_total, checked_spans, ring_packets, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $error("atl_tb: %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Initial values
+  // ------------------------------------------------------------
+
+  initial begin
+    model            = new();
+    edge_count       = 0;
+    released_edges   = 0;
+    reset_edges      = 0;
+    core_checks_on   = 0;
+    ctrl_intake      = 1;
+    intake_off_from  = NEVER;
+    full_line_max    = 0;
+    full_lines       = 0;
+    first_span_worst = 0;
+    ignored_strobes  = 0;
+    errors           = 0;
+    checked_spans    = 0;
+    accepted_total   = 0;
+    ring_packets     = 0;
+    line_ids         = 0;
+    clear_core_state();
+
+    ring_edge       = 0;
+    ring_checks_on  = 0;
+    ring_reset_seen = 0;
+    ring_discard    = 0;
+    ring_position   = 0;
+    ring_ctrl       = 1;
+    expect_valid    = 0;
+    expect_known    = 0;
+    expect_read     = 0;
+    ctrl_write_time = 0;
+    ring_stop       = 0;
+
+    rst_n         = 0;
+    ring_rst_n    = 0;
+    tri_valid     = 0;
+    tri_data      = '0;
+    span_ready    = 0;
+    line_start    = 0;
+    frame_start   = 0;
+    ring_in_data  = 0;
+    ring_in_valid = 0;
+    scan_en       = 0;
+    test_mode     = 0;
+    scan_in       = '0;
+
+    feeder_on         = 1;
+    feed_gap_pct      = 0;
+    feed_withdraw_pct = 0;
+    ready_pct         = 100;
+    ready_hold_low    = 0;
+    line_gap_max      = 0;
+  end
+
+  function automatic void clear_core_state();
+    expected.delete();
+    old_spans.delete();
+    lines.delete();
+    old_allowance     = 0;
+    old_after_strobe  = 0;
+    last_accept_edge  = -10;
+    idle_after_edge   = 0;
+    flush_edge        = -NEVER;
+    flush_sure_end    = -NEVER;
+    flush_over_edge   = -NEVER;
+    waiting           = 0;
+    span_pending      = 0;
+    ready_deadline    = NEVER;
+    line0_first_edge  = -1;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Core monitor
+  // ------------------------------------------------------------
+
+  always @(posedge clk) begin
+    edge_count++;
+    core_edge();
+  end
+
+  function automatic void core_edge();
+    if (rst_n !== 1'b1) begin
+      if (reset_edges >= 1) begin
+        core_checks_on = 1;
+        if (tri_ready !== 1'b0) fail("tri_ready not low during rst_n");
+        if (span_valid !== 1'b0) fail("span_valid not low during rst_n");
+      end
+      reset_edges++;
+      released_edges = 0;
+      return;
+    end
+    reset_edges = 0;
+    released_edges++;
+    if (!core_checks_on) return;
+
+    if (released_edges == 1)
+      ready_deadline = (ctrl_intake && intake_off_from == NEVER) ? edge_count + READY_AFTER_RST - 1 : NEVER;
+
+    check_span_handshake();
+    check_tri_ready();
+
+    if (tri_valid === 1'b1 && tri_ready === 1'b1) accept_triangle();
+    if (span_valid === 1'b1 && span_ready === 1'b1) take_span();
+    retire_lines();
+    if (frame_start === 1'b1) frame_strobe();
+    if (line_start === 1'b1) line_strobe();
+
+    span_pending      = (span_valid === 1'b1) && (span_ready !== 1'b1);
+    span_pending_data = span_data;
+  endfunction
+
+  // Once valid, a span stays unchanged until taken
+  function automatic void check_span_handshake();
+    if (span_pending) begin
+      if (span_valid !== 1'b1)
+        fail("span_valid fell before the span was taken");
+      else if (span_data !== span_pending_data)
+        fail("span_data changed while waiting for span_ready");
+    end
+    if (span_valid !== 1'b0 && span_valid !== 1'b1) fail("span_valid unknown");
+  endfunction
+
+  function automatic void check_tri_ready();
+    if (tri_ready !== 1'b1) begin
+      if (tri_ready !== 1'b0) fail("tri_ready unknown");
+      if (edge_count > ready_deadline) begin
+        fail($sformatf("tri_ready not high within %0d cycles after rst_n", READY_AFTER_RST));
+        ready_deadline = NEVER;
+      end
+      return;
+    end
+    ready_deadline = NEVER;
+
+    if (released_edges <= BUCKET_CLEAR)
+      fail($sformatf("tri_ready high %0d cycles after rst_n, before the bucket clear", released_edges));
+    if ($realtime >= intake_off_from)
+      fail("tri_ready high while INTAKE_EN is 0");
+    if (edge_count == last_accept_edge + 1)
+      fail("tri_ready high while intake holds the triangle just accepted");
+    if (waiting && !model.line_started(waiting_line))
+      fail($sformatf("tri_ready high while a triangle waits for line %0d to start", waiting_line));
+    if (edge_count >= flush_edge + 2 && edge_count <= flush_sure_end)
+      fail("tri_ready high during the frame flush");
+    if (model.next_lane_full())
+      fail($sformatf("tri_ready high with lane %0d full", model.next_lane));
+  endfunction
+
+  function automatic void accept_triangle();
+    atl_triangle accepted;
+    accepted = model.accept(tri_data);
+    accepted_total++;
+    last_accept_edge = edge_count;
+    waiting          = !model.line_started(accepted.top_line());
+    waiting_line     = accepted.top_line();
+  endfunction
+
+  // Spans in order; at most two old-frame spans after a frame_start
+  function automatic void take_span();
+    expected_t want;
+    span_t     got;
+    got = span_data;
+    checked_spans++;
+
+    if (old_allowance > 0 && old_spans.size() > 0 && got == old_spans[0].span) begin
+      void'(old_spans.pop_front());
+      old_allowance--;
+      old_after_strobe++;
+      return;
+    end
+    old_allowance = 0;
+    old_spans.delete();
+
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected span: %s", span_text(got)));
+      return;
+    end
+    want = expected.pop_front();
+    if (got !== want.span)
+      fail($sformatf("span mismatch\n  expected %s\n  actual   %s", span_text(want.span), span_text(got)));
+
+    if (lines.size() == 0 || lines[0].id != want.id) begin
+      fail("bench: span of a line that is not at the head");
+      return;
+    end
+    if (!lines[0].started) start_entry();
+    if (lines[0].first_edge < 0) begin
+      lines[0].first_edge = edge_count;
+      if (lines[0].line == 0) line0_first_edge = edge_count;
+      if (lines[0].timed && !lines[0].ready_low) begin
+        if (edge_count - lines[0].strobe_edge > first_span_worst)
+          first_span_worst = int'(edge_count - lines[0].strobe_edge);
+        if (edge_count - lines[0].strobe_edge > FIRST_SPAN_MAX)
+          fail($sformatf("first span of line %0d came %0d cycles after line_start",
+                         lines[0].line, edge_count - lines[0].strobe_edge));
+      end
+    end
+    lines[0].remaining--;
+    if (lines[0].remaining == 0 && lines[0].spans == FULL_LOAD && lines[0].timed && !lines[0].ready_low) begin
+      full_lines++;
+      if (edge_count - lines[0].strobe_edge > full_line_max)
+        full_line_max = int'(edge_count - lines[0].strobe_edge);
+      if (edge_count - lines[0].strobe_edge > FULL_LINE_MAX)
+        fail($sformatf("full line %0d took %0d cycles", lines[0].line, edge_count - lines[0].strobe_edge));
+    end
+  endfunction
+
+  // A held line starts when the line ahead completes or the flush ends
+  function automatic void start_entry();
+    lines[0].started = 1;
+    if (lines[0].held) model.held_started();
+  endfunction
+
+  function automatic void retire_lines();
+    if (span_ready !== 1'b1)
+      foreach (lines[i]) lines[i].ready_low = 1;
+    if (lines.size() > 0 && !lines[0].started && lines[0].by_flush && edge_count > flush_over_edge)
+      start_entry();
+    while (lines.size() > 0 && lines[0].started && lines[0].remaining == 0) begin
+      if (lines[0].spans == 0 && idle_after_edge < edge_count + EMPTY_LINE_GAP)
+        idle_after_edge = edge_count + EMPTY_LINE_GAP;
+      void'(lines.pop_front());
+      if (lines.size() > 0) start_entry();
+    end
+  endfunction
+
+  function automatic void frame_strobe();
+    bit during;
+    int unstarted;
+    if (edge_count >= flush_edge + 2 && edge_count <= flush_sure_end) begin
+      during = 1;
+    end else if (edge_count <= flush_over_edge) begin
+      fail("bench: frame_start while a flush may or may not be running");
+      return;
+    end else begin
+      during = 0;
+    end
+    unstarted = model.frame_seen ? (LINES - 1 - model.last_line) : 0;
+    if (!model.frame_strobe(during)) return;
+
+    foreach (expected[i]) old_spans.push_back(expected[i]);
+    expected.delete();
+    lines.delete();
+    old_allowance    = 2;
+    old_after_strobe = 0;
+    waiting          = 0;
+    flush_edge       = edge_count;
+    flush_sure_end   = edge_count + 2 + unstarted / 4;
+    flush_over_edge  = edge_count + FLUSH_MAX + 1;
+    idle_after_edge  = 0;
+    line0_first_edge = -1;
+  endfunction
+
+  function automatic void line_strobe();
+    bit          busy;
+    strobe_t     result;
+    span_t       spans[$];
+    int          line;
+    line_entry_t entry;
+
+    busy = (lines.size() > 0 && lines[0].started && lines[0].remaining >= 3) ||
+           (edge_count >= flush_edge && edge_count <= flush_sure_end);
+    if (!busy && lines.size() > 0) begin
+      fail("bench: line_start while the line ahead may or may not be complete");
+      return;
+    end
+
+    result = model.line_strobe(busy, spans, line);
+    if (result == STROBE_IGNORED) ignored_strobes++;
+    if (result != STROBE_STARTED && result != STROBE_HELD) return;
+
+    entry.id          = line_ids++;
+    entry.line        = line;
+    entry.spans       = spans.size();
+    entry.remaining   = spans.size();
+    entry.strobe_edge = edge_count;
+    entry.held        = (result == STROBE_HELD);
+    entry.started     = !entry.held;
+    entry.by_flush    = entry.held && lines.size() == 0;
+    entry.timed       = !entry.held && edge_count >= idle_after_edge && edge_count > flush_over_edge;
+    entry.ready_low   = (span_ready !== 1'b1);
+    entry.first_edge  = -1;
+    foreach (spans[i]) expected.push_back('{span: spans[i], id: entry.id});
+
+    if (entry.spans == 0 && !entry.held) begin
+      idle_after_edge = ((idle_after_edge > edge_count) ? idle_after_edge : edge_count) + EMPTY_LINE_GAP;
+      return;
+    end
+    lines.push_back(entry);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Ring monitor
+  // ------------------------------------------------------------
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    ring_edge_check();
+  end
+
+  function automatic logic [7:0] ring_register(logic [7:0] address, output bit known);
+    known = 1;
+    case (address)
+      8'h00:   return {7'b0, ring_ctrl};
+      8'h01:   return 8'hA1;
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
+        known = 0;
+        return 8'h00;
+      end
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic void ring_edge_check();
+    logic [7:0] byte_in;
+    bit         known;
+
+    // Output of the byte sampled one edge ago
+    if (ring_checks_on) begin
+      if (ring_reset_seen || ring_rst_n !== 1'b1) expect_valid = 0;
+      if (ring_out_valid !== expect_valid) begin
+        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expect_valid));
+      end else if (expect_valid && expect_known && ring_out_data !== expect_data) begin
+        fail($sformatf("ring_out_data %h, expected %h", ring_out_data, expect_data));
+      end
+      if (expect_valid && expect_read) ring_reads.push_back(ring_out_data);
+    end
+    ring_reset_seen = 0;
+    expect_valid    = 0;
+    expect_read     = 0;
+
+    // Node state after the byte sampled now
+    if (ring_rst_n !== 1'b1) begin
+      ring_checks_on = 1;
+      ring_discard   = 2;
+      ring_position  = 0;
+      ring_ctrl      = 1;
+      return;
+    end
+    if (ring_discard > 0) begin
+      ring_discard--;
+      return;
+    end
+    if (ring_in_valid !== 1'b1) begin
+      ring_position = 0;
+      return;
+    end
+
+    byte_in      = ring_in_data;
+    expect_valid = 1;
+    expect_known = 1;
+    expect_data  = byte_in;
+    case (ring_position)
+      0: begin
+        ring_served = (byte_in[7:4] == 4'h2) && !byte_in[2];
+        ring_write  = byte_in[3];
+        if (ring_served) begin
+          expect_data[2] = 1'b1;
+          ring_packets++;
+        end
+        ring_position = 1;
+      end
+      1: begin
+        ring_address  = byte_in;
+        ring_position = 2;
+      end
+      default: begin
+        if (ring_served && ring_write) begin
+          if (ring_address == 8'h00) ctrl_written(byte_in[0]);
+        end else if (ring_served) begin
+          expect_data  = ring_register(ring_address, known);
+          expect_known = known;
+          expect_read  = 1;
+        end
+        ring_position = 0;
+      end
+    endcase
+  endfunction
+
+  function automatic void ctrl_written(bit value);
+    ring_ctrl       = value;
+    ctrl_intake     = value;
+    ctrl_write_time = $realtime;
+    if (value) begin
+      intake_off_from = NEVER;
+    end else begin
+      intake_off_from = $realtime + CTRL_COPY_RING * RING_PERIOD + 2 * period;
+      ready_deadline  = NEVER;
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Input drivers
+  // ------------------------------------------------------------
+
+  function automatic record_t junk_record();
+    record_t value;
+    for (int w = 0; w < 8; w++) value[32 * w +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // Triangle source: valid is held until the record is taken, unless the
+  // run allows withdrawal
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (!feeder_on) continue;
+      if (tri_valid === 1'b1 && last_accept_edge == edge_count) begin
+        if (feed.size() > 0) void'(feed.pop_front());
+        tri_valid = 0;
+      end
+      if (tri_valid === 1'b1) begin
+        if (feed_withdraw_pct > 0 && $urandom_range(99) < feed_withdraw_pct) begin
+          tri_valid = 0;
+          tri_data  = junk_record();
+        end
+        continue;
+      end
+      if (feed.size() > 0 && rst_n === 1'b1 && $urandom_range(99) >= feed_gap_pct) begin
+        tri_valid = 1;
+        tri_data  = feed[0];
+      end else begin
+        tri_data  = junk_record();
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (ready_hold_low) span_ready = 0;
+      else if (ready_pct >= 100) span_ready = 1;
+      else span_ready = ($urandom_range(99) < ready_pct);
+    end
+  end
+
+  // Sequences are class methods, so that each is compiled once rather
+  // than copied into every caller.
+  class atl_sequences;
+
+    task pulse_line();
+      @(negedge clk);
+      line_start = 1;
+      @(negedge clk);
+      line_start = 0;
+    endtask
+
+    task pulse_frame();
+      @(negedge clk);
+      frame_start = 1;
+      @(negedge clk);
+      frame_start = 0;
+    endtask
+
+    task pulse_frame_and_line();
+      @(negedge clk);
+      frame_start = 1;
+      line_start  = 1;
+      @(negedge clk);
+      frame_start = 0;
+      line_start  = 0;
+    endtask
+
+    task cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task ring_cycles(int count);
+      repeat (count) @(negedge ring_clk);
+    endtask
+
+    // ------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------
+
+    task core_reset_assert();
+      rst_n = 0;
+      model.reset();
+      clear_core_state();
+    endtask
+
+    task ring_reset_assert();
+      ring_rst_n      = 0;
+      ring_reset_seen = 1;
+      ring_stop       = 1;
+      ring_ctrl       = 1;
+      ctrl_intake     = 1;
+      intake_off_from = NEVER;
+    endtask
+
+    task ring_reset_release();
+      ring_rst_n        = 1;
+      ring_stop         = 0;
+      ring_release_time = $realtime;
+    endtask
+
+    // Reset pulses at the minimum length, at any phase of either clock
+    task core_reset_pulse(realtime length = RESET_MIN);
+      core_reset_assert();
+      #(length);
+      rst_n = 1;
+    endtask
+
+    task ring_reset_pulse(realtime length = RESET_MIN);
+      ring_reset_assert();
+      #(length);
+      ring_reset_release();
+    endtask
+
+    task both_reset_pulse(realtime stagger, bit ring_first);
+      if (ring_first) ring_reset_assert();
+      else core_reset_assert();
+      #(stagger);
+      if (ring_first) core_reset_assert();
+      else ring_reset_assert();
+      #(RESET_MIN - stagger);
+      if (ring_first) ring_reset_release();
+      else rst_n = 1;
+      #(stagger);
+      if (ring_first) rst_n = 1;
+      else ring_reset_release();
+    endtask
+
+    // ------------------------------------------------------------
+    // Waits with limits
+    // ------------------------------------------------------------
+
+    task wait_ready(int limit, string what);
+      for (int i = 0; i < limit; i++) begin
+        @(negedge clk);
+        if (tri_ready === 1'b1) return;
+      end
+      fail($sformatf("tri_ready not high within %0d cycles: %s", limit, what));
+    endtask
+
+    task wait_ready_until(realtime deadline, string what);
+      while ($realtime <= deadline) begin
+        @(negedge clk);
+        if (tri_ready === 1'b1) return;
+      end
+      fail($sformatf("tri_ready not high by %0t: %s", deadline, what));
+    endtask
+
+    task wait_fed(int limit, string what);
+      for (int i = 0; i < limit; i++) begin
+        @(negedge clk);
+        if (feed.size() == 0 && tri_valid !== 1'b1) return;
+      end
+      fail($sformatf("%0d triangles not accepted after %0d cycles: %s", feed.size(), limit, what));
+      feed.delete();
+    endtask
+
+    // Every started line has delivered its spans; empty lines get their gap
+    task wait_lines_done(int limit = 100000);
+      for (int i = 0; i < limit; i++) begin
+        @(negedge clk);
+        if (lines.size() == 0 && edge_count >= idle_after_edge) return;
+      end
+      fail($sformatf("line %0d not complete after %0d cycles, %0d spans outstanding",
+                     lines.size() > 0 ? lines[0].line : -1, limit, expected.size()));
+      expected.delete();
+      lines.delete();
+    endtask
+
+    task wait_flush_over();
+      while (edge_count <= flush_over_edge) @(negedge clk);
+    endtask
+
+    task wait_quiet();
+      wait_lines_done();
+      wait_flush_over();
+    endtask
+
+    task line_go();
+      wait_lines_done();
+      if (line_gap_max > 0) cycles($urandom_range(line_gap_max));
+      pulse_line();
+    endtask
+
+    task run_lines(int count);
+      repeat (count) line_go();
+    endtask
+
+    task run_to_line(int last);
+      while (model.last_line < last) line_go();
+    endtask
+
+    // frame_start once the previous flush is surely over
+    task frame_go();
+      wait_flush_over();
+      pulse_frame();
+    endtask
+
+    // frame_start with nothing else pending: tri_ready returns when the
+    // flush ends
+    task frame_flush_timed();
+      longint strobe_edge;
+      frame_go();
+      strobe_edge = edge_count;
+      while (tri_ready !== 1'b1 && edge_count < strobe_edge + FLUSH_MAX) @(negedge clk);
+      if (tri_ready !== 1'b1)
+        fail($sformatf("tri_ready not high %0d cycles after frame_start", FLUSH_MAX));
+    endtask
+
+    // Until the line in progress has at most this many spans to come
+    task wait_remaining(int left, int limit = 100000);
+      for (int i = 0; i < limit; i++) begin
+        @(negedge clk);
+        if (lines.size() == 0) return;
+        if (lines[0].started && lines[0].remaining <= left) return;
+      end
+      fail($sformatf("line did not reach %0d outstanding spans", left));
+    endtask
+
+    // ------------------------------------------------------------
+    // Ring access
+    // ------------------------------------------------------------
+
+    task ring_bytes(logic [7:0] bytes[$], bit gap_after = 1);
+      foreach (bytes[i]) begin
+        @(negedge ring_clk);
+        if (ring_stop) break;
+        ring_in_valid = 1;
+        ring_in_data  = bytes[i];
+      end
+      if (gap_after || ring_stop) begin
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+        ring_in_data  = $urandom();
+      end
+    endtask
+
+    task ring_write_reg(logic [7:0] address, logic [7:0] value);
+      ring_bytes('{8'h28, address, value});
+    endtask
+
+    task ring_read_reg(logic [7:0] address, output logic [7:0] value);
+      int reads_before;
+      reads_before = ring_reads.size();
+      ring_bytes('{8'h20, address, 8'h5A});
+      ring_cycles(2);
+      if (ring_reads.size() <= reads_before) begin
+        fail($sformatf("no read data returned for address %h", address));
+        value = 8'hxx;
+      end else begin
+        value = ring_reads[reads_before];
+      end
+    endtask
+
+    task expect_reg(logic [7:0] address, logic [7:0] value, logic [7:0] mask = 8'hff);
+      logic [7:0] got;
+      ring_read_reg(address, got);
+      if ((got & mask) !== (value & mask))
+        fail($sformatf("register %h reads %h, expected %h under mask %h", address, got, value, mask));
+    endtask
+
+    // STATUS with bit 2 compared to tri_ready, in a state that has held for
+    // longer than the snapshot age
+    task expect_status(logic [7:0] value, logic [7:0] mask = 8'hff);
+      logic [7:0] got;
+      bit         ready_now;
+      ring_cycles(STATUS_AGE_RING + 2);
+      ready_now = tri_ready;
+      ring_read_reg(8'h10, got);
+      if (mask[2] && tri_ready === ready_now) value[2] = ready_now;
+      else mask[2] = 0;
+      if ((got & mask) !== (value & mask))
+        fail($sformatf("STATUS reads %h, expected %h under mask %h", got, value, mask));
+    endtask
+
+    // Status counters, once quiet for longer than the snapshot age
+    task expect_counters();
+      int last;
+      ring_cycles(STATUS_AGE_RING + 2);
+      last = model.last_started;
+      if (model.last_started_known()) begin
+        expect_reg(8'h11, last[7:0]);
+        expect_reg(8'h12, {6'b0, last[9:8]});
+      end
+      expect_reg(8'h13, model.line_drops[7:0]);
+      expect_reg(8'h14, model.frame_drops[7:0]);
+      expect_reg(8'h15, model.frames[7:0]);
+    endtask
+
+    // With the core idle, tri_ready follows INTAKE_EN within the copy time
+    task ctrl_write_and_wait(bit value, bit core_idle = 1);
+      ring_write_reg(8'h00, {7'b0, value});
+      if (value && core_idle)
+        wait_ready_until(ctrl_write_time + CTRL_COPY_RING * RING_PERIOD + 2 * period, "INTAKE_EN set");
+      else
+        ring_cycles(CTRL_COPY_RING + 1);
+    endtask
+
+    // ------------------------------------------------------------
+    // Triangles
+    // ------------------------------------------------------------
+
+    function int px(real pixels);
+      return int'(pixels * 256.0);
+    endfunction
+
+    function record_t with_junk(record_t rec);
+      rec[255:232] = 24'($urandom());
+      return rec;
+    endfunction
+
+    // On-screen triangle with random values and moderate steps
+    function record_t random_triangle(int first_top, int last_top, int min_len, int max_len);
+      int top_line;
+      int bottom_line;
+      int xl;
+      int xr;
+      top_line    = $urandom_range(last_top, first_top);
+      bottom_line = top_line + $urandom_range(max_len, min_len);
+      if (bottom_line > LINES - 1) bottom_line = LINES - 1;
+      xl = $urandom_range(px(1280) - 1);
+      xr = xl + $urandom_range(px(300)) - px(8);
+      return with_junk(pack_record(4 * top_line + $urandom_range(3), 4 * bottom_line + $urandom_range(3),
+                                   xl, $urandom_range(4096) - 2048, xr, $urandom_range(4096) - 2048,
+                                   $urandom_range(24'hffffff), $urandom_range(131072) - 65536,
+                                   $urandom_range(4095), $urandom_range(4095),
+                                   $urandom_range(4095), $urandom_range(4095),
+                                   $urandom_range(255) - 128, $urandom_range(255) - 128,
+                                   $urandom_range(255) - 128, $urandom_range(255) - 128));
+    endfunction
+
+    // Every field random, top line in the range given
+    function record_t wild_triangle(int first_top, int last_top);
+      record_t rec;
+      rec = junk_record();
+      rec[11:0] = 12'(4 * $urandom_range(last_top, first_top) + $urandom_range(3));
+      return rec;
+    endfunction
+
+    // Triangle on exactly the lines top_line to last_line
+    function record_t sized_triangle(int top_line, int last_line);
+      return with_junk(pack_record(4 * top_line + $urandom_range(3), 4 * last_line + $urandom_range(3),
+                                   px(100) + $urandom_range(px(900)), $urandom_range(1024) - 512,
+                                   px(1100) + $urandom_range(px(400)), $urandom_range(1024) - 512,
+                                   $urandom_range(24'hffffff), $urandom_range(20000) - 10000,
+                                   $urandom_range(4095), $urandom_range(4095),
+                                   $urandom_range(4095), $urandom_range(4095),
+                                   $urandom_range(15) - 8, $urandom_range(15) - 8,
+                                   $urandom_range(15) - 8, $urandom_range(15) - 8));
+    endfunction
+
+    task feed_sized(int count, int top_lo, int top_hi, int last_lo, int last_hi);
+      for (int i = 0; i < count; i++)
+        feed.push_back(sized_triangle($urandom_range(top_hi, top_lo), $urandom_range(last_hi, last_lo)));
+    endtask
+
+    // ------------------------------------------------------------
+    // Start of every run
+    // ------------------------------------------------------------
+
+    // Both resets at the minimum length from the random start state
+    task power_on(bit ring_last);
+      ring_reset_assert();
+      core_reset_assert();
+      #(RESET_MIN);
+      if (ring_last) begin
+        rst_n = 1;
+        #(3 * RING_PERIOD + 7.3);
+        ring_reset_release();
+      end else begin
+        ring_reset_release();
+        #(7.3);
+        rst_n = 1;
+      end
+      wait_ready(READY_AFTER_RST + 200, "after power-on reset");
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: workload
+    // ------------------------------------------------------------
+
+    // Three full frames of 1,536 triangles: the sequence number wraps in the
+    // third and the lane rotation must not (DR-2), every frame reaches a line
+    // with all records active, and records retire back to back at their bottom
+    // lines (DR-1). Netlist runs of this workload also cover the hold-repaired
+    // memory pins (DR-3) and the sized and spaced floorplan (DR-8, DR-9).
+    task test_workload();
+      int full_line;
+      full_line = 7;
+
+      phase = "first frame intake";
+      feed_sized(FULL_LOAD, 0, full_line, full_line, full_line + 3);
+      wait_fed(60000, phase);
+      cycles(50);
+      if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
+
+      for (int frame = 0; frame < 3; frame++) begin
+        phase = $sformatf("frame %0d", frame + 1);
+        frame_go();
+        run_to_line(full_line + 4);
+        if (frame < 2) begin
+          feed_sized(FULL_LOAD, 0, full_line, full_line, full_line + 3);
+          wait_fed(60000, phase);
+        end
+        run_to_line(LINES - 1);
+        wait_lines_done();
+      end
+
+      phase = "closing";
+      frame_go();
+      wait_quiet();
+      expect_counters();
+      if (full_lines < 3) fail($sformatf("%0d full lines measured, expected 3", full_lines));
+      $display("first span worst %0d cycles", first_span_worst);
+      $display("FIGURE full_line_cycles %0d", full_line_max);
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: backpressure
+    // ------------------------------------------------------------
+
+    // Random span_ready, gaps and withdrawals on the triangle stream, over
+    // short frames of which some end in mid-line
+    task test_backpressure();
+      feed_gap_pct      = 30;
+      feed_withdraw_pct = 10;
+      line_gap_max      = 30;
+      for (int i = 0; i < 250; i++) feed.push_back(random_triangle(0, 30, 0, 12));
+      wait_fed(40000, "first frame");
+      for (int frame = 0; frame < 7; frame++) begin
+        phase = $sformatf("frame %0d", frame);
+        ready_pct = (frame % 3 == 0) ? 15 : (frame % 3 == 1) ? 50 : 85;
+        frame_go();
+        for (int i = 0; i < 250; i++) feed.push_back(random_triangle(i * 30 / 250, i * 30 / 250, 0, 12));
+        run_lines(36);
+        if (frame % 2 == 1) wait_remaining(20 + $urandom_range(40));
+        else wait_lines_done();
+      end
+      phase = "closing";
+      feed.delete();
+      wait_quiet();
+      ready_pct = 100;
+      frame_go();
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: stores_full
+    // ------------------------------------------------------------
+
+    // Last line of triangle i: runs of equal last lines retire back to back,
+    // alternate records retire, and the newest records of each lane retire at
+    // the end of a line (DR-1)
+    function int full_pattern_last(int i);
+      int block;
+      block = i / 24;
+      if (i >= 1500) return 3;
+      case (block % 4)
+        0:       return 2 + (block % 9);
+        1:       return (i % 2 == 0) ? 4 : 9;
+        2:       return 5 + (i % 3);
+        default: return 6 + $urandom_range(10);
+      endcase
+    endfunction
+
+    task test_stores_full();
+      // Every lane holds 512 records, index 511 among them (review case 4)
+      phase = "filling every record";
+      for (int i = 0; i < FULL_LOAD; i++) feed.push_back(sized_triangle(i % 2, full_pattern_last(i)));
+      wait_fed(60000, phase);
+      feed.push_back(sized_triangle(0, 1));
+      cycles(300);
+      if (accepted_total != FULL_LOAD) fail($sformatf("%0d triangles accepted into 1536 records", accepted_total));
+
+      // Records freed on each line are taken at once by waiting triangles (DR-1)
+      phase = "reuse of freed records";
+      feed_sized(700, 0, 0, 1, 7);
+      frame_go();
+      line_gap_max = 12;
+      for (int line = 0; line < 24; line++) line_go();
+      line_gap_max = 0;
+      wait_fed(60000, phase);
+
+      // The next frames draw the reused records
+      phase = "frame of reused records";
+      feed_sized(300, 0, 0, 0, 4);
+      frame_go();
+      run_lines(12);
+      wait_fed(60000, phase);
+      phase = "last frame";
+      frame_go();
+      run_lines(8);
+      wait_lines_done();
+      frame_flush_timed();
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: extremes
+    // ------------------------------------------------------------
+
+    // Off-screen edges, clamps, saturation and the 20-bit wrap over the life of
+    // triangles that span the screen (DR-6, DR-7)
+    task test_extremes();
+      int low;
+      int high;
+      low  = -(1 << 19);
+      high = (1 << 19) - 1;
+      phase = "extreme triangles";
+
+      // Entering from the left: masks set while every x clamps to 0 (review case 3)
+      feed.push_back(pack_record(0, 4 * 200 + 3, -px(60), px(10), -px(20), px(10),
+                                 24'h000100, 0, 100, 200, 300, 400, 0, 0, 0, 0));
+
+      // Extreme values and steps on every line of the screen
+      feed.push_back(pack_record(0, 4095, low, high, high, low, 24'hffffff, 24'h7fffff,
+                                 4095, 0, 4095, 0, 127, -128, -1, 1));
+      feed.push_back(pack_record(0, 4095, high, low, low, high, 0, -(1 << 23),
+                                 0, 4095, 1, 4094, -128, 127, 1, -1));
+      feed.push_back(pack_record(1, 4094, -1, -1, 1, -3, 24'h800000, -1,
+                                 2048, 2048, 2048, 2048, -3, 3, -5, 5));
+      feed.push_back(pack_record(2, 4093, px(1279.9), px(0.2), px(1280), 3, 24'hfffffe, 1,
+                                 4094, 1, 4095, 0, 1, -1, 127, -128));
+      feed.push_back(pack_record(3, 4095, -3, -5, 3, 5, 7, -7,
+                                 0, 0, 4095, 4095, -128, -128, 127, 127));
+
+      // Rounding of (dx * s) >>> 2 for small and negative steps
+      for (int step = -7; step <= 7; step++)
+        feed.push_back(pack_record(4 * 8 + (step & 3), 4 * 40 + 2, px(640) + step, step,
+                                   px(640) - step, -step, 24'h123456, step * 1000,
+                                   1000, 2000, 3000, 4000, step, -step, step, -step));
+
+      // Top below bottom, single sub-rows, the right clamp and the last line
+      feed.push_back(pack_record(4 * 50 + 2, 4 * 45, px(10), px(1), px(20), px(1), 1, 1, 1, 1, 1, 1, 1, 1, 1, 1));
+      feed.push_back(pack_record(4 * 51 + 3, 4 * 51 + 3, px(10), 0, px(10) + 1, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1));
+      feed.push_back(pack_record(4 * 52 + 1, 4 * 53 + 2, px(300), -px(2.5), px(300), px(2.5), 1, 1, 1, 1, 1, 1, 1, 1, 1, 1));
+      feed.push_back(pack_record(4 * 1023 + 2, 4095, px(1000), 0, px(2000), 0, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5));
+      feed.push_back(pack_record(4 * 1023, 0, -px(2000), 0, -px(1000), 0, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5));
+      feed.push_back(pack_record(4 * 1000, 4 * 1023 + 3, px(1279), px(0.5), px(1281), px(0.5), 9, 9, 9, 9, 9, 9, 9, 9, 9, 9));
+
+      // Wholly random records
+      for (int i = 0; i < 24; i++) feed.push_back(wild_triangle(0, 1023));
+      for (int i = 0; i < 24; i++) feed.push_back(wild_triangle(0, 40));
+      wait_fed(20000, phase);
+
+      phase = "full frame";
+      frame_go();
+      run_to_line(LINES - 1);
+      wait_lines_done();
+
+      // Strobes after line 1023 are ignored and not counted
+      phase = "after line 1023";
+      repeat (3) begin
+        pulse_line();
+        cycles(60);
+      end
+      if (lines.size() != 0) fail("line started after line 1023");
+      expect_counters();
+      expect_status(8'h0c);
+
+      // Random records again in a short frame under backpressure
+      phase = "random records";
+      for (int i = 0; i < 60; i++) feed.push_back(wild_triangle(0, 20));
+      wait_fed(20000, phase);
+      ready_pct = 40;
+      frame_go();
+      run_lines(24);
+      wait_lines_done();
+      ready_pct = 100;
+      frame_go();
+      wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: early_frame
+    // ------------------------------------------------------------
+
+    // A triangle on line 0 accepted one edge before (offset -1), at (0) or one
+    // edge after (+1) frame_start, with line_start at the edge after the strobe
+    task frame_near_acceptance(int offset);
+      record_t rec;
+      rec = sized_triangle(0, 2);
+      wait_flush_over();
+      feeder_on = 0;
+      wait_ready(4000, "before the strobe race");
+      while (tri_ready !== 1'b1) @(negedge clk);
+      if (offset < 0) begin
+        tri_valid = 1;
+        tri_data  = rec;
+        @(negedge clk);
+        tri_valid   = 0;
+        frame_start = 1;
+        @(negedge clk);
+        frame_start = 0;
+        line_start  = 1;
+        @(negedge clk);
+        line_start  = 0;
+      end else if (offset == 0) begin
+        tri_valid   = 1;
+        tri_data    = rec;
+        frame_start = 1;
+        @(negedge clk);
+        tri_valid   = 0;
+        frame_start = 0;
+        line_start  = 1;
+        @(negedge clk);
+        line_start  = 0;
+      end else begin
+        frame_start = 1;
+        @(negedge clk);
+        frame_start = 0;
+        line_start  = 1;
+        tri_valid   = 1;
+        tri_data    = rec;
+        @(negedge clk);
+        line_start  = 0;
+        for (int i = 0; i < 4000 && last_accept_edge != edge_count; i++) @(negedge clk);
+        tri_valid = 0;
+      end
+      feeder_on = 1;
+    endtask
+
+    task test_early_frame();
+      longint strobe_edge;
+
+      // Flush of a frame that holds every record, with 1,020 lines unstarted
+      phase = "flush at full load";
+      feed_sized(FULL_LOAD, 0, 3, 20, 40);
+      wait_fed(60000, phase);
+      frame_go();
+      run_lines(3);
+      wait_lines_done();
+      frame_flush_timed();
+      run_lines(4);
+
+      // frame_start at full load (DR-4): 120 records retire on line 1 and take
+      // the next frame's triangles, 1,416 stay active until the strobe
+      phase = "full load";
+      for (int i = 0; i < FULL_LOAD; i++)
+        feed.push_back(i < 120 ? sized_triangle(0, 1) : sized_triangle($urandom_range(3), 20 + $urandom_range(20)));
+      wait_fed(60000, phase);
+      frame_go();
+      run_lines(2);
+      wait_lines_done();
+      phase = "next frame on started lines";
+      feed_sized(120, 0, 1, 2, 6);
+      wait_fed(20000, phase);
+      phase = "early frame_start";
+      run_lines(4);
+      wait_remaining(900);
+      pulse_frame();
+      strobe_edge = edge_count;
+      pulse_line();
+      wait_lines_done();
+      if (line0_first_edge < 0 || line0_first_edge - strobe_edge > LINE_PERIOD)
+        fail($sformatf("line 0 of the new frame began %0d cycles after frame_start", line0_first_edge - strobe_edge));
+      if (old_after_strobe > 2) fail("more than two old-frame spans after frame_start");
+      run_lines(8);
+      wait_lines_done();
+
+      // frame_start in mid-line with span_ready low and the lane queues partly
+      // full (review case 1)
+      phase = "stalled early frame_start";
+      feed_sized(600, 0, 0, 4, 8);
+      wait_fed(40000, phase);
+      frame_go();
+      run_lines(2);
+      wait_remaining(400);
+      feed_sized(30, 0, 0, 3, 3);
+      ready_hold_low = 1;
+      cycles(200);
+      pulse_frame();
+      cycles(100);
+      ready_hold_low = 0;
+      ready_pct      = 60;
+      cycles(20);
+      pulse_line();
+      run_lines(4);
+      wait_fed(40000, phase);
+      wait_lines_done();
+      ready_pct = 100;
+
+      // Acceptance one edge before, at and after frame_start (review case 2)
+      for (int offset = -1; offset <= 1; offset++) begin
+        phase = $sformatf("acceptance at strobe offset %0d", offset);
+        run_lines(3);
+        wait_lines_done();
+        frame_near_acceptance(offset);
+        run_lines(3);
+        wait_lines_done();
+        feed_sized(20, 0, 2, 3, 3);
+        wait_fed(20000, phase);
+      end
+      frame_go();
+      run_lines(4);
+
+      // frame_start and line_start at the same edge start line 0 (review case 5)
+      phase = "frame_start with line_start";
+      wait_lines_done();
+      feed_sized(40, 0, 0, 2, 2);
+      wait_fed(20000, phase);
+      wait_flush_over();
+      pulse_frame_and_line();
+      run_lines(3);
+
+      // frame_start during the flush is dropped, and so is a second line_start
+      phase = "strobes during the flush";
+      wait_lines_done();
+      feed_sized(40, 0, 2, 4, 4);
+      wait_fed(20000, phase);
+      frame_go();
+      cycles(1);
+      pulse_frame();
+      pulse_line();
+      cycles(80);
+      pulse_frame();
+      pulse_line();
+      run_lines(5);
+      wait_quiet();
+      if (model.frame_drops != 2) fail("bench: dropped frame_start strobes not seen as dropped");
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: line_strobes
+    // ------------------------------------------------------------
+
+    task test_line_strobes();
+      // Ignored before the first frame_start
+      phase = "before the first frame";
+      repeat (4) begin
+        pulse_line();
+        cycles(30);
+      end
+      if (ignored_strobes != 4) fail("bench: early line_start strobes not ignored");
+      expect_counters();
+      expect_status(8'h04);
+
+      // Held during the flush, then a second one dropped
+      phase = "strobes during the flush";
+      feed_sized(60, 0, 3, 3, 6);
+      wait_fed(40000, phase);
+      frame_go();
+      run_lines(4);
+      feed_sized(900, 0, 0, 2, 2);
+      wait_fed(40000, phase);
+      wait_lines_done();
+      frame_go();
+      cycles(3);
+      pulse_line();
+      cycles(20);
+      pulse_line();
+
+      // Overrun: one held, the rest dropped, the count stops at 255
+      phase = "overrun";
+      wait_remaining(800);
+      ready_hold_low = 1;
+      cycles(20);
+      expect_counters();
+      repeat (300) begin
+        pulse_line();
+        cycles($urandom_range(2));
+      end
+      expect_status(8'h09, 8'h0b);
+      ready_hold_low = 0;
+      wait_lines_done();
+      cycles(100);
+      if (lines.size() != 0 || model.last_line != 1) fail("held strobe did not start exactly one line");
+      expect_counters();
+
+      // A held line_start is discarded by frame_start
+      phase = "held strobe and frame_start";
+      feed_sized(30, 0, 0, 1, 1);
+      wait_fed(40000, phase);
+      line_go();
+      wait_remaining(300);
+      pulse_line();
+      frame_go();
+      cycles(FLUSH_MAX + 100);
+      if (lines.size() != 0 || expected.size() != 0) fail("held line_start survived frame_start");
+      run_lines(3);
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: ring
+    // ------------------------------------------------------------
+
+    task test_ring();
+      logic [7:0] undefined[$];
+
+      // Every register after reset
+      phase = "registers after reset";
+      expect_reg(8'h00, 8'h01);
+      expect_reg(8'h01, 8'ha1);
+      expect_status(8'h04);
+      expect_counters();
+      undefined = '{8'h02, 8'h03, 8'h0f, 8'h16, 8'h17, 8'h20, 8'h7f, 8'h80, 8'hff};
+      foreach (undefined[i]) expect_reg(undefined[i], 8'h00);
+
+      // Packets of other nodes and packets already served pass unchanged
+      phase = "pass-through";
+      for (int node = 0; node < 16; node++) begin
+        if (node == 2) continue;
+        ring_bytes('{{4'(node), 4'(8 + $urandom_range(7))}, 8'h00, 8'h00});
+        ring_bytes('{{4'(node), 4'($urandom_range(7))}, 8'h01, 8'($urandom())});
+      end
+      ring_bytes('{8'h2c, 8'h00, 8'h00});
+      ring_bytes('{8'h24, 8'h00, 8'h77});
+      ring_bytes('{8'h2d, 8'h00, 8'h00, 8'h26, 8'h01, 8'h33, 8'h2f, 8'h00, 8'h00});
+      expect_reg(8'h00, 8'h01);
+
+      // Back-to-back packets, with the low header bits forwarded
+      phase = "back-to-back";
+      ring_bytes('{8'h2b, 8'h00, 8'h00, 8'h21, 8'h00, 8'h99, 8'h33, 8'h00, 8'h00,
+                   8'h22, 8'h01, 8'h00, 8'h23, 8'h10, 8'h00, 8'h28, 8'h00, 8'h01,
+                   8'h20, 8'h00, 8'hee});
+      ring_cycles(30);
+
+      // An idle byte returns the position to the header
+      phase = "broken packets";
+      ring_bytes('{8'h20, 8'h01});
+      ring_bytes('{8'h28});
+      ring_bytes('{8'h28, 8'h00});
+      ring_bytes('{8'h20, 8'h00, 8'h00});
+      ring_cycles(2);
+
+      // Writes to read-only and undefined addresses only set done
+      phase = "read-only writes";
+      ring_write_reg(8'h01, 8'h55);
+      ring_write_reg(8'h15, 8'h55);
+      ring_write_reg(8'h40, 8'h55);
+      expect_reg(8'h01, 8'ha1);
+      expect_reg(8'h15, 8'h00);
+      expect_reg(8'h40, 8'h00);
+
+      // Reserved CTRL bits read 0
+      phase = "CTRL bits";
+      ring_write_reg(8'h00, 8'hff);
+      expect_reg(8'h00, 8'h01);
+      ring_write_reg(8'h00, 8'h03);
+      expect_reg(8'h00, 8'h01);
+
+      // INTAKE_EN at 0 stops intake within the copy time
+      phase = "INTAKE_EN";
+      feed_sized(600, 0, 3, 4, 4);
+      cycles(40);
+      ring_write_reg(8'h00, 8'hfe);
+      expect_reg(8'h00, 8'h00);
+      cycles(400);
+      if (feed.size() == 0) fail("bench: intake drained before INTAKE_EN fell");
+      expect_status(8'h00);
+      ctrl_write_and_wait(1);
+      wait_fed(40000, phase);
+      expect_status(8'h04);
+
+      // Status in a frame, during a stalled line and during a flush
+      phase = "STATUS";
+      frame_go();
+      wait_quiet();
+      expect_status(8'h0c);
+      run_lines(5);
+      feed_sized(1200, 0, 0, 1, 1);
+      wait_fed(40000, phase);
+      wait_lines_done();
+      frame_go();
+      wait_quiet();
+      ready_hold_low = 1;
+      pulse_line();
+      expect_status(8'h09, 8'h0b);
+      ready_hold_low = 0;
+      line_go();
+      wait_lines_done();
+      frame_go();
+      expect_status(8'h0a, 8'h0a);
+      wait_quiet();
+      expect_counters();
+
+      // INTAKE_EN toggled while triangles flow
+      phase = "INTAKE_EN toggles";
+      run_lines(3);
+      feed_sized(80, 0, 0, 2, 2);
+      feed_gap_pct = 50;
+      repeat (4) begin
+        ring_cycles($urandom_range(5));
+        ctrl_write_and_wait(0);
+        ring_cycles($urandom_range(5));
+        ctrl_write_and_wait(1);
+      end
+      wait_fed(40000, phase);
+      wait_lines_done();
+      frame_go();
+      run_lines(3);
+      wait_quiet();
+    endtask
+
+    // ------------------------------------------------------------
+    // Runs: core_reset, ring_reset, reset_sweep
+    // ------------------------------------------------------------
+
+    // A loaded frame with a line in progress, for a reset to cut
+    task start_traffic(int count);
+      feed_sized(count, 0, 0, 3, 8);
+      wait_fed(40000, "traffic load");
+      frame_go();
+      line_go();
+    endtask
+
+    // A short frame after a reset: triangles, strobes and exact spans
+    task check_traffic(string where);
+      phase = where;
+      feed_sized(30, 0, 0, 3, 3);
+      wait_fed(20000, where);
+      frame_go();
+      run_lines(5);
+      wait_lines_done();
+    endtask
+
+    // rst_n alone in mid-traffic, with tri_valid and a ring packet in the first
+    // cycle after release, after some number of CTRL writes (DR-5)
+    task core_reset_mid_traffic(int writes, int when);
+      record_t first;
+      phase = $sformatf("rst_n after %0d writes, case %0d", writes, when);
+      for (int i = 0; i < writes; i++) ring_write_reg(8'h00, 8'h01);
+      ring_cycles(12);
+      start_traffic(400);
+      case (when)
+        0: wait_remaining(200);
+        1: begin
+          ready_hold_low = 1;
+          cycles(200);
+        end
+        default: begin
+          line_go();
+          cycles(3);
+          frame_go();
+          cycles(50);
+        end
+      endcase
+      feed.delete();
+      @(negedge clk);
+      #(period * 0.3);
+      feeder_on = 0;
+      core_reset_assert();
+      #(RESET_MIN);
+      ready_hold_low = 0;
+      first     = sized_triangle(0, 1);
+      tri_valid = 1;
+      tri_data  = first;
+      rst_n     = 1;
+      fork
+        begin
+          ring_in_valid = 1;
+          ring_in_data  = 8'h20;
+          ring_bytes('{8'h00, 8'h00});
+        end
+      join_none
+      for (int i = 0; i < READY_AFTER_RST + 10 && last_accept_edge != edge_count; i++) @(negedge clk);
+      tri_valid = 0;
+      feeder_on = 1;
+      expect_status(8'h04);
+      expect_counters();
+      check_traffic("traffic after rst_n");
+    endtask
+
+    task test_core_reset();
+      core_reset_mid_traffic(2, 0);
+      core_reset_mid_traffic(1, 1);
+      core_reset_mid_traffic(4, 2);
+      core_reset_mid_traffic(3, 0);
+
+      // INTAKE_EN at 0 survives a core reset, after an odd and an even count
+      for (int writes = 1; writes <= 2; writes++) begin
+        phase = $sformatf("INTAKE_EN 0 after %0d writes", writes);
+        if (writes == 2) ring_write_reg(8'h00, 8'h00);
+        ctrl_write_and_wait(0);
+        cycles(20);
+        core_reset_pulse();
+        cycles(READY_AFTER_RST + 200);
+        ctrl_write_and_wait(1);
+        check_traffic("traffic after INTAKE_EN");
+      end
+
+      // rst_n during the bucket clear that follows rst_n
+      phase = "rst_n during the bucket clear";
+      core_reset_pulse();
+      cycles(200);
+      core_reset_pulse(RESET_MIN * 2);
+      wait_ready(READY_AFTER_RST + 10, phase);
+      check_traffic("traffic after repeated rst_n");
+      expect_counters();
+    endtask
+
+    // ring_rst_n alone: the core keeps running and CTRL returns to 0x01 (DR-5).
+    // A packet is offered at the first edge after release, or at the third,
+    // the first whose byte is not discarded.
+    task ring_reset_case(int writes, bit intake_before, bit header_first);
+      phase = $sformatf("ring_rst_n after %0d writes, INTAKE_EN %0d", writes, intake_before);
+      for (int i = 1; i < writes; i++) ring_write_reg(8'h00, {7'b0, ~intake_before});
+      ring_write_reg(8'h00, {7'b0, intake_before});
+      ring_cycles(12);
+      if (intake_before) start_traffic(300);
+      fork
+        ring_bytes('{8'h20, 8'h01, 8'h00, 8'h20, 8'h00, 8'h00, 8'h30, 8'h00, 8'h00, 8'h28, 8'h03, 8'h01});
+      join_none
+      ring_cycles(4);
+      #(13.1);
+      ring_reset_assert();
+      #(RESET_MIN);
+      if (header_first) begin
+        ring_in_valid = 1;
+        ring_in_data  = 8'h20;
+        ring_reset_release();
+        ring_bytes('{8'h00, 8'h45});
+      end else begin
+        ring_reset_release();
+        ring_cycles(1);
+        ring_bytes('{8'h20, 8'h00, 8'h00});
+      end
+      ring_cycles(2);
+      if (!intake_before)
+        wait_ready_until(ring_release_time + CTRL_COPY_RING * RING_PERIOD + 2 * period, "CTRL after ring reset");
+      expect_reg(8'h00, 8'h01);
+      wait_lines_done();
+      check_traffic("traffic after ring_rst_n");
+    endtask
+
+    task test_ring_reset();
+      ring_reset_case(2, 1, 1);
+      ring_reset_case(1, 0, 0);
+      ring_reset_case(2, 0, 1);
+      ring_reset_case(3, 1, 0);
+      expect_counters();
+    endtask
+
+    // Resets at the minimum length at every point of a CTRL transfer: fine
+    // steps over the first two ring cycles, then one per ring cycle (DR-5)
+    task test_reset_sweep();
+      bit      value;
+      realtime offset;
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int step = 0; step < 18; step++) begin
+          phase  = $sformatf("reset kind %0d step %0d", kind, step);
+          value  = (step % 2 == 0);
+          offset = (step < 8) ? step * period * 1.55 + kind * 0.9 : (step - 6) * RING_PERIOD + step * 3.7 + kind;
+          if (value) ring_write_reg(8'h00, 8'h00);
+          ring_bytes('{8'h28, 8'h00, {7'b0, value}}, 0);
+          @(posedge ring_clk);
+          fork
+            begin
+              @(negedge ring_clk);
+              ring_in_valid = 0;
+            end
+          join_none
+          #(offset);
+          case (kind)
+            0:       core_reset_pulse();
+            1:       ring_reset_pulse();
+            2:       both_reset_pulse(period * 1.5, 0);
+            default: both_reset_pulse(RING_PERIOD * 0.7, 1);
+          endcase
+          ring_cycles(3);
+          if (kind == 0 && !value) begin
+            cycles(READY_AFTER_RST + 50);
+            ctrl_write_and_wait(1);
+          end else if (kind == 1) begin
+            wait_ready_until(ring_release_time + CTRL_COPY_RING * RING_PERIOD + 2 * period,
+                             "CTRL copy after ring reset");
+          end else begin
+            wait_ready(READY_AFTER_RST + 10, phase);
+          end
+          expect_reg(8'h00, 8'h01);
+        end
+        check_traffic($sformatf("traffic after reset kind %0d", kind));
+      end
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Run: random
+    // ------------------------------------------------------------
+
+    // Random frames of random length with backpressure, overrun strobes,
+    // early frame_start strobes, INTAKE_EN toggles and ring reads
+    task test_random();
+      int length;
+      int count;
+      bit ended_early;
+      line_gap_max = 40;
+      for (int round = 0; round < 16; round++) begin
+        phase  = $sformatf("round %0d", round);
+        length = 6 + $urandom_range(30);
+        count  = 20 + $urandom_range(300);
+        feed_gap_pct      = $urandom_range(50);
+        feed_withdraw_pct = $urandom_range(1) * 10;
+        feed.delete();
+        for (int i = 0; i < count; i++) begin
+          if ($urandom_range(9) == 0) feed.push_back(wild_triangle(i * length / count, i * length / count));
+          else feed.push_back(random_triangle(i * length / count, i * length / count, 0, 10));
+        end
+        wait_flush_over();
+        wait_lines_done();
+        if ($urandom_range(3) == 0) pulse_frame_and_line();
+        else pulse_frame();
+        ended_early = 0;
+        for (int line = 0; line < length; line++) begin
+          ready_pct = ($urandom_range(2) == 0) ? 100 : 10 + $urandom_range(90);
+          line_go();
+          case ($urandom_range(11))
+            0: if (lines.size() > 0 && lines[0].started && lines[0].remaining > 8) begin
+              ready_hold_low = 1;
+              cycles(10 + $urandom_range(40));
+              repeat (1 + $urandom_range(3)) pulse_line();
+              ready_hold_low = 0;
+            end
+            1: if (line > 2 && edge_count > flush_over_edge) begin
+              wait_remaining($urandom_range(12));
+              pulse_frame();
+              ended_early = 1;
+              break;
+            end
+            2: expect_reg(8'h01, 8'ha1);
+            3: begin
+              ctrl_write_and_wait(0);
+              cycles($urandom_range(100));
+              ctrl_write_and_wait(1, 0);
+            end
+            default: ;
+          endcase
+        end
+        if (!ended_early) begin
+          wait_lines_done();
+          wait_fed(40000, phase);
+        end
+      end
+      phase = "closing";
+      feed.delete();
+      wait_quiet();
+      ready_pct = 100;
+      frame_go();
+      wait_quiet();
+      expect_counters();
+    endtask
+
+  endclass
+
+  // ------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------
+
+  initial begin
+    longint       limit_ns;
+    atl_sequences sequences;
+    #0.5;
+    limit_ns = (test_name == "workload") ? 3_000_000 : 1_500_000;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run still going after %0d ns", limit_ns));
+        finish_bench();
+      end
+    join_none
+
+    sequences = new();
+    sequences.power_on(test_name == "reset_sweep");
+    case (test_name)
+      "workload":     sequences.test_workload();
+      "backpressure": sequences.test_backpressure();
+      "stores_full":  sequences.test_stores_full();
+      "extremes":     sequences.test_extremes();
+      "early_frame":  sequences.test_early_frame();
+      "line_strobes": sequences.test_line_strobes();
+      "ring":         sequences.test_ring();
+      "core_reset":   sequences.test_core_reset();
+      "ring_reset":   sequences.test_ring_reset();
+      "reset_sweep":  sequences.test_reset_sweep();
+      "random":       sequences.test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    phase = "end";
+    sequences.wait_quiet();
+    sequences.cycles(20);
+    if (expected.size() != 0) fail($sformatf("%0d spans never came", expected.size()));
+    finish_bench();
+  end
+
+endmodule
