@@ -16,7 +16,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early image versions clean FORCE
+.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci image versions clean FORCE
 
 all: place check-floorplan
 
@@ -98,6 +98,9 @@ test-check-floorplan:
 	    echo "check_floorplan passed an unreadable DEF"; exit 1; fi
 	@grep -q "unparsed" $(BUILD)/check_unparsed.log || { cat $(BUILD)/check_unparsed.log; exit 1; }
 	@echo "check_floorplan refused both bad inputs"
+
+ci:
+	bash scripts/ci.sh
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out build/signoff-early

@@ -1,0 +1,129 @@
+.. ============================================================
+.. design_review.rst
+.. Review findings of the plan and their cover
+.. ============================================================
+
+======================
+Design review record
+======================
+
+1 Findings
+==========
+
+The plan was reviewed by reading it against the requirements, and a
+second set of cases was raised later in the same way. The table gives
+each finding, its severity, the fix in the specification or the reason
+for none, and the testbench run, model or flow run that covers it.
+Testbench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - DR-1
+     - The retire flag of a record arrives after the link that needs it,
+       so a link can land in a freed record that intake reuses.
+     - serious
+     - Links are written three visits late, from the cycle table
+       (specification, Lane loop). The retire term comes from stepper
+       registers, and a retired index is freed only after its
+       write-back.
+     - Loop model; runs ``workload`` and ``stores_full``
+   * - DR-2
+     - The lane taken as sequence modulo 3 breaks at the sequence wrap,
+       so two triangles are drawn a frame late.
+     - serious
+     - Lanes come from a rotation counter of their own.
+     - Run ``workload`` (three frames, more than 4,096 triangles)
+   * - DR-3
+     - Memory setup and hold were misread, and hold binds at the slow
+       corner at every memory input.
+     - serious
+     - Corrected memory table. Hold is repaired at both corners with
+       delay ahead of each select, never inside the loop.
+     - Hold reports of the first full pass at both corners
+   * - DR-4
+     - An early ``frame_start`` left the old frame to finish silently
+       over hundreds of line periods.
+     - serious
+     - Frame bit per record. The flush frees the old frame at once and
+       clears the unstarted bucket words within 600 cycles.
+     - Run ``early_frame``
+   * - DR-5
+     - After an even number of configuration writes a reset of one
+       domain never copies the configuration again.
+     - serious
+     - Level handshakes. The core requests a copy after its reset, and
+       the ring sends one after its own.
+     - Runs ``core_reset``, ``ring_reset`` and ``reset_sweep``
+   * - DR-6
+     - The record did not pack into four words as planned.
+     - serious
+     - Steps, which are never rewritten, fill word 0 and the spare bits.
+       The stepper writes only words 1 to 3.
+     - Runs ``workload`` and ``extremes`` (extreme values and steps over a
+       triangle's life)
+   * - DR-7
+     - The span overflowed 224 bits at record precision.
+     - minor
+     - Span x values are clamped to the screen at 15 bits, 218 bits in
+       all.
+     - Run ``extremes`` (edges off the screen)
+   * - DR-8
+     - The outline was sized on the customer's cell area instead of the
+       plan's own count.
+     - minor
+     - The outline is derived from the trial netlist's placed area at
+       60% utilization.
+     - Floorplan check in CI; first placement run
+   * - DR-9
+     - Back-to-back macros abutted with no gap, against the Metal2
+       spacing rule.
+     - minor
+     - 10 um between back-to-back macros.
+     - Floorplan check in CI; sign-off DRC
+   * - DR-10
+     - Span output budget against clock insertion.
+     - not a fault
+     - Port budgets count from the mean clock arrival. Registers on port
+       paths must lie within 500 ps of it.
+     - Sign-off ``sdc`` and ``clocks`` checks; own skew script
+   * - R2-1
+     - An early ``frame_start`` in mid-line with ``span_ready`` low hangs
+       the merge or lets stalled write-backs land in reused records.
+     - serious
+     - The line in progress is aborted and its spans discarded, the
+       lanes drain, and only then are records freed and buckets
+       cleared.
+     - Runs ``early_frame`` and ``backpressure``; message model
+   * - R2-2
+     - Line 0's bucket read falls inside an append of the same word.
+     - serious
+     - Appends are atomic against line control, a record is reserved at
+       acceptance, and a triangle accepted before the strobe is
+       appended before line 0 starts.
+     - Run ``early_frame``; message model
+   * - R2-3
+     - The cull compares clamped x, so the ECO would delete triangles
+       that enter from off the screen.
+     - serious
+     - The mask compares unclamped x, and the four compares are named
+       registers in the base netlist.
+     - Run ``extremes``
+   * - R2-4
+     - A 9-bit next pointer has no null code when a lane holds 512
+       records.
+     - serious
+     - An ``end`` bit in word 0.
+     - Run ``stores_full`` (index 511 in use)
+   * - R2-5
+     - The outcome of ``frame_start`` and ``line_start`` at the same edge
+       was not defined.
+     - minor
+     - That ``line_start`` starts line 0 of the new frame.
+     - Run ``early_frame``
