@@ -99,6 +99,9 @@ test-check-floorplan:
 	@grep -q "unparsed" $(BUILD)/check_unparsed.log || { cat $(BUILD)/check_unparsed.log; exit 1; }
 	@echo "check_floorplan refused both bad inputs"
 
+# Protocol models, outside CI
+include murphi/model.mk
+
 ci:
 	bash scripts/ci.sh
 

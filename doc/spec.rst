@@ -138,7 +138,7 @@ In the loop cycle, with candidate ``C`` and held ``H``:
 When both lists are exhausted, the held record is emitted in a final
 visit without a read. The next-address select therefore has three
 sources: the candidate's next, the held record's next and the bucket
-head. A line with ``n`` records takes at most ``n + 2`` visits.
+head. A line with ``n`` records takes ``n + 1`` visits.
 
 Every emitted record goes to the stepper. Records that are not unlinked
 form the next line's active list in emitted order. Its first record
@@ -193,6 +193,11 @@ before the line ends.
 
 The edge compares ``gt[s] = XR[s] > XL[s]`` are kept as named S2
 registers, before the ``top`` and ``bottom`` gating of the mask.
+
+The active head register is cleared at ``line_go`` and loaded at
+``t+7`` of the first kept record. The end bit of the last kept record is
+written in the first write slot after ``t+7`` of the line's last record,
+and the marker is pushed at the same edge, where ``busy`` falls.
 
 4.4 Flow control
 ----------------
@@ -282,7 +287,9 @@ pending:
    when it was empty, the tail alone otherwise.
 
 Line control grants the bucket memories to an append or to itself, never
-both, and keeps the grant until the append ends.
+both, and keeps the grant until the append ends. An append starts only while line control has no line in
+progress and the lane's ``busy`` is low, and its bucket write follows
+the record and link writes.
 
 6.2 Line start and flush
 ------------------------
@@ -301,7 +308,10 @@ old frame's bit, and clears the bucket words of the lines not yet
 started (even and odd memories in parallel, at most 512 cycles).
 Intake tags each triangle, one edge after acceptance, with the inverse
 of the frame bit. A triangle whose tag equals the frame bit is appended
-before any line starts.
+before any line starts. The flush ends only when such a triangle has been
+appended, and a ``frame_start`` until then is dropped. If the merge
+takes the last marker in the cycle in which ``frame_start`` is sampled,
+the line counts as complete.
 
 An ``abort`` can reach a lane up to two cycles after its line has
 completed, when a ``frame_start`` meets the merge taking the last
@@ -336,3 +346,41 @@ into its snapshot. The ring side repeats this continuously. The ring
 side of this handshake and the snapshot are cleared by the core reset,
 synchronized to ``ring_clk``, and keep running through a ring reset, so
 a read just after a ring reset still returns fresh status.
+
+8 Protocol models
+=================
+
+The list protocol is checked by two Murphi models, run by ``make
+model``. The message model holds one lane with three records and two
+lines a frame, with strobes at any time, and treats every message that a
+state does not expect as an error. It leaves out sequence order, cycle
+timing, other lanes, the ring and resets. The loop model follows one
+lane edge by edge over two lines with four records, every split of them
+into free, active and bucket records, and any retire and stall pattern.
+It leaves out intake writes, abort, flush, the sequence wrap and the
+latency of the credit return. Both check that every record is in
+exactly one state, that lists and links never name a freed record, that
+records leave in sequence order exactly once per line, and that every
+line completes.
+
+Each broken variant below is run by ``make model-faults`` and must give
+a counterexample. Each counterexample is also a directed testbench case.
+
+========================  ==================================================
+Variant                   Counterexample
+========================  ==================================================
+Next read ``H.next``      Two records of one list: the second is emitted
+after one list ends       twice.
+Credit without the        A stalled queue at a line start with four or more
+same-cycle emission       records in one lane: a fifth entry is emitted.
+Flush ends before the     A second ``frame_start`` before the append of a
+pending append            triangle accepted before the first frees its
+                          reserved record.
+Link lag of two visits    A one-record list that retires: its end bit lands
+                          in the freed record.
+Append not atomic         A line start while an append is between its
+                          bucket read and its record write: the record write
+                          reaches a walking lane.
+Flush keeps the buckets   Two ``frame_start`` strobes with no line between:
+                          bucket 0 names a freed record.
+========================  ==================================================

@@ -149,6 +149,7 @@ begin
   for step : 0..RECORDS do
     if !done then
       assert step < RECORDS "list longer than the lane";
+      assert !free[index] "list reaches a freed record";
       if index = r then
         found := true;
       end;
