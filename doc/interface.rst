@@ -55,14 +55,14 @@ Port                Dir  Width  Clock      Edge   Function
 Port timing is given in the next table, as delays outside the block
 within the clock period.
 
-==========================================  ===========  ============
-Interface                                   Input delay  Output delay
-==========================================  ===========  ============
-``tri_valid``, ``tri_data``, ``tri_ready``  3.6 ns       3.6 ns
-``span_ready``, ``span_valid``, ``span_data``  4.4 ns    4.4 ns
-``line_start``, ``frame_start``             3.2 ns       \-
-``ring_in_*``, ``ring_out_*``               20 ns        20 ns
-==========================================  ===========  ============
+=============================================  ===========  ============
+Interface                                      Input delay  Output delay
+=============================================  ===========  ============
+``tri_valid``, ``tri_data``, ``tri_ready``     3.6 ns       3.6 ns
+``span_ready``, ``span_valid``, ``span_data``  4.4 ns       4.4 ns
+``line_start``, ``frame_start``                3.2 ns       \-
+``ring_in_*``, ``ring_out_*``                  20 ns        20 ns
+=============================================  ===========  ============
 
 Every output is driven by a register. ``tri_data`` and the strobes are
 registered at their pins before any logic.

@@ -29,148 +29,46 @@ line period.
 
 The units are listed in the next table, from north to south.
 
-=================  ==============================================================
-Module             Function
-=================  ==============================================================
-``atl``            Top level: pin registers, reset synchronizers, unit wiring
-``atl_intake``     Input register, sequence number, lane rotation, record
-                   reservation, append sequence
-``atl_line_ctrl``  Line and frame counters, strobe holding, flush, bucket
-                   memories and their arbitration, status counters
-``atl_lane``       One lane: four record memories, list manager, stepper,
-                   free map with frame bits, span queue
-``atl_list``       Lane loop: merge of active and bucket lists, link writes
-``atl_stepper``    Sub-row edges, mask, clamps, next-line values, write-back
-``atl_free_map``   512-bit free map, frame bits, prefetched free index
-``atl_span_queue`` Four-entry span queue with end-of-line marker
-``atl_merge``      Sequence-order merge of the lanes, output skid buffer
-``atl_ring``       Ring node, ``CTRL``, configuration and status crossings
-``atl_sram_512x64`` Memory wrapper with the output register at the pins
-``atl_clock_gate`` Clock gate wrapper (kit cell ``sg13g2_slgcp_1``)
-``atl_sync``       Two-flop synchronizer wrapper
-=================  ==============================================================
+==============.. list-table::
+   :header-rows: 1
+   :widths: 8 34 26 32
 
-3 Storage formats
-=================
-
-3.1 Record words
-----------------
-
-A record is stored as four 64-bit words at the same address in the
-lane's four record memories. The loop fields of word 0 sit on data bits
-16 to 49, nearest the memory's address pins. Values that the stepper
-rewrites every line are in words 1 to 3, and the stepper never writes
-word 0.
-
-====  =======  =========================================
-Word  Bits     Field
-====  =======  =========================================
-0     7:0      ``dr``
-0     15:8     ``dg``
-0     24:16    ``next``, index of the next record
-0     25       ``end``, no next record
-0     37:26    ``seq``
-0     49:38    ``bottom``
-0     61:50    ``top``
-0     63:62    zero
-1     19:0     ``xl``
-1     39:20    ``dxl``
-1     51:40    ``r``
-1     63:52    ``g``
-2     19:0     ``xr``
-2     39:20    ``dxr``
-2     51:40    ``b``
-2     63:52    ``a``
-3     23:0     ``z``
-3     47:24    ``dz``
-3     55:48    ``db``
-3     63:56    ``da``
-====  =======  =========================================
-
-A new record is written with ``end`` at 1. Linking a record behind
-another writes ``next`` and clears ``end`` with a bit-masked write of
-word 0. The ``end`` bit keeps all 512 indices usable, since no index is
-reserved for a null pointer.
-
-3.2 Bucket words
-----------------
-
-The bucket memories hold even lines (``bucket_even``) and odd lines
-(``bucket_odd``) at address ``line[9:1]``. Each word holds, for every
-lane ``k``, the fields below at bits ``19k + 18`` to ``19k``. Bits 63
-to 57 are zero.
-
-=========  ========================
-Bits       Field
-=========  ========================
-8:0        Head index
-17:9       Tail index
-18         Valid
-=========  ========================
-
-4 Lane loop
-===========
-
-4.1 Walk
---------
-
-On every line a lane merges two lists, each in sequence order: its
-active list (head in a register) and the line's bucket list (head from
-the bucket word). Both are linked through word 0. The list manager keeps
-a held record (word 0 and index of the head of the list that is not
-advancing) and reads one candidate word 0 per visit. A visit takes two
-cycles: word 0 is read in the first, and in the second (the loop cycle)
-the candidate is compared with the held record.
-
-In the loop cycle, with candidate ``C`` and held ``H``:
-
-* If no record is held, ``C`` becomes held and nothing is emitted. The
-  next read is the bucket head if the bucket list has not been started
-  and is valid, else ``C.next`` unless ``C.end``.
-* If ``C`` precedes ``H``, ``C`` is emitted and ``H`` stays held. The
-  next read is ``C.next``, or ``H.next`` if ``C.end``.
-* Otherwise ``H`` is emitted and ``C`` becomes held. The next read is
-  ``H.next``, or ``C.next`` if ``H.end`` or if one list is already
-  exhausted. Once one list is exhausted, ``H`` and ``C`` come from the
-  same list, so every later visit takes this case and reads
-  ``C.next``.
-
-When both lists are exhausted, the held record is emitted in a final
-visit without a read. The next-address select therefore has three
-sources: the candidate's next, the held record's next and the bucket
-head. A line with ``n`` records takes ``n + 1`` visits.
-
-Every emitted record goes to the stepper. Records that are not unlinked
-form the next line's active list in emitted order. Its first record
-becomes the active head register, and the last gets ``end`` set once
-the walk has ended.
-
-4.2 Cycle table
----------------
-
-The table below follows one record ``E`` whose word 0 is read at edge
-``t``. Word 0 alternates between reads (even edges) and writes (odd
-edges). Words 1 to 3 alternate the other way, so that the write-back of
-each record meets no read.
-
-=====  ===================================  ==========================  ========================================
-Edge   Word 0 and list manager              Words 1 to 3                Stepper and queue
-=====  ===================================  ==========================  ========================================
-t      Read of ``E`` captured
-t+1    Word 0 registered at the pins
-       (``w0_q``); write slot
-t+2    Loop cycle ends: ``E`` emitted,
-       index and word 0 in ``emit_q``;
-       next read captured
-t+3    Write slot                           Read of ``E`` captured
-t+4                                         Words registered at pins
-t+5    Write slot                                                       S1: sub-row edges, next-line values,
-                                                                        row compares against ``top``, ``bottom``
-t+6                                         Write-back of ``E``          S2: edge compares ``gt[3:0]``, mask,
-                                            captured                    clamps, span, ``past_last``
-t+7    Link naming ``E`` captured, if                                   Span pushed into the queue
-       ``E`` is kept; ``last_kept`` updated
-=====  ===================================  ==========================  ========================================
+   * - Edge
+     - Word 0 and list manager
+     - Words 1 to 3
+     - Stepper and queue
+   * - t
+     - Read of ``E`` captured
+     - \-
+     - \-
+   * - t+1
+     - Word 0 registered at the pins (``w0_q``); write slot
+     - \-
+     - \-
+   * - t+2
+     - Loop cycle ends: ``E`` emitted, index and word 0 in ``emit_q``; next read captured
+     - \-
+     - \-
+   * - t+3
+     - Write slot
+     - Read of ``E`` captured
+     - \-
+   * - t+4
+     - \-
+     - Words registered at the pins
+     - \-
+   * - t+5
+     - Write slot
+     - \-
+     - S1: sub-row edges, next-line values, row compares against ``top`` and ``bottom``
+   * - t+6
+     - \-
+     - Write-back of ``E`` captured
+     - S2: edge compares ``gt[3:0]``, mask, clamps, span, ``past_last``
+   * - t+7
+     - Link naming ``E`` captured if ``E`` is kept; ``last_kept`` updated
+     - \-
+     - Span pushed into the queue
 
 4.3 Link lag
 ------------
@@ -347,8 +245,137 @@ side of this handshake and the snapshot are cleared by the core reset,
 synchronized to ``ring_clk``, and keep running through a ring reset, so
 a read just after a ring reset still returns fresh status.
 
-8 Protocol models
-=================
+8 Memories
+==========
+
+All 14 memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x
+191.34 um), each behind ``atl_sram_512x64``, which ties the BIST pins
+off, holds ``A_DLY`` high and registers every output bit at the pins.
+At the slow corner the macro's clock-to-output is 6.3 to 6.7 ns, 6.77
+ns with the 5% late derate, so the output register takes no logic in
+front of it. Address and data setup are negative and hold is positive
+(0.17 to 1.38 ns for the address, 0.41 to 1.22 ns for data), so hold,
+not setup, binds at the memory inputs at the slow corner. Hold is
+repaired with delay cells ahead of each select (intake writes, bucket
+clears, write-back data) and never inside the lane loop.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is sized from the placed area of the trial netlist at 60%
+utilization and a 3:2 aspect. Placement run place-01 gave 1.015 mm2 of
+cells and 2.101 mm2 of memories, so the core is 2,790 x 1,860 um
+(5.19 mm2) inside a 10 um margin, and the die is 2,810 x 1,886 um
+(5.30 mm2), under the 7 mm2 limit. The outline is fixed at RTL freeze.
+
+9.2 Regions
+-----------
+
+The regions are listed in the table below, from south to north, with y
+from the core's south edge. Macros use R0 and MX only. In R0 the
+memory's pins face south.
+
+=====================  ================  ==========================================
+Region                 y (um)            Contents
+=====================  ================  ==========================================
+South band             0 to 360          Span queues, merge, output stage, span pins
+Word 3, R0             360 to 551        Record word 3 of each lane, pins south
+Word 2, MX             561 to 752        Record word 2, pins north, 10 um above word 3
+Stepper channel        752 to 942        Edge part of each stepper, 190 um
+Word 1, R0             942 to 1,134      Record word 1, pins south
+Word 0, MX             1,144 to 1,335    Record word 0, pins north
+Intake band            1,335 to 1,659    List managers, intake, line control
+Bucket memories, R0    1,659 to 1,850    Above lanes 0 and 2, pins south
+=====================  ================  ==========================================
+
+The three lane columns are 784.48 um wide. The width left over
+(436.6 um) is shared by the two side channels and the two inner channels
+in the ratio 152 to 212, which gives 91 um at each side and 127 um
+between columns. Every macro has a 5 um halo, and back-to-back pairs
+(words 0 and 1, words 2 and 3) stand 10 um apart, because the memory's
+Metal2 obstruction reaches within 0.03 um of its edge.
+
+9.3 Pins
+--------
+
+The triangle pins take the north edge between the bucket memories, the
+span pins the south edge inside the side channels, and the strobes,
+resets, ring, scan and test pins the west edge. ``clk`` sits on the west
+edge two rows above the southwest corner. Pins use Metal3 on the west
+edge and Metal4 on the north and south edges.
+
+9.4 Power grid
+--------------
+
+Metal1 rails follow the rows. TopMetal1 straps of 4 um at a 60 um pitch
+carry the block's supply pins and join the rails through stacked vias.
+Over each memory, Metal5 straps of 2 um at a 24 um pitch cross the
+memory's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join
+the TopMetal1 straps. TopMetal2 is left to the chip. Signals use Metal1
+to Metal5.
+
+10 Clocking and timing
+======================
+
+10.1 Clocks
+-----------
+
+``clk`` is 8 ns in the func mode and ``ring_clk`` 50 ns, asynchronous to
+it. In the shift mode both run at 40 ns. Setup uncertainty is 0.25 ns
+and hold uncertainty 0.05 ns, with 5% derates early and late on cells
+and nets. Crossings between the clocks and the asynchronous resets are
+bounded by ``set_max_delay`` of 8 ns with no hold check. The design has
+no multicycle path.
+
+10.2 Clock tree
+---------------
+
+The clock enters at the southwest corner, while most sinks lie north
+and east, up to about 4.5 mm away (Manhattan) on this outline. The trunk
+runs along the south band and up the two inner channels, never around a
+macro row, for an insertion delay of at most 3.0 ns and a skew of at most
+0.6 ns over every sink, memory clock pins included. Each memory hangs on
+the leaf of the flops that capture its outputs, and may be tapped up to
+0.4 ns ahead of them. Leaves drive at most 8 sinks.
+
+10.3 Budgets
+------------
+
+The loop cycle of section 4.2 has 8 ns less 0.25 ns of uncertainty, the
+flop's clock-to-output and setup, about 7 ns after derate, for the
+sequence compare, the three-way select and the wire to the word-0
+address pins. The memory read path takes 6.8 to 7.0 ns from the macro's
+clock pin to the output register, which leaves about 0.5 ns for wire and
+skew, so that register sits at the pins. Port budgets count from the
+mean clock arrival at the registers, and every register on a port path
+must lie within 500 ps of it, as the table below gives.
+
+==========================  ===================  =====================================
+Interface                   Budget               Registers
+==========================  ===================  =====================================
+Triangle records            in 3.6 ns, out 3.6   Input register and ready flop at the
+                                                 north pins
+Spans                       in 4.4 ns, out 4.4   Output stage at the south pins
+Line and frame strobes      in 3.2 ns            Flops at the west pins
+Ring                        in 20 ns, out 20 ns  Ring node at the west pins
+==========================  ===================  =====================================
+
+11 Size
+=======
+
+The trial netlist has 39,590 synthesized cells, 10,782 of them
+registers, and 48,954 placed instances (run place-01). The plan's
+estimate of 60,000 to 70,000 cells and the requirement's estimate of
+95,000 placed instances are therefore high, with ``LANES`` already at
+3, the top of its range. The planned size is corrected to 40,000
+synthesized cells and about 55,000 placed instances with the clock tree
+and hold repair, and nothing is added to reach the earlier estimate.
+
+12 Protocol models
+==================
 
 The list protocol is checked by two Murphi models, run by ``make
 model``. The message model holds one lane with three records and two
