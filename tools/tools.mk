@@ -33,3 +33,7 @@ SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null)
 
 EQUIVALENCE         := eqcheck
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
+
+# Four-state simulation of a file list with a given top, from the
+# repository root: $(call SIMULATE_4STATE,FILE_LIST,TOP,PLUSARGS)
+SIMULATE_4STATE = $(SIMULATOR) sim -f $(1) --top $(2) $(3)
