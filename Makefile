@@ -16,7 +16,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci image versions clean FORCE
+.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci xcheck image versions clean FORCE
 
 all: place check-floorplan
 
@@ -104,6 +104,17 @@ include murphi/model.mk
 
 ci:
 	bash scripts/ci.sh
+
+# Four-state simulation: no control output unknown after reset. The run
+# without a reset must fail.
+xcheck:
+	@mkdir -p build/xcheck
+	$(call SIMULATE_4STATE,tests/xcheck/atl_xcheck.f,atl_xcheck_tb,) > build/xcheck/reset.log 2>&1 || { tail -20 build/xcheck/reset.log; exit 1; }
+	@grep -q "XCHECK PASS" build/xcheck/reset.log
+	@if $(call SIMULATE_4STATE,tests/xcheck/atl_xcheck.f,atl_xcheck_tb,+no_reset) > build/xcheck/no_reset.log 2>&1; then \
+	    echo "xcheck passed a run without reset"; exit 1; fi
+	@grep -q "unknown control output" build/xcheck/no_reset.log
+	@echo "xcheck: controls known after reset, unknown without it"
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out build/signoff-early

@@ -29,14 +29,15 @@ step() {
     grep -E "^(PASS|FAIL|OPEN|SIGNOFF|figures)" "$log" | head -40 || true
 }
 
-# Sign-off of the sources: lock, design, bench and mutants
-step function signoff run signoff/atl.toml --only lock,design,bench,mutants --out build/signoff-function
+# Sign-off of the sources: lock, design, bench, coverage and mutants
+step function signoff run signoff/atl.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Full-size flow as far as it goes, with its own checks
 step flow make place cts
 step floorplan make check-floorplan
 step floorplan_faults make test-check-floorplan
 step early make early
+step xcheck make xcheck
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
