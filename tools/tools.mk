@@ -37,3 +37,7 @@ EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
 # Four-state simulation of a file list with a given top, from the
 # repository root: $(call SIMULATE_4STATE,FILE_LIST,TOP,PLUSARGS)
 SIMULATE_4STATE = $(SIMULATOR) sim -f $(1) --top $(2) $(3)
+
+# Four-state simulation of a netlist with the kit's cell models and no
+# timing checks: $(call SIMULATE_NETLIST,FILE_LIST,NETLIST,TOP,PLUSARGS)
+SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify -f $(1) $(2) --top $(3) $(4)
