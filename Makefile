@@ -16,7 +16,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci xcheck image versions clean FORCE
+.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
 
 all: place check-floorplan
 
@@ -24,6 +24,8 @@ synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place:     $(BUILD)/place.def
 cts:       $(BUILD)/cts.def
+grt:       $(BUILD)/grt.def
+route:     $(BUILD)/route.def
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -72,12 +74,28 @@ $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
 	@cat $(BUILD)/reports/place.summary
 
 $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	@mkdir -p $(LOGS)
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
 	@cat $(BUILD)/reports/cts.summary
+
+$(BUILD)/grt.stamp: $(BUILD)/cts.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/grt.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/grt.odb $(BUILD)/grt.def &: $(BUILD)/grt.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/grt.tcl > $(LOGS)/grt.log 2>&1 || { tail -20 $(LOGS)/grt.log; exit 1; }
+	@cat $(BUILD)/reports/grt.summary $(BUILD)/reports/grt.timing
+
+$(BUILD)/route.stamp: $(BUILD)/grt.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/route.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@cat $(BUILD)/reports/route.results
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -99,6 +117,22 @@ test-check-floorplan:
 	@grep -q "unparsed" $(BUILD)/check_unparsed.log || { cat $(BUILD)/check_unparsed.log; exit 1; }
 	@echo "check_floorplan refused both bad inputs"
 
+CLOCK_SCENES := func_slow func_fast shift_slow shift_fast
+MEMORIES     := 14
+
+check-clock: $(BUILD)/cts.def
+	python3 scripts/clock_report.py flow/$(BLOCK)/clock.tcl $(BUILD)/reports/cts $(MEMORIES) $(CLOCK_SCENES)
+
+# The report must refuse a tree over its limits, a memory off its flops'
+# leaves, and a scene whose report is missing or can't be read.
+test-clock-report:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/clock_report.py flow/$(BLOCK)/clock.tcl tests/cases/clock_bad/cts 3 $(CLOCK_SCENES) > $(BUILD)/clock_bad.log 2>&1; then \
+	    echo "clock_report passed a bad tree"; exit 1; fi
+	@for reason in "insertion" "skew" "missing" "unparsed" "no leaf" "ahead"; do \
+	    grep -q "FAIL.*$$reason" $(BUILD)/clock_bad.log || { cat $(BUILD)/clock_bad.log; echo "clock_report missed: $$reason"; exit 1; }; done
+	@echo "clock_report refused the bad tree for every reason"
+
 # Protocol models, outside CI
 include murphi/model.mk
 
@@ -115,6 +149,25 @@ xcheck:
 	    echo "xcheck passed a run without reset"; exit 1; fi
 	@grep -q "unknown control output" build/xcheck/no_reset.log
 	@echo "xcheck: controls known after reset, unknown without it"
+
+# Scan shift through every chain of a stage's netlist, with the lengths of
+# the stage's chain report; a report with one length off must fail.
+SCAN_STAGE   ?= place
+SCAN_NETLIST  = $(BUILD)/$(SCAN_STAGE).v
+scan_lengths  = $(shell awk 'NR > 1 { printf "+len%d=%d ", $$1, $$2 }' $(1))
+
+$(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	BLOCK=$(BLOCK) STAGE=$* $(LAYOUT_RUN) scripts/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
+
+scan-check: $(SCAN_NETLIST)
+	@mkdir -p build/scan
+	@test -s $(BUILD)/reports/$(SCAN_STAGE).chains || { echo "no chain report for $(SCAN_STAGE)"; exit 1; }
+	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,$(BUILD)/reports/$(SCAN_STAGE).chains)) > build/scan/$(SCAN_STAGE).log 2>&1 || { tail -20 build/scan/$(SCAN_STAGE).log; exit 1; }
+	@grep "SCAN PASS" build/scan/$(SCAN_STAGE).log
+	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,tests/cases/scan_chains_bad.txt)) > build/scan/bad.log 2>&1; then \
+	    echo "scan check passed a wrong chain length"; exit 1; fi
+	@grep -q "chain 3 cycle" build/scan/bad.log
+	@echo "scan check refused a wrong chain length"
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out build/signoff-early

@@ -36,8 +36,11 @@ step function signoff run signoff/atl.toml --only lock,design,bench,coverage,mut
 step flow make place cts
 step floorplan make check-floorplan
 step floorplan_faults make test-check-floorplan
+step clock make check-clock
+step clock_faults make test-clock-report
 step early make early
 step xcheck make xcheck
+step scan make scan-check
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"

@@ -11,10 +11,15 @@ set clock(max_skew)      0.6
 
 # The kit's fanout limit of 8 binds the tree too, so leaves take 8 sinks at
 # most.
+set clock(max_fanout)    8
 set clock(root_buffer)   sg13g2_buf_16
 set clock(buffers)       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock(cluster_size)  8
 set clock(cluster_width) 60
+
+# A memory may be clocked up to 0.4 ns ahead of the flops that register its
+# read data. That much comes off the read path and is added to input hold.
+set clock(memory_ahead)  0.4
 
 # Clock wires go on Metal3 to Metal5, away from the crowded Metal2.
 set clock(layers)        Metal3-Metal5

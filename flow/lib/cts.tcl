@@ -1,9 +1,10 @@
 # ==============================================================================
 # cts.tcl
-# Clock tree stage: tree, port budgets, hold repair
+# Clock tree stage: tree, memory taps, hold and setup repair
 # ==============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/timing.tcl
 
 flow::begin cts
 uplevel #0 [list source flow/$::flow::block/clock.tcl]
@@ -15,6 +16,25 @@ flow::set_routing
 flow::dont_use
 
 # ------------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs the memories on a branch of their own near the root,
+# 1.7 ns ahead of their output flops. Their clock pins are taken off the clock
+# here and tapped from the leaves of those flops once the tree stands.
+set block [ord::get_db_block]
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(memory)} continue
+    set flops [flow::capture_flops $inst]
+    if {![llength $flops]} { error "cts: [$inst getName] has no output flops" }
+    set clock_pin [$inst findITerm A_CLK]
+    dict set memories [$inst getName] [list $inst $flops]
+    $clock_pin disconnect
+}
+puts "cts: [dict size $memories] memory clock pins held off the tree"
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
@@ -24,6 +44,31 @@ clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
     -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
     -sink_clustering_max_diameter $clock(cluster_width) \
     -balance_levels {*}[flow::hook clock_tree_options $clock(max_skew)]
+
+# ------------------------------------------------------------------------------
+# Memory taps
+# ------------------------------------------------------------------------------
+
+# Each memory joins the leaf of its output flops that has room under the
+# fanout limit and whose buffer lies nearest to the clock pin.
+dict for {name memory} $memories {
+    lassign $memory inst flops
+    set clock_pin [$inst findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        set sinks [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$sinks >= $clock(max_fanout)} continue
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    if {$best eq ""} { error "cts: every leaf of $name is full" }
+    $clock_pin connect [lindex $best 0]
+}
+
 repair_clock_nets
 detailed_placement
 
@@ -42,6 +87,7 @@ flow::read_constraints
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+repair_timing -hold  -hold_margin  $clock(hold_margin)
 repair_timing -setup -setup_margin $clock(setup_margin)
 repair_timing -hold  -hold_margin  $clock(hold_margin)
 detailed_placement
@@ -49,5 +95,13 @@ check_placement
 
 flow::save   cts
 flow::report cts
+
+# ------------------------------------------------------------------------------
+# Clock and slack by scene
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+flow::report_scenes cts
 report_clock_skew > $design(build)/reports/cts.skew
-report_clock_latency > $design(build)/reports/cts.latency
+
+flow::report_taps cts

@@ -1,0 +1,33 @@
+# ==============================================================================
+# route.tcl
+# Routing settings of block atl
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set route(congestion_iterations) 50
+
+# Setup reads about 0.6 ns worse on global routes than after the tree and
+# better again once extracted, so repair here aims only at zero.
+set route(setup_margin)   0.0
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+set route(diode)          sg13g2_antennanp
+set route(antenna_margin) 10
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set route(bottom_layer)   Metal1
+set route(top_layer)      Metal5
+set route(time_limit_s)   5400
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells alone.
+set route(fill_cells)     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

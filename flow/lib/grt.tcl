@@ -1,0 +1,60 @@
+# ==============================================================================
+# grt.tcl
+# Global route stage: routes, congestion, timing repair
+# ==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+
+flow::begin grt
+uplevel #0 [list source flow/$::flow::block/clock.tcl]
+uplevel #0 [list source flow/$::flow::block/route.tcl]
+flow::read_kit {slow fast}
+flow::load cts
+set ::clock_tree_built 1
+flow::read_constraints
+set_propagated_clock [all_clocks]
+flow::set_parasitics
+flow::set_routing
+set_routing_layers -clock $clock(layers)
+flow::dont_use
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Overflow is judged from the report and the map, so the route is kept even
+# where it leaves some.
+global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $design(build)/reports/grt.congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+flow::report_scenes grt.before_repair
+
+# ------------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold  -hold_margin  $clock(hold_margin)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+write_guides $design(build)/grt.guide
+flow::save   grt
+flow::report grt
+flow::report_scenes grt
+flow::report_taps grt
