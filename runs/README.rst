@@ -47,3 +47,23 @@ are given once the stage that measures them has run.
      - \-
      - 1.101
      - cts_01.rst
+   * - cts-02
+     - b013aa9
+     - clock tree, hold repair
+     - +0.354
+     - 0
+     - +0.100 (fast)
+     - \-
+     - \-
+     - 1.104
+     - cts_02.rst
+   * - grt-01
+     - b013aa9
+     - global route
+     - -0.537
+     - -0.863
+     - +0.075 (fast)
+     - congested
+     - \-
+     - 1.131
+     - cts_02.rst

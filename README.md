@@ -12,13 +12,15 @@ flat block, `atl`, on IHP SG13G2 at 125 MHz with 14 SRAM macros.
 The picture shows run place-01: the 12 record memories in three lane
 columns, the two bucket memories at the top, and the standard cells.
 
-**Status: not signed off.** The design is placed, with a trial clock tree.
-Routing, GDS and the full sign-off run have not been done yet.
+**Status: not signed off.** The design is placed, with a clock tree that
+meets its targets and a first global route. Detailed routing, GDS and the
+full sign-off run have not been done yet.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit
-acf6ba5. Timing is at the slow corner (1.08 V, 125 C) in the func mode,
+acf6ba5 (unchanged since), with the flow of commit b013aa9 for cts-02 and
+grt-01. Timing is at the slow corner (1.08 V, 125 C) in the func mode,
 with 5% derates.
 
 | Target | Specification | Measured | Run |
@@ -26,31 +28,37 @@ with 5% derates.
 | Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | bench `+test=workload` |
 | First span after `line_start` | at most 40 cycles | 19 cycles | bench, all runs |
 | Setup WNS at placement | -0.40 ns or better | +0.469 ns | place-01 |
-| Setup WNS after trial clock tree | 0 | +0.462 ns | cts-01 |
-| Clock skew | at most 0.6 ns | 0.83 ns (missed) | cts-01 |
-| Clock insertion delay | at most 3.0 ns | 2.61 ns | cts-01 |
-| Hold at fast and slow corners | met | not measured | - |
+| Setup WNS after the clock tree | 0 | +0.354 ns | cts-02 |
+| Setup WNS at global route | 0 | -0.537 ns (missed) | grt-01 |
+| Hold WNS after the clock tree, slow and fast | 0 | +0.215 ns, +0.100 ns | cts-02 |
+| Clock skew, every sink | at most 0.6 ns | 0.344 ns (slow), 0.239 ns (fast) | cts-02, `make check-clock` |
+| Clock insertion delay | at most 3.0 ns | 2.465 ns (slow) | cts-02, `make check-clock` |
 | Utilization at placement | 60% | 59.9% | place-01 |
 | Die area | under 7 mm2 | 5.30 mm2 (2,810 x 1,886 um, not frozen) | place-01 |
 | Synthesized cells | about 95,000 placed instances planned | 39,590 synthesized, 48,954 placed | place-01 |
 | Static IR drop | 3% per rail | not measured | - |
 | DRC, LVS | clean | not run | - |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | sign-off coverage |
+| Scan shift through all 17 chains | every chain returns its pattern | pass on the placed netlist | `make scan-check` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants |
 | Early sign-off on the placed design | pass | PARTIAL (4 passed, none failed) | `make early` |
 
 ## Closed and open
 
-Closed: the specification (doc/), the review record, the RTL at full size,
+Closed: the specification (doc/), the review record, the protocol models,
+the RTL at full size,
 the reference model and the twelve-run testbench, which passes in the
 sign-off bench check; mutants above their bars; constraints by mode; the
 flow through placement with scan flops and chains; the floorplan check;
-early sign-off on the placed design.
+early sign-off on the placed design; the clock tree's skew and insertion
+targets; the four-state reset check and the scan shift simulation.
 
-Open: the clock tree misses its skew target, and the memory clock pins are
-not yet on the leaves of their output flops; hold repair, routing, GDS and
-the full sign-off run; coverage; the outline is not frozen yet; seven
-surviving mutants (ring copy handshake, status reset, free-map frame bits,
-merge stop) need sharper bench cases.
+Open: setup at global route (-0.537 ns at the slow corner) and the
+congestion at the mouths of the inner channels next to the south band;
+detailed routing, GDS and the full sign-off run; RTL freeze and the frozen
+outline; seven surviving mutants (ring copy handshake, status reset,
+free-map frame bits, merge stop) and the six counterexamples of the
+protocol models, which still need their directed bench cases.
 
 ## Building and testing
 
