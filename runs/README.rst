@@ -63,7 +63,7 @@ are given once the stage that measures them has run.
      - -0.537
      - -0.863
      - +0.075 (fast)
-     - congested
-     - \-
+     - 9,605 tracks
+     - not run
      - 1.131
-     - cts_02.rst
+     - grt_01.rst

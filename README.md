@@ -31,8 +31,8 @@ with 5% derates.
 | Setup WNS after the clock tree | 0 | +0.354 ns | cts-02 |
 | Setup WNS at global route | 0 | -0.537 ns (missed) | grt-01 |
 | Hold WNS after the clock tree, slow and fast | 0 | +0.215 ns, +0.100 ns | cts-02 |
-| Clock skew, every sink | at most 0.6 ns | 0.344 ns (slow), 0.239 ns (fast) | cts-02, `make check-clock` |
-| Clock insertion delay | at most 3.0 ns | 2.465 ns (slow) | cts-02, `make check-clock` |
+| Clock skew, every sink | at most 0.6 ns | 0.430 ns at the tree (slow, fall edge); 0.781 ns after global route (missed) | cts-02, grt-01 |
+| Clock insertion delay | at most 3.0 ns | 2.465 ns at the tree; 3.160 ns after global route (missed) | cts-02, grt-01 |
 | Utilization at placement | 60% | 59.9% | place-01 |
 | Die area | under 7 mm2 | 5.30 mm2 (2,810 x 1,886 um, not frozen) | place-01 |
 | Synthesized cells | about 95,000 placed instances planned | 39,590 synthesized, 48,954 placed | place-01 |
@@ -51,10 +51,12 @@ the reference model and the twelve-run testbench, which passes in the
 sign-off bench check; mutants above their bars; constraints by mode; the
 flow through placement with scan flops and chains; the floorplan check;
 early sign-off on the placed design; the clock tree's skew and insertion
-targets; the four-state reset check and the scan shift simulation.
+targets at the tree stage only; the four-state reset check and the scan shift simulation.
 
-Open: setup at global route (-0.537 ns at the slow corner) and the
-congestion at the mouths of the inner channels next to the south band;
+Open: at global route the tree misses its skew and insertion targets
+(routed clock wires carry about 1.6 times the planned load), setup misses
+by 0.537 ns, and the inner channels overflow (9,605 tracks over the
+adjusted capacity);
 detailed routing, GDS and the full sign-off run; RTL freeze and the frozen
 outline; seven surviving mutants (ring copy handshake, status reset,
 free-map frame bits, merge stop) and the six counterexamples of the
