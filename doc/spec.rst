@@ -207,7 +207,11 @@ started (even and odd memories in parallel, at most 512 cycles).
 Intake tags each triangle, one edge after acceptance, with the inverse
 of the frame bit. A triangle whose tag equals the frame bit is appended
 before any line starts. The flush ends only when such a triangle has been
-appended, and a ``frame_start`` until then is dropped. If the merge
+appended, and a ``frame_start`` until then is dropped. Since
+``tri_ready`` rises one edge after the flush ends, a ``frame_start``
+sampled at the edge at which the flush ends is dropped too, so that a
+strobe is dropped exactly when ``tri_ready`` is still low at the next
+edge. If the merge
 takes the last marker in the cycle in which ``frame_start`` is sampled,
 the line counts as complete.
 

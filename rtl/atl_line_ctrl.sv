@@ -71,6 +71,8 @@ module atl_line_ctrl #(
   logic        skip_even;
   logic        flush_clear;
   logic        flush_issued;
+  logic        flush_tail;
+  logic        flushing_q;
   logic        line_done_q;
 
   logic        frame_accept;
@@ -81,6 +83,8 @@ module atl_line_ctrl #(
   logic        grant_now;
   logic        clear_last;
   logic        drained;
+  logic        flush_steps_done;
+  logic        append_pending;
   logic [9:0]  line_next;
   logic [8:0]  clear_from;
 
@@ -102,8 +106,10 @@ module atl_line_ctrl #(
   // Decisions
   // ==========================================================================
 
-  assign frame_accept = frame_start_q && !flushing;
-  assign frame_drop   = frame_start_q && flushing;
+  // tri_ready rises one edge after the flush ends, so a strobe sampled at
+  // that edge still falls inside the flush as the pins show it.
+  assign frame_accept = frame_start_q && !flushing && !flushing_q;
+  assign frame_drop   = frame_start_q && (flushing || flushing_q);
 
   // A strobe at the same edge as an accepted frame_start starts line 0.
   assign line_valid = line_start_q && (frame_accept || (frame_seen && !all_started));
@@ -116,9 +122,11 @@ module atl_line_ctrl #(
                    && !append_grant && !append_first && lanes_idle;
 
   // A triangle held across a frame_start belongs to the new frame and goes
-  // ahead of a held line start, so that line 0 sees it.
+  // ahead of a held line start, so that line 0 sees it. Its append is the
+  // last step of the flush (interface, Frame flush, step 4), so it is also
+  // granted in the flush's tail.
   assign grant_now = state == S_IDLE && !append_grant && append_req
-                  && !frame_start_q && !flushing && (append_first || !held);
+                  && (flush_tail || (!frame_start_q && !flushing && (append_first || !held)));
 
   // Word of the first line not started, (line_num + 1) / 2
   assign clear_from = line_num[9:1] + {8'd0, line_num[0]};
@@ -269,14 +277,29 @@ module atl_line_ctrl #(
   // is skipped when that line is odd, since the even line below it started.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flushing_q <= 1'b0;
+    end else begin
+      flushing_q <= flushing;
+    end
+  end
+
+  // The flush ends only after a triangle accepted before the strobe has
+  // been appended, so that a frame_start during that append is dropped.
+  assign flush_steps_done = (state == S_FLUSH && !flush_clear) || (state == S_CLEAR && clear_last && flush_issued);
+  assign append_pending   = append_first || append_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       flushing     <= 1'b0;
       flush_issued <= 1'b0;
       flush_clear  <= 1'b0;
+      flush_tail   <= 1'b0;
     end else if (frame_accept) begin
       flushing     <= 1'b1;
       flush_clear  <= !all_started;
-    end else if ((state == S_FLUSH && !flush_clear) || (state == S_CLEAR && clear_last && flush_issued)) begin
-      flushing     <= 1'b0;
+    end else if (flush_steps_done || flush_tail) begin
+      flushing     <= append_pending;
+      flush_tail   <= append_pending;
       flush_issued <= 1'b0;
     end else if (state == S_FLUSH) begin
       flush_issued <= 1'b1;

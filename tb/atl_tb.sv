@@ -156,6 +156,10 @@ module atl_tb;
   int          ignored_strobes;
   longint      line0_first_edge;
   int          first_span_worst;
+  bit          flush_end_by_ready;
+  bit          frame_deferred;
+  longint      frame_deferred_edge;
+  bit          frame_deferred_ready;
 
   // configuration as the ring holds it, and when the core must follow
   bit          ctrl_intake;
@@ -261,6 +265,7 @@ module atl_tb;
     accepted_total   = 0;
     ring_packets     = 0;
     line_ids         = 0;
+    flush_end_by_ready = 0;
     clear_core_state();
 
     ring_edge       = 0;
@@ -311,6 +316,7 @@ module atl_tb;
     span_pending      = 0;
     ready_deadline    = NEVER;
     line0_first_edge  = -1;
+    frame_deferred    = 0;
   endfunction
 
   // ------------------------------------------------------------
@@ -343,6 +349,7 @@ module atl_tb;
     check_span_handshake();
     check_tri_ready();
 
+    if (frame_deferred) judge_deferred_frame();
     if (tri_valid === 1'b1 && tri_ready === 1'b1) accept_triangle();
     if (span_valid === 1'b1 && span_ready === 1'b1) take_span();
     retire_lines();
@@ -469,7 +476,12 @@ module atl_tb;
 
   function automatic void frame_strobe();
     bit during;
-    int unstarted;
+    if (flush_end_by_ready && edge_count > flush_edge && edge_count <= flush_over_edge) begin
+      frame_deferred       = 1;
+      frame_deferred_edge  = edge_count;
+      frame_deferred_ready = (span_ready === 1'b1);
+      return;
+    end
     if (edge_count >= flush_edge + 2 && edge_count <= flush_sure_end) begin
       during = 1;
     end else if (edge_count <= flush_over_edge) begin
@@ -478,18 +490,35 @@ module atl_tb;
     end else begin
       during = 0;
     end
+    apply_frame(during, edge_count, span_ready === 1'b1);
+  endfunction
+
+  // A strobe that may meet the end of a flush is judged one edge later from
+  // tri_ready, which stays low until the flush ends: low at the next edge
+  // means the strobe met the flush and was dropped. Runs set this only
+  // while nothing but the flush can hold tri_ready low.
+  function automatic void judge_deferred_frame();
+    frame_deferred = 0;
+    apply_frame(tri_ready !== 1'b1, frame_deferred_edge, frame_deferred_ready);
+  endfunction
+
+  function automatic void apply_frame(bit during, longint strobe_edge, bit ready_at_strobe);
+    int unstarted;
     unstarted = model.frame_seen ? (LINES - 1 - model.last_line) : 0;
     if (!model.frame_strobe(during)) return;
 
     foreach (expected[i]) old_spans.push_back(expected[i]);
     expected.delete();
     lines.delete();
-    old_allowance    = 2;
+
+    // With span_ready high at the strobe the second output entry is empty,
+    // so only the span in the first can still leave
+    old_allowance    = ready_at_strobe ? 1 : 2;
     old_after_strobe = 0;
     waiting          = 0;
-    flush_edge       = edge_count;
-    flush_sure_end   = edge_count + 2 + unstarted / 4;
-    flush_over_edge  = edge_count + FLUSH_MAX + 1;
+    flush_edge       = strobe_edge;
+    flush_sure_end   = strobe_edge + 2 + unstarted / 4;
+    flush_over_edge  = strobe_edge + FLUSH_MAX + 1;
     idle_after_edge  = 0;
     line0_first_edge = -1;
   endfunction
@@ -501,11 +530,22 @@ module atl_tb;
     int          line;
     line_entry_t entry;
 
+    if (frame_deferred) begin
+      fail("bench: line_start with a frame_start not yet judged");
+      return;
+    end
+
+    // With no strobe held, a line_start whose line ahead may or may not be
+    // complete is taken as held: held or started at once, it gives the same
+    // spans and drops nothing
     busy = (lines.size() > 0 && lines[0].started && lines[0].remaining >= 3) ||
            (edge_count >= flush_edge && edge_count <= flush_sure_end);
     if (!busy && lines.size() > 0) begin
-      fail("bench: line_start while the line ahead may or may not be complete");
-      return;
+      if (model.held) begin
+        fail("bench: line_start while the line ahead may or may not be complete");
+        return;
+      end
+      busy = 1;
     end
 
     result = model.line_strobe(busy, spans, line);
@@ -1081,6 +1121,31 @@ module atl_tb;
       frame_go();
       wait_quiet();
       expect_counters();
+
+      stalled_line_starts(5);
+      stalled_line_starts(6);
+      stalled_line_starts(11);
+      expect_counters();
+    endtask
+
+    // span_ready low as each line starts, with more records active in every
+    // lane than its queue has credits, and released 50 cycles later
+    task stalled_line_starts(int per_lane);
+      phase = $sformatf("stalled line starts, %0d records a lane", per_lane);
+      run_lines(1);
+      wait_quiet();
+      feed_sized(LANES * per_lane, 0, 0, 3, 3);
+      wait_fed(20000, phase);
+      frame_go();
+      for (int line = 0; line < 4; line++) begin
+        wait_lines_done();
+        ready_hold_low = 1;
+        cycles(1);
+        pulse_line();
+        cycles(50);
+        ready_hold_low = 0;
+      end
+      wait_lines_done();
     endtask
 
     // ------------------------------------------------------------
@@ -1133,6 +1198,94 @@ module atl_tb;
       frame_flush_timed();
       wait_quiet();
       expect_counters();
+
+      one_record_lists();
+      frame_bits_mixed();
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    function automatic void expect_all_free(string where);
+      foreach (model.lane_live[k])
+        if (model.lane_live[k] != 0) fail($sformatf("bench: %0d records of lane %0d live at %s", model.lane_live[k], k, where));
+    endfunction
+
+    // Full lanes whose lists hold one record each on line 1 and two on line 0.
+    // The records that retire at each line's end are taken at once by the
+    // triangles waiting at intake, which link behind each other in bucket 0.
+    task one_record_lists();
+      int first_accepted;
+      phase = "one-record lists";
+      frame_go();
+      run_lines(8);
+      wait_quiet();
+      expect_all_free(phase);
+      first_accepted = accepted_total;
+      for (int i = 0; i < FULL_LOAD; i++) begin
+        if (i < LANES) feed.push_back(sized_triangle(0, 0));
+        else if (i < 2 * LANES) feed.push_back(sized_triangle(0, 1));
+        else feed.push_back(sized_triangle(4, 5 + $urandom_range(2)));
+      end
+      wait_fed(60000, phase);
+      for (int i = 0; i < 2 * LANES; i++) feed.push_back(sized_triangle(0, 2));
+      cycles(50);
+      if (accepted_total - first_accepted != FULL_LOAD) fail("triangle accepted into full lanes");
+
+      phase = "one-record lists retire";
+      frame_go();
+      run_lines(2);
+      wait_fed(20000, phase);
+      run_lines(2);
+      wait_lines_done();
+
+      phase = "reused records drawn";
+      frame_go();
+      run_lines(4);
+      wait_lines_done();
+    endtask
+
+    // Every lane full with old-frame and new-frame records side by side in
+    // every group of 64 indices, then an early frame_start in mid-line. The
+    // flush must free exactly the old half: the lanes then take a full half
+    // again, and the new half is still drawn.
+    task frame_bits_mixed();
+      phase = "mixed frames: old records";
+      frame_go();
+      run_lines(2);
+      wait_quiet();
+      expect_all_free(phase);
+      for (int i = 0; i < FULL_LOAD; i++)
+        feed.push_back(((i / LANES) % 2 == 1) ? sized_triangle(0, 1) : sized_triangle(0, 10 + $urandom_range(6)));
+      wait_fed(60000, phase);
+      frame_go();
+      run_lines(2);
+
+      phase = "mixed frames: new records";
+      feed_sized(FULL_LOAD / 2, 0, 1, 3, 6);
+      wait_fed(60000, phase);
+      cycles(50);
+      if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
+      run_lines(2);
+
+      phase = "mixed frames: early frame_start";
+      line_go();
+      wait_remaining(400);
+      pulse_frame();
+      pulse_line();
+      run_lines(1);
+
+      phase = "mixed frames: old half freed";
+      feed_sized(FULL_LOAD / 2, 0, 1, 1, 3);
+      wait_fed(60000, phase);
+      cycles(50);
+      if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
+      run_to_line(8);
+      wait_lines_done();
+
+      phase = "mixed frames: refilled half drawn";
+      frame_go();
+      run_lines(4);
+      wait_lines_done();
     endtask
 
     // ------------------------------------------------------------
@@ -1359,6 +1512,177 @@ module atl_tb;
       wait_quiet();
       if (model.frame_drops != 2) fail("bench: dropped frame_start strobes not seen as dropped");
       expect_counters();
+
+      merge_abort_sweep();
+      for (int offset = -1; offset <= 1; offset++) frame_bit_race(offset);
+      frames_without_lines();
+      second_frame_sweep();
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    // Early frame_start while the merge takes a span every cycle with
+    // span_ready high, at several points of a long line
+    task merge_abort_sweep();
+      int points[4];
+      points = '{280, 190, 101, 30};
+      foreach (points[i]) begin
+        phase = $sformatf("frame_start with %0d spans to come", points[i]);
+        run_lines(1);
+        wait_quiet();
+        feed_sized(300, 0, 0, 1, 2);
+        wait_fed(20000, phase);
+        frame_go();
+        wait_flush_over();
+        line_go();
+        feed_sized(30, 0, 0, 1, 1);
+        wait_remaining(points[i]);
+        pulse_frame();
+        pulse_line();
+        run_lines(2);
+        wait_fed(20000, phase);
+        wait_lines_done();
+      end
+      frame_go();
+      run_lines(3);
+      wait_lines_done();
+    endtask
+
+    // Lane 1 holds indices 0 to 191, so its free index is 192, the first of
+    // the fourth group of frame bits, when a triangle for lane 1 is accepted
+    // next to a frame_start. The triangles that follow reuse any record that
+    // the flush freed in error while it is still drawn.
+    task frame_bit_race(int offset);
+      int pad;
+      phase = $sformatf("frame bit of index 192, strobe offset %0d", offset);
+      frame_go();
+      run_lines(1);
+      wait_quiet();
+      expect_all_free(phase);
+      pad = (1 - model.next_lane + LANES) % LANES;
+      feed_sized(3 * 192 + pad, 0, 0, 2, 3);
+      wait_fed(20000, phase);
+      if (model.next_lane != 1) fail("bench: the strobe race does not meet lane 1");
+      frame_near_acceptance(offset);
+      feed_sized(30, 0, 0, 1, 2);
+      run_lines(4);
+      wait_fed(20000, phase);
+      wait_lines_done();
+      frame_go();
+      run_lines(3);
+      wait_lines_done();
+    endtask
+
+    // Two frame_start strobes with no line_start between them. The first
+    // flush leaves triangles in bucket 0, and the second must clear that
+    // bucket along with the records it names.
+    task frames_without_lines();
+      phase = "frames without lines";
+      run_lines(1);
+      wait_quiet();
+      feed_sized(6, 0, 0, 1, 2);
+      wait_fed(20000, phase);
+      wait_flush_over();
+      feeder_on = 0;
+      wait_ready(4000, phase);
+      tri_valid = 1;
+      tri_data  = sized_triangle(0, 1);
+      @(negedge clk);
+      tri_valid   = 0;
+      frame_start = 1;
+      @(negedge clk);
+      frame_start = 0;
+      feeder_on   = 1;
+      feed_sized(3, 0, 0, 1, 1);
+      wait_flush_over();
+      cycles(20);
+      frame_go();
+      feed_sized(9, 0, 1, 1, 2);
+      run_lines(3);
+      wait_fed(20000, phase);
+      wait_lines_done();
+      frame_go();
+      run_lines(3);
+      wait_lines_done();
+    endtask
+
+    // A triangle accepted one edge before a frame_start, then a second
+    // frame_start the given number of edges after the first. Gives whether
+    // the second was dropped and the offset at which tri_ready rose.
+    task frame_pair(int offset, output bit dropped, output int ready_offset);
+      longint first_edge;
+      int     drops;
+      wait_flush_over();
+      feeder_on = 0;
+      wait_ready(FLUSH_MAX + READY_AFTER_RST, phase);
+      tri_valid = 1;
+      tri_data  = sized_triangle(0, 0);
+      @(negedge clk);
+      if (last_accept_edge != edge_count) fail("bench: triangle ahead of the frame pair not accepted");
+      tri_valid    = 0;
+      drops        = model.frame_drops;
+      ready_offset = -1;
+
+      frame_start = 1;
+      @(negedge clk);
+      first_edge  = edge_count;
+      frame_start = (offset == 1);
+      for (int i = 2; i <= offset; i++) begin
+        @(negedge clk);
+        if (ready_offset < 0 && tri_ready === 1'b1) ready_offset = int'(edge_count - first_edge);
+        frame_start = (i == offset);
+      end
+      @(negedge clk);
+      frame_start = 0;
+      @(negedge clk);
+      dropped = (model.frame_drops != drops);
+      for (int i = 0; i < FLUSH_MAX && dropped && ready_offset < 0; i++) begin
+        if (tri_ready === 1'b1) ready_offset = int'(edge_count - first_edge);
+        else @(negedge clk);
+      end
+      feeder_on = 1;
+    endtask
+
+    // Second frame_start at every offset until tri_ready rises, first after
+    // rst_n, where every line counts as started and the flush clears nothing,
+    // then near the end of a flush that clears 1,023 lines. The triangle
+    // ahead of the pair is drawn on line 0 whenever the second is dropped.
+    task second_frame_sweep();
+      bit dropped;
+      int ready_offset;
+      int calibrated;
+      flush_end_by_ready = 1;
+
+      for (int offset = 1; offset < FLUSH_MAX; offset++) begin
+        phase = $sformatf("second frame_start at %0d after rst_n", offset);
+        core_reset_pulse();
+        frame_pair(offset, dropped, ready_offset);
+        run_lines(1);
+        wait_lines_done(3000);
+        ring_cycles(STATUS_AGE_RING + 2);
+        expect_reg(8'h14, model.frame_drops[7:0]);
+        if (!dropped) break;
+        if (offset == FLUSH_MAX - 1) fail("second frame_start dropped after the flush limit");
+      end
+
+      phase = "second frame_start, long flush";
+      frame_go();
+      run_lines(1);
+      frame_pair(1, dropped, calibrated);
+      run_lines(1);
+      wait_lines_done(3000);
+      if (!dropped || calibrated < 0) fail("second frame_start one edge after the first not dropped");
+      for (int offset = 2; offset < FLUSH_MAX && calibrated > 0; offset++) begin
+        if (offset > 3 && offset < calibrated - 10) offset = calibrated - 10;
+        phase = $sformatf("second frame_start at %0d of a long flush", offset);
+        frame_pair(offset, dropped, ready_offset);
+        run_lines(1);
+        wait_lines_done(3000);
+        if (!dropped) break;
+      end
+      ring_cycles(STATUS_AGE_RING + 2);
+      expect_reg(8'h14, model.frame_drops[7:0]);
+      flush_end_by_ready = 0;
     endtask
 
     // ------------------------------------------------------------
@@ -1421,6 +1745,65 @@ module atl_tb;
       run_lines(3);
       wait_quiet();
       expect_counters();
+
+      two_record_lists();
+      for (int left = 2; left >= 0; left--) append_at_line_end(left, 0);
+      for (int delay = 1; delay <= 3; delay++) append_at_line_end(0, delay);
+      wait_quiet();
+      expect_counters();
+    endtask
+
+    // Four triangles on line 0 put two records in one lane's bucket list and
+    // later in its active list. Four more on line 2 then meet the active lists.
+    task two_record_lists();
+      phase = "two-record lists";
+      run_lines(1);
+      wait_quiet();
+      feed_sized(4, 0, 0, 3, 3);
+      wait_fed(20000, phase);
+      frame_go();
+      run_lines(5);
+      wait_lines_done();
+
+      phase = "two-record lists meeting bucket lists";
+      feed_sized(4, 0, 0, 3, 3);
+      feed_sized(4, 2, 2, 3, 3);
+      wait_fed(20000, phase);
+      frame_go();
+      run_lines(5);
+      wait_lines_done();
+    endtask
+
+    // A triangle offered as line 0 completes, with line_start one cycle
+    // behind it, so that its append meets the start of line 1
+    task append_at_line_end(int left, int delay);
+      int first_accepted;
+      phase = $sformatf("append at the end of line 0, %0d spans left, %0d cycles after", left, delay);
+      run_lines(1);
+      wait_quiet();
+      feed_sized(24, 0, 0, 1, 1);
+      wait_fed(20000, phase);
+      frame_go();
+      wait_flush_over();
+      feeder_on = 0;
+      line_go();
+      wait_remaining(left);
+      cycles(delay);
+      first_accepted = accepted_total;
+      tri_valid = 1;
+      tri_data  = sized_triangle(0, 1);
+      @(negedge clk);
+      line_start = 1;
+      @(negedge clk);
+      line_start = 0;
+      for (int i = 0; i < 4000 && accepted_total == first_accepted; i++) @(negedge clk);
+      tri_valid = 0;
+      feeder_on = 1;
+      run_lines(2);
+      wait_lines_done();
+      frame_go();
+      run_lines(2);
+      wait_lines_done();
     endtask
 
     // ------------------------------------------------------------
@@ -1533,6 +1916,76 @@ module atl_tb;
       frame_go();
       run_lines(3);
       wait_quiet();
+      feed_gap_pct = 0;
+
+      // CTRL writes packed together
+      for (int gap = 0; gap <= 6; gap++) begin
+        ctrl_burst('{8'h00, 8'h01}, gap);
+        ctrl_burst('{8'h01, 8'h00}, gap);
+        ctrl_burst('{8'h00, 8'h01, 8'h00}, gap);
+        ctrl_burst('{8'h00, 8'h00, 8'h01}, gap);
+        ctrl_burst('{8'h01, 8'h00, 8'h01}, gap);
+      end
+
+      // CTRL writes next to rst_n
+      for (int start = 0; start <= 6; start++) begin
+        ctrl_near_core_reset(0, start);
+        ctrl_near_core_reset(1, start);
+      end
+      check_traffic("traffic after CTRL writes next to rst_n");
+    endtask
+
+    // CTRL writes back to back (gap 0) or with idle ring cycles between
+    // them, with the core idle. The core must end with the last value.
+    task ctrl_burst(logic [7:0] values[$], int gap);
+      bit last;
+      phase = $sformatf("CTRL burst of %0d writes, gap %0d", values.size(), gap);
+      last  = values[values.size() - 1][0];
+      foreach (values[i]) begin
+        ring_bytes('{8'h28, 8'h00, values[i]}, 0);
+        if (gap > 0) begin
+          @(negedge ring_clk);
+          ring_in_valid = 0;
+          ring_cycles(gap - 1);
+        end
+      end
+      if (gap == 0) begin
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+      end
+
+      if (last) begin
+        wait_ready_until(ctrl_write_time + CTRL_COPY_RING * RING_PERIOD + 2 * period, phase);
+      end else begin
+        ring_cycles(CTRL_COPY_RING + 20);
+        if (tri_ready !== 1'b0) fail("tri_ready high after INTAKE_EN was last written 0");
+      end
+      expect_reg(8'h00, {7'b0, last});
+      if (!last) ctrl_write_and_wait(1);
+    endtask
+
+    // A CTRL write whose packet starts the given number of ring cycles before
+    // a minimum-length rst_n, with the opposite value in CTRL ahead of it
+    task ctrl_near_core_reset(bit value, int start);
+      phase = $sformatf("CTRL %0d, rst_n %0d ring cycles into its packet", value, start);
+      ctrl_write_and_wait(!value);
+      fork
+        ring_write_reg(8'h00, {7'b0, value});
+        begin
+          repeat (start) @(posedge ring_clk);
+          #(period * 0.7 + start * 1.3);
+          core_reset_pulse();
+        end
+      join
+      // The data byte can land up to three ring cycles after the release
+      if (value) begin
+        wait_ready(READY_AFTER_RST + int'((3 + CTRL_COPY_RING) * RING_PERIOD / period), phase);
+      end else begin
+        cycles(READY_AFTER_RST + 100);
+        if (tri_ready !== 1'b0) fail("tri_ready high after INTAKE_EN was last written 0");
+        ctrl_write_and_wait(1);
+      end
+      expect_reg(8'h00, 8'h01);
     endtask
 
     // ------------------------------------------------------------
@@ -1630,6 +2083,57 @@ module atl_tb;
       wait_ready(READY_AFTER_RST + 10, phase);
       check_traffic("traffic after repeated rst_n");
       expect_counters();
+
+      status_across_core_reset(1);
+      status_across_core_reset(0);
+      check_traffic("traffic after status reads");
+      expect_counters();
+    endtask
+
+    // A frame that leaves every status register non-zero: lines started, a
+    // frame_start and a line_start dropped during the flush
+    task status_nonzero();
+      phase = "status before rst_n";
+      feed_sized(40, 0, 2, 4, 4);
+      wait_fed(20000, phase);
+      frame_go();
+      run_lines(3);
+      frame_go();
+      cycles(1);
+      pulse_frame();
+      pulse_line();
+      pulse_line();
+      run_lines(6);
+      wait_quiet();
+      if (model.line_drops == 0 || model.frame_drops == 0 || model.last_started == 0)
+        fail("bench: status registers not all non-zero before rst_n");
+      expect_counters();
+      expect_status(8'h0c, 8'h0b);
+    endtask
+
+    // Every status register once the core reset is older than the snapshot
+    // age: in a long reset and just after it, or after a minimum-length one
+    task expect_status_cleared();
+      for (int address = 8'h10; address <= 8'h15; address++) expect_reg(8'(address), 8'h00);
+    endtask
+
+    task status_across_core_reset(bit long_reset);
+      status_nonzero();
+      if (long_reset) begin
+        phase = "status during rst_n";
+        core_reset_assert();
+        ring_cycles(STATUS_AGE_RING + 1);
+        expect_status_cleared();
+        rst_n = 1;
+        phase = "status just after rst_n";
+        expect_status_cleared();
+      end else begin
+        phase = "status after a minimum rst_n";
+        core_reset_pulse();
+        ring_cycles(STATUS_AGE_RING - 3);
+        expect_status_cleared();
+      end
+      wait_ready(READY_AFTER_RST + 10, phase);
     endtask
 
     // ring_rst_n alone: the core keeps running and CTRL returns to 0x01 (DR-5).
