@@ -15,3 +15,10 @@ proc hooks::repair_design_options {} {
 proc hooks::clock_tree_options {max_skew} {
     return [list -max_skew $max_skew]
 }
+
+# Repair on extracted parasitics, with the changes routed in each round and
+# a round kept only where it gained.
+proc hooks::routed_repair {setup_margin hold_margin rules route_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
