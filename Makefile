@@ -8,6 +8,7 @@ BUILD := build/$(BLOCK)
 LOGS  := $(BUILD)/logs
 
 include tools/tools.mk
+include tools/equiv.mk
 
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
@@ -16,7 +17,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
 
 all: place check-floorplan
 
@@ -26,6 +27,8 @@ place:     $(BUILD)/place.def
 cts:       $(BUILD)/cts.def
 grt:       $(BUILD)/grt.def
 route:     $(BUILD)/route.def
+final:     $(BUILD)/final.def
+gds:       $(BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -87,7 +90,7 @@ $(BUILD)/grt.stamp: $(BUILD)/cts.def FORCE
 $(BUILD)/grt.odb $(BUILD)/grt.def &: $(BUILD)/grt.stamp
 	@mkdir -p $(LOGS)
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/grt.tcl > $(LOGS)/grt.log 2>&1 || { tail -20 $(LOGS)/grt.log; exit 1; }
-	@cat $(BUILD)/reports/grt.summary $(BUILD)/reports/grt.timing
+	@cat $(BUILD)/reports/grt.results $(BUILD)/reports/grt.timing
 
 $(BUILD)/route.stamp: $(BUILD)/grt.def FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/route.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
@@ -95,7 +98,29 @@ $(BUILD)/route.stamp: $(BUILD)/grt.def FORCE
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@mkdir -p $(LOGS)
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
-	@cat $(BUILD)/reports/route.results
+	@cat $(BUILD)/reports/route.timing
+
+$(BUILD)/final.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/final.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC) $(LAYOUT_HOOKS),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	@cat $(BUILD)/reports/final.results $(BUILD)/reports/final.timing
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY   := RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(MEMORY).lef
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(MEMORY).gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --top $(BLOCK) --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --out $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -120,8 +145,10 @@ test-check-floorplan:
 CLOCK_SCENES := func_slow func_fast shift_slow shift_fast
 MEMORIES     := 14
 
-check-clock: $(BUILD)/cts.def
-	python3 scripts/clock_report.py flow/$(BLOCK)/clock.tcl $(BUILD)/reports/cts $(MEMORIES) $(CLOCK_SCENES)
+CLOCK_STAGE  ?= final
+
+check-clock: $(BUILD)/$(CLOCK_STAGE).def
+	python3 scripts/clock_report.py flow/$(BLOCK)/clock.tcl $(BUILD)/reports/$(CLOCK_STAGE) $(MEMORIES) $(CLOCK_SCENES)
 
 # The report must refuse a tree over its limits, a memory off its flops'
 # leaves, and a scene whose report is missing or can't be read.
@@ -152,8 +179,9 @@ xcheck:
 
 # Scan shift through every chain of a stage's netlist, with the lengths of
 # the stage's chain report; a report with one length off must fail.
-SCAN_STAGE   ?= place
+SCAN_STAGE   ?= final
 SCAN_NETLIST  = $(BUILD)/$(SCAN_STAGE).v
+SCAN_CHAINS   = $(BUILD)/reports/place.chains
 scan_lengths  = $(shell awk 'NR > 1 { printf "+len%d=%d ", $$1, $$2 }' $(1))
 
 $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
@@ -161,16 +189,40 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 
 scan-check: $(SCAN_NETLIST)
 	@mkdir -p build/scan
-	@test -s $(BUILD)/reports/$(SCAN_STAGE).chains || { echo "no chain report for $(SCAN_STAGE)"; exit 1; }
-	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,$(BUILD)/reports/$(SCAN_STAGE).chains)) > build/scan/$(SCAN_STAGE).log 2>&1 || { tail -20 build/scan/$(SCAN_STAGE).log; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "no chain report $(SCAN_CHAINS)"; exit 1; }
+	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,$(SCAN_CHAINS))) > build/scan/$(SCAN_STAGE).log 2>&1 || { tail -20 build/scan/$(SCAN_STAGE).log; exit 1; }
 	@grep "SCAN PASS" build/scan/$(SCAN_STAGE).log
 	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,tests/cases/scan_chains_bad.txt)) > build/scan/bad.log 2>&1; then \
 	    echo "scan check passed a wrong chain length"; exit 1; fi
 	@grep -q "chain 3 cycle" build/scan/bad.log
 	@echo "scan check refused a wrong chain length"
 
+# TopMetal2 stays empty for the chip, with the kit's TM2.bR spacing measured;
+# a GDS with two close wide lines must fail for both reasons.
+check-tm2: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_tm2.py $< --top $(BLOCK)
+
+test-check-tm2:
+	@mkdir -p build/tm2
+	$(PYTHON_EXE) tests/tm2/make_bad.py build/tm2/bad.gds
+	@if $(PYTHON_EXE) scripts/check_tm2.py build/tm2/bad.gds --top $(BLOCK) > build/tm2/bad.log 2>&1; then \
+	    echo "check_tm2 passed a bad GDS"; exit 1; fi
+	@grep -q "FAIL TopMetal2" build/tm2/bad.log && grep -q "FAIL TM2.bR" build/tm2/bad.log || { cat build/tm2/bad.log; exit 1; }
+	@echo "check_tm2 refused the bad GDS for both reasons"
+
 early: $(BUILD)/place.def
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/place.def --out build/signoff-early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The layout's own checks, then the whole sign-off on the routed database.
+OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 xcheck scan-check
+
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
+	$(MAKE) $(OWN_CHECKS)
+	signoff run signoff/$(BLOCK).toml --out build/signoff
 
 # ------------------------------------------------------------------------------
 # Pictures and housekeeping

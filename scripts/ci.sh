@@ -32,12 +32,25 @@ step() {
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step function signoff run signoff/atl.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Full-size flow as far as it goes, with its own checks
-step flow make place cts
+# Full-size flow through detailed routing and the GDS
+step flow make final gds
+
+# The layout's sign-off checks: unconstrained endpoints, constraints that
+# match nothing, macros, supplies, opens, router violations and slack. A miss
+# passes only where signoff/pending lists it.
+step layout signoff run signoff/atl.toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff-layout
+
+# Equivalence of the routed netlist against the RTL
+step equiv make equiv NETLIST=build/atl/final.v
+step equiv_faults make test-equiv
+
+# Own checks, each with its bad input
 step floorplan make check-floorplan
 step floorplan_faults make test-check-floorplan
 step clock make check-clock
 step clock_faults make test-clock-report
+step tm2 make check-tm2
+step tm2_faults make test-check-tm2
 step early make early
 step xcheck make xcheck
 step scan make scan-check

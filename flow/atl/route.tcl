@@ -26,7 +26,10 @@ set route(antenna_margin) 10
 
 set route(bottom_layer)   Metal1
 set route(top_layer)      Metal5
-set route(time_limit_s)   5400
+set route(time_limit_s)   3600
+
+# Repair on extracted parasitics routes its changes within this time.
+set route(repair_time_limit_s) 1800
 
 # Decap cells break the kit's rule M1.b, so the rows are filled with plain
 # fill cells alone.

@@ -33,6 +33,9 @@ set kit(memory)    RM_IHPSG13_1P_512x64_c2_bm_bist
 set kit(tech_lef)  $kit(platform)/lef/sg13g2_tech.lef
 set kit(lefs)      [list $kit(platform)/lef/sg13g2_stdcell.lef $kit(platform)/lef/$kit(memory).lef]
 
+set kit(rc_rules)  $kit(platform)/rcx_patterns.rules
+set kit(gds)       [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit(sram)/gds/$kit(memory).gds]
+
 set kit(lib,slow)  [list $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit(sram)/lib/$kit(memory)_slow_1p08V_125C.lib]
 set kit(lib,typ)   [list $kit(platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib   $kit(sram)/lib/$kit(memory)_typ_1p20V_25C.lib]
 set kit(lib,fast)  [list $kit(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit(sram)/lib/$kit(memory)_fast_1p32V_m55C.lib]
@@ -80,8 +83,10 @@ set layers(pins_v)    Metal4
 set layers(track_x)   0.48
 set layers(track_y)   0.42
 
+# The channels' overflow at global route is vertical, so Metal2 keeps half
+# its tracks for the router (0.65 left 1,300 tracks over, 0.50 about 300).
 set layers(adjust) {
-    Metal2 0.65
+    Metal2 0.40
     Metal3 0.50
     Metal4 0.15
     Metal5 0.15
@@ -111,9 +116,13 @@ set macros(step_channel) 190.0
 set macros(south_band)   360.0
 set macros(top_margin)    10.0
 
-# Side and inner channels of the lane columns share the free width in this ratio.
-set macros(side_share)    152.0
-set macros(inner_share)   212.0
+# Side and inner channels of the lane columns share the free width in this
+# ratio. Channel widths follow from the wires that cross them: nothing crosses
+# the side channels, while grt-01 overflowed at the inner channels' mouths, so
+# the columns stand 15 um from the core's edges and the inner channels take
+# the rest (203 um each on this outline).
+set macros(side_share)     15.0
+set macros(inner_share)   203.0
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -129,5 +138,8 @@ set scan(port_buffer)   sg13g2_buf_2
 # Placement
 # ------------------------------------------------------------------------------
 
-set place(density)        0.68
+# Cells fill 36 % of the room that the memories leave. A target of 0.55,
+# with routability-driven spreading, keeps them out of dense heaps in the
+# channels (0.68 left 1,730 tracks over at global route).
+set place(density)        0.55
 set place(seed)           1

@@ -58,3 +58,27 @@ flow::save   grt
 flow::report grt
 flow::report_scenes grt
 flow::report_taps grt
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Overflow counts the tracks over the adjusted capacity, from the congestion
+# report of the last incremental route.
+set edges 0
+set overflow 0
+set handle [open $design(build)/reports/grt.congestion.rpt]
+foreach line [split [read $handle] \n] {
+    if {[regexp {congestion:(\d+)} $line -> excess]} {
+        incr edges
+        incr overflow $excess
+    }
+}
+close $handle
+set results [open $design(build)/reports/grt.results w]
+puts $results [format "%-16s %s"   stage          grt]
+puts $results [format "%-16s %d"   overflow_edges $edges]
+puts $results [format "%-16s %d"   overflow       $overflow]
+puts $results [format "%-16s %.3f" setup_wns_ns   [sta::worst_slack -max]]
+puts $results [format "%-16s %.3f" hold_wns_ns    [sta::worst_slack -min]]
+close $results

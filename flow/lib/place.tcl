@@ -18,7 +18,7 @@ flow::dont_use
 # First placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -timing_driven -routability_driven -density $place(density) -random_seed $place(seed)
 
 # ------------------------------------------------------------------------------
 # Scan chains
