@@ -1201,6 +1201,8 @@ module atl_tb;
 
       one_record_lists();
       frame_bits_mixed();
+      frame_bit_early_flush(-4);
+      frame_bit_early_flush(-3);
       wait_quiet();
       expect_counters();
     endtask
@@ -1368,11 +1370,12 @@ module atl_tb;
     // Run: early_frame
     // ------------------------------------------------------------
 
-    // A triangle on line 0 accepted one edge before (offset -1), at (0) or one
-    // edge after (+1) frame_start, with line_start at the edge after the strobe
-    task frame_near_acceptance(int offset);
+    // A triangle on line 0 accepted the given number of edges before (offset
+    // below 0), at (0) or one edge after (+1) frame_start, with line_start at
+    // the edge after the strobe
+    task frame_near_acceptance(int offset, int last = 2);
       record_t rec;
-      rec = sized_triangle(0, 2);
+      rec = sized_triangle(0, last);
       wait_flush_over();
       feeder_on = 0;
       wait_ready(4000, "before the strobe race");
@@ -1381,7 +1384,8 @@ module atl_tb;
         tri_valid = 1;
         tri_data  = rec;
         @(negedge clk);
-        tri_valid   = 0;
+        tri_valid = 0;
+        cycles(-offset - 1);
         frame_start = 1;
         @(negedge clk);
         frame_start = 0;
@@ -1515,6 +1519,7 @@ module atl_tb;
 
       merge_abort_sweep();
       for (int offset = -1; offset <= 1; offset++) frame_bit_race(offset);
+      frame_bit_early_flush(-2);
       frames_without_lines();
       second_frame_sweep();
       wait_quiet();
@@ -1570,6 +1575,40 @@ module atl_tb;
       wait_lines_done();
       frame_go();
       run_lines(3);
+      wait_lines_done();
+    endtask
+
+    // Lane 1 takes index 192 for a triangle accepted two to four edges before
+    // frame_start, so that its allocation lands on the strobe's first cycles.
+    // Lane 1 then takes indices 193 up for the next frame, and an early
+    // frame_start must free the old records by their frame bits and keep the
+    // new ones. The kept records are drawn, and the lanes take 1,536 again.
+    task frame_bit_early_flush(int offset);
+      phase = $sformatf("early flush of index 192, allocated at strobe offset %0d", offset);
+      frame_go();
+      run_lines(1);
+      wait_quiet();
+      expect_all_free(phase);
+      feed_sized(LANES * 192 + (1 - model.next_lane + LANES) % LANES, 0, 0, 20, 30);
+      wait_fed(20000, phase);
+      if (model.next_lane != 1) fail("bench: the strobe race does not meet lane 1");
+      frame_near_acceptance(offset, 25);
+      run_lines(1);
+      feed_sized(LANES * 64, 0, 0, 2, 3);
+      wait_fed(20000, phase);
+      wait_lines_done();
+
+      phase = $sformatf("early flush after index 192 at offset %0d", offset);
+      pulse_frame();
+      run_lines(4);
+      wait_lines_done();
+      expect_all_free(phase);
+      feed_sized(FULL_LOAD, 0, 0, 0, 1);
+      wait_fed(60000, phase);
+      cycles(50);
+      if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
+      frame_go();
+      run_lines(2);
       wait_lines_done();
     endtask
 
@@ -2075,6 +2114,13 @@ module atl_tb;
         check_traffic("traffic after INTAKE_EN");
       end
 
+      // CTRL written while rst_n is held low
+      for (int lead = 0; lead <= 4; lead += 2) begin
+        ctrl_in_long_reset(0, lead);
+        ctrl_in_long_reset(1, lead);
+      end
+      check_traffic("traffic after CTRL writes during rst_n");
+
       // rst_n during the bucket clear that follows rst_n
       phase = "rst_n during the bucket clear";
       core_reset_pulse();
@@ -2088,6 +2134,28 @@ module atl_tb;
       status_across_core_reset(0);
       check_traffic("traffic after status reads");
       expect_counters();
+    endtask
+
+    // rst_n held for longer than the copy time, with a CTRL write of the
+    // opposite value inside it whose data byte comes the given number of ring
+    // cycles before the release
+    task ctrl_in_long_reset(bit value, int lead);
+      phase = $sformatf("CTRL %0d written %0d ring cycles before a long rst_n ends", value, lead);
+      ctrl_write_and_wait(!value);
+      core_reset_assert();
+      ring_cycles(CTRL_COPY_RING + 5);
+      ring_write_reg(8'h00, {7'b0, value});
+      ring_cycles(lead);
+      #(period * 1.3);
+      rst_n = 1;
+      if (value) begin
+        wait_ready(READY_AFTER_RST + 10, phase);
+      end else begin
+        cycles(READY_AFTER_RST + 100);
+        if (tri_ready !== 1'b0) fail("tri_ready high after INTAKE_EN was last written 0");
+        ctrl_write_and_wait(1);
+      end
+      expect_reg(8'h00, 8'h01);
     endtask
 
     // A frame that leaves every status register non-zero: lines started, a
@@ -2171,11 +2239,50 @@ module atl_tb;
     endtask
 
     task test_ring_reset();
+      int staggers[5] = '{-4, -1, 0, 1, 4};
       ring_reset_case(2, 1, 1);
       ring_reset_case(1, 0, 0);
       ring_reset_case(2, 0, 1);
       ring_reset_case(3, 1, 0);
       expect_counters();
+
+      foreach (staggers[i]) begin
+        reset_inside_reset(0, staggers[i]);
+        reset_inside_reset(1, staggers[i]);
+      end
+      check_traffic("traffic after nested resets");
+      expect_counters();
+    endtask
+
+    // One reset held long with the other asserted inside it. The inner one
+    // ends the given number of ring cycles after the outer one (before it
+    // when negative). INTAKE_EN was 0, so tri_ready rising shows that the
+    // core has the reset value of CTRL.
+    task reset_inside_reset(bit ring_outer, int stagger);
+      phase = $sformatf("%s inside a long %s, released %0d ring cycles apart",
+                        ring_outer ? "rst_n" : "ring_rst_n", ring_outer ? "ring_rst_n" : "rst_n", stagger);
+      ctrl_write_and_wait(0);
+      if (ring_outer) ring_reset_assert();
+      else core_reset_assert();
+      ring_cycles(CTRL_COPY_RING + 5);
+      if (ring_outer) core_reset_assert();
+      else ring_reset_assert();
+      ring_cycles(4);
+      #(3.1);
+      if (stagger < 0) begin
+        if (ring_outer) rst_n = 1;
+        else ring_reset_release();
+        ring_cycles(-stagger);
+      end
+      if (ring_outer) ring_reset_release();
+      else rst_n = 1;
+      if (stagger >= 0) begin
+        ring_cycles(stagger);
+        if (ring_outer) rst_n = 1;
+        else ring_reset_release();
+      end
+      wait_ready(READY_AFTER_RST + 10, phase);
+      expect_reg(8'h00, 8'h01);
     endtask
 
     // Resets at the minimum length at every point of a CTRL transfer: fine
