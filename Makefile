@@ -17,7 +17,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
 
 all: place check-floorplan
 
@@ -142,7 +142,7 @@ test-check-floorplan:
 	@grep -q "unparsed" $(BUILD)/check_unparsed.log || { cat $(BUILD)/check_unparsed.log; exit 1; }
 	@echo "check_floorplan refused both bad inputs"
 
-CLOCK_SCENES := func_slow func_fast shift_slow shift_fast
+CLOCK_SCENES := func_slow func_typ func_fast shift_slow shift_typ shift_fast
 MEMORIES     := 14
 
 CLOCK_STAGE  ?= final
@@ -178,11 +178,13 @@ xcheck:
 	@echo "xcheck: controls known after reset, unknown without it"
 
 # Scan shift through every chain of a stage's netlist, with the lengths of
-# the stage's chain report; a report with one length off must fail.
+# the placement's chain report; the same lengths with chain 3 one flop
+# longer must fail.
 SCAN_STAGE   ?= final
 SCAN_NETLIST  = $(BUILD)/$(SCAN_STAGE).v
 SCAN_CHAINS   = $(BUILD)/reports/place.chains
 scan_lengths  = $(shell awk 'NR > 1 { printf "+len%d=%d ", $$1, $$2 }' $(1))
+scan_wrong    = $(shell awk 'NR > 1 { printf "+len%d=%d ", $$1, $$2 + ($$1 == 3) }' $(1))
 
 $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	BLOCK=$(BLOCK) STAGE=$* $(LAYOUT_RUN) scripts/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
@@ -192,10 +194,23 @@ scan-check: $(SCAN_NETLIST)
 	@test -s $(SCAN_CHAINS) || { echo "no chain report $(SCAN_CHAINS)"; exit 1; }
 	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,$(SCAN_CHAINS))) > build/scan/$(SCAN_STAGE).log 2>&1 || { tail -20 build/scan/$(SCAN_STAGE).log; exit 1; }
 	@grep "SCAN PASS" build/scan/$(SCAN_STAGE).log
-	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_lengths,tests/cases/scan_chains_bad.txt)) > build/scan/bad.log 2>&1; then \
+	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$(SCAN_NETLIST),atl_scan_tb,$(call scan_wrong,$(SCAN_CHAINS))) > build/scan/bad.log 2>&1; then \
 	    echo "scan check passed a wrong chain length"; exit 1; fi
 	@grep -q "chain 3 cycle" build/scan/bad.log
 	@echo "scan check refused a wrong chain length"
+
+# No hold delay on a path from a lane loop register to word 0's address; a
+# copy of the netlist with one delay cell put there must fail.
+check-loop-delay: $(BUILD)/final.v
+	python3 scripts/check_loop_delay.py $<
+
+test-check-loop-delay: $(BUILD)/final.v
+	@mkdir -p build/loop
+	python3 tests/loop/make_bad.py $< build/loop/bad.v
+	@if python3 scripts/check_loop_delay.py build/loop/bad.v > build/loop/bad.log 2>&1; then \
+	    echo "check_loop_delay passed a delay in the loop"; exit 1; fi
+	@grep -q "FAIL lane 0: .*bad_delay" build/loop/bad.log || { cat build/loop/bad.log; exit 1; }
+	@echo "check_loop_delay refused the delay in lane 0's loop"
 
 # TopMetal2 stays empty for the chip, with the kit's TM2.bR spacing measured;
 # a GDS with two close wide lines must fail for both reasons.
@@ -218,11 +233,14 @@ early: $(BUILD)/place.def
 # ------------------------------------------------------------------------------
 
 # The layout's own checks, then the whole sign-off on the routed database.
-OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 xcheck scan-check
+OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
+              check-loop-delay test-check-loop-delay xcheck scan-check equiv test-equiv
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
-	$(MAKE) $(OWN_CHECKS)
-	signoff run signoff/$(BLOCK).toml --out build/signoff
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(BLOCK).toml --out build/signoff-full || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures and housekeeping

@@ -49,6 +49,8 @@ step floorplan make check-floorplan
 step floorplan_faults make test-check-floorplan
 step clock make check-clock
 step clock_faults make test-clock-report
+step loop_delay make check-loop-delay
+step loop_delay_faults make test-check-loop-delay
 step tm2 make check-tm2
 step tm2_faults make test-check-tm2
 step early make early

@@ -45,6 +45,8 @@ set kit(tie_high)    {sg13g2_tiehi L_HI}
 set kit(tie_low)     {sg13g2_tielo L_LO}
 set kit(fill_cells)  {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set kit(clock_gate)  sg13g2_slgcp_1
+set kit(delay_cells) sg13g2_dlygate*
+set kit(plain_buffer) sg13g2_buf_2
 
 # Probe, hold-state and two-drive reset flops are barred as the platform does.
 # Latch clock gates are barred too, so the only gate is the wrapper's own.

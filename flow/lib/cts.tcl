@@ -49,24 +49,43 @@ clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
 # Memory taps
 # ------------------------------------------------------------------------------
 
+proc sinks_of {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+
 # Each memory joins the leaf of its output flops that has room under the
-# fanout limit and whose buffer lies nearest to the clock pin.
+# fanout limit and whose buffer lies nearest to the clock pin. A loop memory
+# joins the branch that feeds such a leaf instead, one buffer ahead of its
+# flops, so that the loop's short paths into its address meet the memory's
+# hold time without delay cells.
 dict for {name memory} $memories {
     lassign $memory inst flops
     set clock_pin [$inst findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set ahead [expr {[lsearch -exact [lmap lane $clock(loop_lanes) { string cat $lane . $clock(loop_memory) }] $name] >= 0}]
     set best ""
     foreach flop $flops {
         set net [[$flop findITerm CLK] getNet]
-        set sinks [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-        if {$sinks >= $clock(max_fanout)} continue
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        if {$ahead && [string match *_buf_* [[$driver getMaster] getName]]} {
+            foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+        }
+        if {[sinks_of $net] >= $clock(max_fanout)} continue
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
     }
     if {$best eq ""} { error "cts: every leaf of $name is full" }
     $clock_pin connect [lindex $best 0]
+    puts "cts: $name on [[lindex $best 0] getName]"
 }
 
 repair_clock_nets
@@ -85,6 +104,9 @@ flow::read_constraints
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+flow::hold_loop_nets $clock(loop_lanes) $clock(loop_memory) $clock(loop_pins) $clock(loop_registers) \
+    $kit(delay_cells) $kit(plain_buffer)
 
 estimate_parasitics -placement
 repair_timing -hold  -hold_margin  $clock(hold_margin)

@@ -9,7 +9,7 @@ source flow/lib/timing.tcl
 flow::begin final
 uplevel #0 [list source flow/$::flow::block/clock.tcl]
 uplevel #0 [list source flow/$::flow::block/route.tcl]
-flow::read_kit {slow fast}
+flow::read_kit {slow typ fast}
 flow::load route
 set ::clock_tree_built 1
 flow::read_constraints
