@@ -11,6 +11,15 @@ passed=0
 failed=0
 failures=""
 
+misses=0
+
+# An own check that signoff/pending lists as 'own:NAME' is a known miss: it
+# still runs and prints, and fails CI only once it passes, so that the row
+# is removed.
+listed() {
+    grep -q "^own:$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
 step() {
     local name=$1
     shift
@@ -18,8 +27,18 @@ step() {
     local start=$SECONDS
     echo "=== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed in $((SECONDS - start)) s"
+        if listed "$name"; then
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "--- $name passed in $((SECONDS - start)) s, but signoff/pending lists it as a miss"
+        else
+            passed=$((passed + 1))
+            echo "--- $name passed in $((SECONDS - start)) s"
+        fi
+    elif listed "$name"; then
+        misses=$((misses + 1))
+        echo "--- $name failed in $((SECONDS - start)) s, a miss listed in signoff/pending; last lines of $log:"
+        tail -8 "$log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
@@ -59,5 +78,5 @@ step scan make scan-check
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed, $misses listed misses"
 [ "$failed" -eq 0 ]
