@@ -46,7 +46,9 @@ Testbench runs are named by their ``+test`` plusarg.
      - serious
      - Corrected memory table. Hold is repaired at both corners with
        delay ahead of each select, never inside the loop.
-     - Hold reports of the first full pass at both corners
+     - Hold at the slow, typical and fast corners in run route-02c and
+       the sign-off slack check; ``make check-loop-delay`` on the routed
+       netlist (no delay cell on a loop path)
    * - DR-4
      - An early ``frame_start`` left the old frame to finish silently
        over hundreds of line periods.

@@ -297,8 +297,11 @@ Bucket memories, R0    1,659 to 1,850    Above lanes 0 and 2, pins south
 
 The three lane columns are 784.48 um wide. The width left over
 (436.6 um) is shared by the two side channels and the two inner channels
-in the ratio 152 to 212, which gives 91 um at each side and 127 um
-between columns. Every macro has a 5 um halo, and back-to-back pairs
+in the ratio 15 to 203, which gives 15 um at each side and 203 um
+between columns. Nothing crosses the side channels, while the inner
+channels carry the clock trunk, the intake writes and the words that
+cross to the merge; with 91 and 127 um the inner channels overflowed at
+global route (run grt-01). Every macro has a 5 um halo, and back-to-back pairs
 (words 0 and 1, words 2 and 3) stand 10 um apart, because the memory's
 Metal2 obstruction reaches within 0.03 um of its edge.
 
@@ -343,7 +346,11 @@ runs along the south band and up the two inner channels, never around a
 macro row, for an insertion delay of at most 3.0 ns and a skew of at most
 0.6 ns over every sink, memory clock pins included. Each memory hangs on
 the leaf of the flops that capture its outputs, and may be tapped up to
-0.4 ns ahead of them. Leaves drive at most 8 sinks.
+0.4 ns ahead of them. Word 0 of each lane hangs on the branch that feeds
+such a leaf, one buffer ahead of its flops, because the lane loop's
+short paths into its address (a read register and the select) must meet
+the memory's hold time without delay cells. Leaves drive at most 8
+sinks.
 
 10.3 Budgets
 ------------
