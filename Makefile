@@ -101,11 +101,12 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	@cat $(BUILD)/reports/route.timing
 
 $(BUILD)/final.stamp: $(BUILD)/route.def FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/final.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC) $(LAYOUT_HOOKS),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/final.tcl flow/lib/report.tcl scripts/scale_spef.py $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC) $(LAYOUT_HOOKS),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.stamp
 	@mkdir -p $(LOGS)
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
 	@cat $(BUILD)/reports/final.results $(BUILD)/reports/final.timing
 
 # ------------------------------------------------------------------------------

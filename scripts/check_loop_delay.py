@@ -12,7 +12,7 @@ from collections import defaultdict
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SEQUENTIAL  = re.compile(r"sg13g2_(s?df|dlh|dll|slgcp|lgcp)|RM_IHPSG13")
 DELAY       = re.compile(r"sg13g2_dlygate")
-LOOP_REGISTERS = ("u_word_0.dout", "u_list.cand_", "u_list.held_", "u_list.bucket_", "u_list.act_",
+LOOP_REGISTERS = ("u_word_0.dout", "u_list.cand_", "u_list.held_", "u_list.bucket_pending", "u_list.act_",
                   "u_list.walking", "u_list.loop_phase", "u_list.start", "u_list.single", "u_list.credits")
 
 parser = argparse.ArgumentParser()
@@ -98,9 +98,9 @@ for lane in range(args.lanes):
         continue
 
     # Loop registers of the specification's lane loop: word 0 registered at
-    # the pins, the candidate, the held head, the bucket head and the walk's
-    # control. Write-back and intake addresses are branches ahead of the
-    # select, where hold delay belongs.
+    # the pins, the candidate, the held head and the walk's control. The
+    # bucket head's index (written at a line start), write-back and intake
+    # addresses are branches ahead of the select, where hold delay belongs.
     prefixes = tuple(f"u_lane_{lane}.{name}" for name in LOOP_REGISTERS)
     registers = [cell for cell, master in masters.items()
                  if cell.startswith(prefixes) and SEQUENTIAL.match(master) and not master.startswith("RM_")]

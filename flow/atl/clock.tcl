@@ -29,11 +29,12 @@ set clock(hold_margin)   0.1
 set clock(setup_margin)  0.0
 
 # Word 0 of each lane takes its read address from the lane loop. The loop
-# registers are word 0's read registers, the candidate, the held head, the
-# bucket head and the walk's control. No hold delay may go on a path from
+# registers are word 0's read registers, the candidate, the held head and
+# the walk's control. The bucket head's index is written only at a line
+# start, so its branch lies ahead of the select like the write addresses. No hold delay may go on a path from
 # them to the address pins, and the memory is clocked one buffer ahead of
 # its flops so that those paths meet hold without it.
 set clock(loop_lanes)     {u_lane_0 u_lane_1 u_lane_2}
 set clock(loop_memory)    u_word_0.u_macro
 set clock(loop_pins)      A_ADDR*
-set clock(loop_registers) {u_word_0.dout u_list.cand_ u_list.held_ u_list.bucket_ u_list.act_ u_list.walking u_list.loop_phase u_list.start u_list.single u_list.credits}
+set clock(loop_registers) {u_word_0.dout u_list.cand_ u_list.held_ u_list.bucket_pending u_list.act_ u_list.walking u_list.loop_phase u_list.start u_list.single u_list.credits}

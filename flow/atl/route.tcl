@@ -13,6 +13,14 @@ set route(congestion_iterations) 50
 # better again once extracted, so repair here aims only at zero.
 set route(setup_margin)   0.0
 
+# The final repair takes late data 8 % slower and early data 3 % faster
+# than the nominal extraction gives, for the wire capacitance that sign-off
+# adds at the slow corner (12 %, on the wire part of each delay) and takes
+# off at the fast one. A merge path read +0.31 ns nominal and -0.27 ns at
+# sign-off, 8.3 % more data delay (run route-02c).
+set route(late_factor)    1.08
+set route(early_factor)   0.97
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------

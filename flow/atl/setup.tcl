@@ -34,6 +34,12 @@ set kit(tech_lef)  $kit(platform)/lef/sg13g2_tech.lef
 set kit(lefs)      [list $kit(platform)/lef/sg13g2_stdcell.lef $kit(platform)/lef/$kit(memory).lef]
 
 set kit(rc_rules)  $kit(platform)/rcx_patterns.rules
+
+# The rules are nominal. Sign-off takes wire capacitance 12 % higher at the
+# slow corner and 12 % lower at the fast one.
+set kit(wire_cap,slow)  1.12
+set kit(wire_cap,typ)   1.00
+set kit(wire_cap,fast)  0.88
 set kit(gds)       [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit(sram)/gds/$kit(memory).gds]
 
 set kit(lib,slow)  [list $kit(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit(sram)/lib/$kit(memory)_slow_1p08V_125C.lib]

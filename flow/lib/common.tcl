@@ -39,13 +39,15 @@ proc flow::read_kit {corners} {
     }
 }
 
-# Every mode's own SDC, as sign-off reads it, in one scene for each corner.
-proc flow::read_constraints {} {
+# Every mode's own SDC, as sign-off reads it, in one scene for each corner,
+# with the parasitics that read_spef named after the corner, if given.
+proc flow::read_constraints {{parasitics 0}} {
     global design kit
     foreach mode $design(modes) { read_sdc -mode $mode $design(sdc,$mode) }
     foreach mode $design(modes) {
         foreach corner $::flow::corners {
-            define_scene ${mode}_$corner -mode $mode -liberty $kit(lib,$corner)
+            set spef [expr {$parasitics ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $kit(lib,$corner) {*}$spef
         }
     }
 }

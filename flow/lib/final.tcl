@@ -24,10 +24,15 @@ flow::dont_use
 # ------------------------------------------------------------------------------
 
 # Each round repairs setup, hold and limits on extracted wires, routes the
-# changes and keeps the round only if it gained.
+# changes and keeps the round only if it gained. Data delays are taken late
+# and early by the factors that stand for the wire capacitance that
+# sign-off adds at the slow corner and takes off at the fast one.
+flow::hook data_factors $route(late_factor) $route(early_factor)
 flow::hook routed_repair $route(setup_margin) $clock(hold_margin) $kit(rc_rules) \
     [list -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
         -droute_time_limit $route(repair_time_limit_s)]
+
+flow::hook data_factors_off
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -50,24 +55,17 @@ flow::save final
 write_verilog $design(build)/final.v
 
 # ------------------------------------------------------------------------------
-# Reports on extracted parasitics
+# Nominal parasitics
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $kit(rc_rules)
 write_spef $design(build)/final.spef
-flow::report final
-flow::report_scenes final
-flow::report_taps final
 
 set violations 0
 set handle [open $design(build)/reports/final.drc]
 foreach line [split [read $handle] \n] { if {[string match "*violation type*" $line]} { incr violations } }
 close $handle
-set results [open $design(build)/reports/final.results w]
-puts $results [format "%-16s %s"   stage          final]
-puts $results [format "%-16s %d"   drc_violations $violations]
-puts $results [format "%-16s %d"   antenna_nets   $antennas]
-puts $results [format "%-16s %.3f" setup_wns_ns   [sta::worst_slack -max]]
-puts $results [format "%-16s %.3f" hold_wns_ns    [sta::worst_slack -min]]
-close $results
-puts [exec cat $design(build)/reports/final.results]
+set checks [open $design(build)/reports/final.checks w]
+puts $checks [format "%-16s %d" drc_violations $violations]
+puts $checks [format "%-16s %d" antenna_nets   $antennas]
+close $checks

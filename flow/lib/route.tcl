@@ -34,5 +34,7 @@ flow::save route
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $kit(rc_rules)
+write_spef $design(build)/route.spef
+read_spef $design(build)/route.spef
 flow::report route
 flow::report_scenes route
