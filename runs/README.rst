@@ -67,3 +67,43 @@ are given once the stage that measures them has run.
      - not run
      - 1.131
      - grt_01.rst
+   * - grt-02e
+     - d5662c0
+     - global route
+     - +0.331
+     - 0
+     - +0.100 (fast)
+     - 30 tracks
+     - \-
+     - 1.135
+     - grt_02.rst
+   * - route-01
+     - d5662c0
+     - detailed route, final repair, fill, GDS, sign-off
+     - +0.254
+     - 0
+     - +0.101 (fast)
+     - 30 tracks
+     - 0
+     - 1.135
+     - route_01.rst
+   * - route-02c
+     - d5e50ce
+     - detailed route, final repair, fill, GDS, sign-off without DRC
+     - +0.263 (flow), -0.266 (sign-off)
+     - 0 (flow)
+     - +0.012 (flow, fast), -0.0005 (sign-off, fast)
+     - 53 tracks
+     - 0
+     - 1.131
+     - route_02.rst
+   * - route-03
+     - 4c78b65
+     - detailed route, final repair, fill, GDS, full sign-off
+     - +0.095 (flow), +0.144 (sign-off)
+     - 0
+     - +0.003 (flow, fast), +0.0017 (sign-off)
+     - 53 tracks
+     - 0
+     - 1.131
+     - route_03.rst, signoff_01.rst

@@ -36,7 +36,7 @@ flow::report_taps final
 
 set results [open $design(build)/reports/final.results w]
 puts $results [format "%-16s %s" stage final]
-puts -nonewline $results [exec cat $design(build)/reports/final.checks]
+puts $results [exec cat $design(build)/reports/final.checks]
 puts $results [format "%-16s %.3f" setup_wns_ns [sta::worst_slack -max]]
 puts $results [format "%-16s %.3f" hold_wns_ns  [sta::worst_slack -min]]
 close $results
