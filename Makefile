@@ -17,7 +17,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan early ci xcheck scan-check image versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan early ci xcheck scan-check image doc-image versions clean FORCE
 
 all: place check-floorplan
 
@@ -250,6 +250,11 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 STAGE ?= place
 image: $(BUILD)/$(STAGE).def
 	BLOCK=$(BLOCK) STAGE=$(STAGE) IMAGE=$(CURDIR)/$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen openroad -exit flow/lib/image.tcl > $(LOGS)/image.log 2>&1
+
+# The routed picture of the README, reduced for the repository.
+doc-image:
+	$(MAKE) image STAGE=final
+	convert $(BUILD)/final.png -resize 900x -colors 64 doc/images/atl_route.png
 
 versions:
 	@echo "$(SYNTHESIS_VERSION)"
