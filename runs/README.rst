@@ -7,7 +7,10 @@
 Runs
 ==========
 
-Every run that decided something is listed below, with its record.
+Every run that decided something is listed below, with its record. The
+file signoff.csv is generated: ``signoff run signoff/atl.toml --record``
+writes the main figures of a full sign-off run into it (signoff-01 on
+route-03), and later runs compare against it.
 Slack is at the slow corner (1.08 V, 125 C) in the func mode, with 5%
 derates and 0.25 ns of setup uncertainty. Timing before the clock tree
 uses ideal clocks and placement parasitics. Area is the standard-cell
