@@ -21,16 +21,13 @@ longer meets its limits.
 =============
 
 The last route leaves 9,605 tracks over the adjusted capacity on 4,054
-gcell regions, none over the full capacity (GRT-9010, "all have free
-tracks"). Nearly all of it lies in the two inner channels (x 800 to
+gcell regions, none over the full capacity (the router reports free
+tracks on each). Nearly all of it lies in the two inner channels (x 800 to
 1,000 um and 1,800 to 2,000 um) and between y 300 and 800 um, at the
 pin edges of words 2 and 3 and in the south band under them.
 
-.. code-block:: text
-
-   violation type: Horizontal congestion
-   comment: capacity:21 usage:32 congestion:11
-   bbox = (878.4000, 367.2000) - (885.6000, 374.4000)
+The worst gcell, at (878, 367) um beside word 3 of lane 0, carries 32
+horizontal wires on a capacity of 21.
 
 The picture of the placed cells shows both inner channels filled over
 their whole height, with the word 3 read data, the stepper's edge words
@@ -88,7 +85,7 @@ Three changes were tried on copies and taken back:
 - Clock wires on Metal4 and Metal5 with buf_8 and buf_16 only gave a
   shorter tree at placement (2.26 ns, skew 0.36 ns), but 3.22 ns and
   1.09 ns on the global routes.
-- Evening out the tree on the global routes (repair_clock_tree with a
+- Evening out the tree on the global routes (the router's tree repair with a
   skew of 0.4 ns) changed 80 clock cells, made the skew 1.42 ns and was
   undone by the tool itself.
 - A second round of design and setup repair after the incremental route

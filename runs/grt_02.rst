@@ -84,11 +84,8 @@ rebuffer cells driving 0.44 pF; neither was kept.
 The settings of grt-02e were kept. Its route leaves 30 tracks over the
 adjusted capacity on 26 gcell edges, every one at a corner where a lane
 column meets an inner channel (x about 806, 1,008, 1,800 and 2,008 um).
-No edge is over its full capacity:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 30 tracks; all have free tracks.
+The router reports free tracks on every one of them, so no edge is over
+its full capacity.
 
 A trial detailed route of this database, cut at 150 s, finished in 25 s
 of routing with no violation left and its antennas mended, so the flow's
