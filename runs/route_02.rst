@@ -69,7 +69,7 @@ database.
      - +0.078 / +0.012
      - 0.620
    * - route-02d
-     - tree built to -max_skew 0.35
+     - tree built to a skew target of 0.35 ns
      - identical to route-02c
      - identical
      - identical
