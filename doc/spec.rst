@@ -269,11 +269,14 @@ clears, write-back data) and never inside the lane loop.
 9.1 Outline
 -----------
 
-The core is sized from the placed area of the trial netlist at 60%
-utilization and a 3:2 aspect. Placement run place-01 gave 1.015 mm2 of
-cells and 2.101 mm2 of memories, so the core is 2,790 x 1,860 um
-(5.19 mm2) inside a 10 um margin, and the die is 2,810 x 1,886 um
-(5.30 mm2), under the 7 mm2 limit. The outline is fixed at RTL freeze.
+The core is sized from the placed area at 60% utilization and a 3:2
+aspect. Placement gave 1.015 mm2 of cells (1.018 mm2 on the frozen RTL)
+and 2.101 mm2 of memories, so the core is 2,790 x 1,860 um, 2,790.2 x
+1,863.5 um (5.20 mm2) on the sites and rows, inside a 10 um margin. The
+die is 2,810.4 x 1,886.2 um (5.30 mm2), under the 7 mm2 limit. The
+outline was fixed with the RTL freeze at commit 9a21c0e. The clock tree
+and repairs add 11% of cell area, so the routed design fills 62.2% of
+the core.
 
 9.2 Regions
 -----------
