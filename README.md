@@ -7,60 +7,111 @@ and emits one 224-bit span per covered line in submission order, for a
 1280 x 1024 display at 60 Hz with four anti-aliasing sub-rows. It is one
 flat block, `atl`, on IHP SG13G2 at 125 MHz with 14 SRAM macros.
 
-![Placed design](doc/images/atl_place.png)
+![Routed design](doc/images/atl_route.png)
 
-The picture shows run place-01: the 12 record memories in three lane
-columns, the two bucket memories at the top, and the standard cells.
+The picture (drawn by OpenROAD with `make doc-image`) shows run
+route-03: the 12 record memories in three lane columns with the two
+inner channels between them, the two bucket memories at the top, and the
+routing, mostly on Metal5 across the bands.
 
-**Status: not signed off.** The design is placed, with a clock tree that
-meets its targets and a first global route. Detailed routing, GDS and the
-full sign-off run have not been done yet.
+**Status: not signed off.** The design is routed, merged to GDS and
+through a full sign-off run in both modes at the slow, typical and fast
+corners. Run signoff-01 passed 28 checks and failed one, the slew of a
+single reset pin at the slow corner (2.518 ns against 2.507 ns), which
+signoff/pending now lists. With that row, `make signoff` (run signoff-02)
+ends in SIGNOFF OPEN with 29 checks passed. The own clock check misses
+its skew limit by 0.029 ns, also listed.
+
+## RTL freeze
+
+The RTL was frozen at commit 9a21c0e, the last commit that changed a file
+under `rtl/`. From there on every RTL change needs a reason from a report,
+a review or a failing test, given in its commit. The outline is derived
+from the placed area at 60% utilization and a 3:2 aspect (1.018 mm2 of
+cells and 2.101 mm2 of memories at placement) and is fixed with the
+freeze:
+
+| Figure | Value |
+|---|---|
+| Core | 2,790.2 x 1,863.5 um (5.200 mm2) |
+| Die | 2,810.4 x 1,886.2 um (5.301 mm2) |
+| Utilization at placement / after routing | 60.0% / 62.2% |
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of commit
-acf6ba5 (unchanged since), with the flow of commit b013aa9 for cts-02 and
-grt-01. Timing is at the slow corner (1.08 V, 125 C) in the func mode,
-with 5% derates.
+Figures come from the runs named in the last column. The layout figures
+are from run route-03, the flow of commit 4c78b65 (tool files of commit
+a08f1c8) on the RTL of commit 9a21c0e; "sign-off" is the full run
+recorded in runs/signoff_01.rst on that database (signoff-01). Flow
+timing reads the extraction scaled to each corner's wire load, as
+sign-off does, with 5% derates; it is the func mode unless the row says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | bench `+test=workload` |
+| Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | bench `+test=workload`, signoff-01 |
 | First span after `line_start` | at most 40 cycles | 19 cycles | bench, all runs |
-| Setup WNS at placement | -0.40 ns or better | +0.469 ns | place-01 |
-| Setup WNS after the clock tree | 0 | +0.354 ns | cts-02 |
-| Setup WNS at global route | 0 | -0.537 ns (missed) | grt-01 |
-| Hold WNS after the clock tree, slow and fast | 0 | +0.215 ns, +0.100 ns | cts-02 |
-| Clock skew, every sink | at most 0.6 ns | 0.430 ns at the tree (slow, fall edge); 0.781 ns after global route (missed) | cts-02, grt-01 |
-| Clock insertion delay | at most 3.0 ns | 2.465 ns at the tree; 3.160 ns after global route (missed) | cts-02, grt-01 |
-| Utilization at placement | 60% | 59.9% | place-01 |
-| Die area | under 7 mm2 | 5.30 mm2 (2,810 x 1,886 um, not frozen) | place-01 |
-| Synthesized cells | about 95,000 placed instances planned | 39,590 synthesized, 48,954 placed | place-01 |
-| Static IR drop | 3% per rail | not measured | - |
-| DRC, LVS | clean | not run | - |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | sign-off coverage |
-| Scan shift through all 17 chains | every chain returns its pattern | pass on the placed netlist | `make scan-check` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants |
-| Early sign-off on the placed design | pass | PARTIAL (4 passed, none failed) | `make early` |
+| Setup WNS, slow / typical / fast | 0 or better | +0.095 / +2.020 / +2.488 ns (flow); +0.144 / +1.994 / +2.465 ns (sign-off) | route-03, signoff-01 |
+| Setup WNS, shift mode, slow | 0 or better | +1.842 ns | route-03 |
+| Hold WNS, slow / typical / fast (both modes) | 0 or better | +0.099 / +0.045 / +0.003 ns (flow); +0.091 / +0.040 / +0.0017 ns (sign-off) | route-03, signoff-01 |
+| Clock insertion delay, every sink | at most 3.0 ns | 2.502 ns slow, 1.611 ns typical, 1.111 ns fast | route-03, `make check-clock` |
+| Clock skew, every sink | at most 0.6 ns | 0.629 ns slow (missed by 0.029 ns), 0.423 ns typical, 0.308 ns fast | route-03, `make check-clock` |
+| Memory clock lead over its flops | at most 0.4 ns | word 0: 0.17 to 0.21 ns; others within 0.04 ns | route-03, `make check-clock` |
+| Hold delay inside a lane loop | none | none | route-03, `make check-loop-delay` |
+| Global route overflow | none before detailed routing | 53 tracks over the adjusted capacity on 50 gcell edges, none over the full capacity | route-03 |
+| Router violations, antenna nets | 0 | 0, 0 | route-03, signoff-01 |
+| DRC, LVS | clean | DRC 0 (density left unchecked by sign-off; no metal fill is placed), LVS clean (memories as black boxes) | signoff-01 |
+| Static IR drop | at most 3% per rail | 0.04% (0.48 mV), with ideal supplies on the TopMetal1 pins | signoff-01 |
+| Power, workload | not specified | 49.6 mW, 16.8 mW of it in the memories | signoff-01 |
+| Utilization | 60% at placement | 60.0% at placement, 62.2% routed | route-03 |
+| Die area | under 7 mm2 | 5.301 mm2 (2,810.4 x 1,886.2 um) | route-03 |
+| Cells | about 95,000 placed instances planned | 39,688 synthesized, 49,182 placed, 57,879 routed (fill aside) | route-03 |
+| Scan | about 16 chains on `clk` within 5%, one on `ring_clk` | 16 chains of 669 to 670 flops, one of 70; all 17 shift their pattern on the routed netlist | route-03, `make scan-check` |
+| TopMetal2 | empty | empty, no TM2.bR pair | route-03, `make check-tm2` |
+| Equivalence, routed netlist against the RTL | proven | proven (scan and test mode held at 0) | `make equiv` |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | signoff-01 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff-01 |
 
 ## Closed and open
 
-Closed: the specification (doc/), the review record, the protocol models,
-the RTL at full size,
-the reference model and the twelve-run testbench, which passes in the
-sign-off bench check; mutants above their bars; constraints by mode; the
-flow through placement with scan flops and chains; the floorplan check;
-early sign-off on the placed design; the clock tree's skew and insertion
-targets at the tree stage only; the four-state reset check and the scan shift simulation.
+Closed: the specification (doc/), the review record, the protocol
+models, the RTL at full size (frozen), the reference model and the
+twelve-run testbench with the cases of every protocol-model
+counterexample, coverage and mutants above their bars; constraints by
+mode; the flow from synthesis through scan stitching, clock tree, global
+and detailed routing, repair on extracted wires, fill and the GDS merge;
+hold repaired at both corners with no delay inside the lane loops; the
+full sign-off run in both modes at three corners; the own checks and
+their bad inputs; CI through detailed routing, the layout's sign-off
+checks and equivalence.
 
-Open: at global route the tree misses its skew and insertion targets
-(routed clock wires carry about 1.6 times the planned load), setup misses
-by 0.537 ns, and the inner channels overflow (9,605 tracks over the
-adjusted capacity);
-detailed routing, GDS and the full sign-off run; RTL freeze and the frozen
-outline; seven surviving mutants (ring copy handshake, status reset,
-free-map frame bits, merge stop) and the six counterexamples of the
-protocol models, which still need their directed bench cases.
+Open, each listed with its figure:
+
+- Clock skew 0.629 ns at the slow corner on rising edges, 0.029 ns over
+  the limit (signoff/pending, `own:clock`). The loop memories are clocked
+  0.17 to 0.21 ns ahead of their flops for hold, and the tree's gated
+  branches arrive up to 0.63 ns after them (runs/route_02.rst,
+  runs/route_03.rst).
+- Global route leaves 53 tracks over the adjusted capacity at the corners
+  of the lane columns, none over the full capacity; detailed routing
+  closes them with no violation (runs/grt_02.rst).
+- Hold at the fast corner is met by 1.7 ps (sign-off) on lane 0's word 0,
+  the loop memory with the least lead.
+- Three mutants survive, each with a case aimed at it: the ring's
+  configuration request dropped after one ring cycle (survivor 3), one
+  frame-bit group of lane 1 clocked from the inverted allocation
+  (survivor 92), and one stepper stage's gated clock inverted (survivor
+  25); no port shows them in a zero-delay simulation at the specified
+  clocks.
+- The locked planned size (190,000 cells) is about twice the
+  requirement's estimate of 95,000 placed instances; nothing fails on it.
+- One reset pin, `u_line_ctrl.u_bucket_odd.dout[2]` RESET_B, has a slew
+  of 2.518 ns at the slow corner against the library's 2.507 ns in both
+  modes (signoff/pending, `atl:electrical`). The flow repairs limits at
+  the nominal wire load, 12% under sign-off's slow corner.
+- DRC did not check density, and no metal fill is placed.
+- The static IR drop is computed with ideal supplies on the block's
+  TopMetal1 pins; the chip's bumps are not known here.
 
 ## Building and testing
 
@@ -69,23 +120,52 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench,
-mutants), the flow at full size as far as it goes, the floorplan check and
-its bad inputs, and the early sign-off on the placed design, and ends with
-a line `ci: N passed, N failed`.
+coverage, mutants), the flow at full size through detailed routing and
+the GDS, the layout's sign-off checks (constrained, sdc, exceptions,
+macros, grid, routing, slack), the equivalence of the routed netlist with
+the RTL, and the own checks with their bad inputs, and ends with a line
+`ci: N passed, N failed, N listed misses`. An own check that
+signoff/pending lists as `own:NAME` still runs and prints, counts as a
+listed miss, and fails CI once it passes, so that its row is removed;
+the sign-off command itself honours the other rows. A clean clone of
+commit 4c78b65 passed CI with "ci: 15 passed, 0 failed, 1 listed misses"
+in 14 min 44 s, and rebuilt final.def byte for byte.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make check-floorplan`, `make early`, `make image STAGE=place`, and
+`make signoff` builds everything from a clean checkout to the GDS, runs
+the own checks and then the whole sign-off (`signoff run signoff/atl.toml`,
+48 minutes in run signoff-02, most of it in DRC). Other targets: `make synth`,
+`floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds`,
+`check-floorplan`, `check-clock`, `check-loop-delay`, `check-tm2`,
+`scan-check`, `xcheck`, `equiv`, `early`, `image STAGE=final`, and
 `make model` for the protocol models (outside CI). Every stage writes
 under `build/`, and a stage is redone only when the content of its inputs
 changes.
+
+## Own checks
+
+Each check below is seen to fail on its bad input in its `test-` target
+or in the same target, and fails on a missing or unreadable input.
+
+| Check | What it holds | Script |
+|---|---|---|
+| Floorplan | utilization, keep-outs, pin sides, macro orientation and gaps, routing layers, scan settings | scripts/check_floorplan.py |
+| Clock | insertion delay and skew over every sink, memory clock pins included, at each corner and mode; each memory on the branch of its read registers and at most 0.4 ns ahead | scripts/clock_report.py |
+| Lane loop | no hold delay cell on a path from a loop register to word 0's address | scripts/check_loop_delay.py |
+| TopMetal2 | TopMetal2 empty in the GDS, with the kit's TM2.bR spacing measured | scripts/check_tm2.py |
+| Scan | a pattern shifted through all 17 chains of the routed netlist | tests/scan |
+| Four-state | no control output unknown after reset | tests/xcheck |
+| Equivalence | the routed netlist equal to the RTL | tools/equiv.mk |
+
+The SDC sets no clock slew limit, so no own slew check is needed.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges the design,
 and the synthesis, layout, simulation and equivalence tools listed with
 their versions in [tools/README.rst](tools/README.rst), which also says
-which tool runs each step. OpenROAD draws the pictures, Verilator runs the
-bench for the sign-off command, and rumur checks the protocol models.
+which tool runs each step. KLayout merges the GDS and runs the TopMetal2
+check, OpenROAD draws the pictures, Verilator runs the bench for the
+sign-off command, and rumur checks the protocol models.
 
 ## Documents
 
@@ -94,4 +174,5 @@ bench for the sign-off command, and rumur checks the protocol models.
 - doc/interface.rst: ports, formats, registers and behaviour at the
   boundary.
 - doc/design_review.rst: the review findings and what covers each.
-- runs/README.rst: the table of runs, with a record of each.
+- runs/README.rst: the table of runs, with a record of each;
+  runs/signoff_01.rst and runs/signoff_02.rst hold the sign-off reports.
