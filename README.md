@@ -129,7 +129,8 @@ signoff/pending lists as `own:NAME` still runs and prints, counts as a
 listed miss, and fails CI once it passes, so that its row is removed;
 the sign-off command itself honours the other rows. A clean clone of
 commit 4c78b65 passed CI with "ci: 15 passed, 0 failed, 1 listed misses"
-in 14 min 44 s, and rebuilt final.def byte for byte.
+in 14 min 44 s, and one of commit 4d51a94 the same in 11 min 56 s; both
+rebuilt final.def byte for byte.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs
 the own checks and then the whole sign-off (`signoff run signoff/atl.toml`,
