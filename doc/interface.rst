@@ -350,8 +350,9 @@ The registers are listed below. Bits not named read 0.
 Address  Name             Type  Reset    Contents
 =======  ===============  ====  =======  ==============================================
 0x00     ``CTRL``         RW    0x01     Bit 0 ``INTAKE_EN``. Bit 1 ``CULL_EN`` is
-                                         reserved, reads 0 and ignores writes.
-0x01     ``ID``           RO    0xA1     Block identifier
+                                         reserved in the base revision, reads 0 and
+                                         ignores writes (section 8).
+0x01     ``ID``           RO    0xA1     Block identifier, 0xA2 in the ECO revision
 0x10     ``STATUS``       RO    \-       Bit 0 line in progress, bit 1 flush in progress,
                                          bit 2 ``tri_ready``, bit 3 frame started since
                                          the core reset
@@ -408,3 +409,83 @@ two ``ring_clk`` edges after it rises, bytes on ``ring_in_*`` are
 discarded. ``tri_ready`` is high again within 700 cycles after ``rst_n``
 rises, if intake is enabled. Both resets may be asserted together, in
 either order and at any time.
+
+8 ECO revision
+==============
+
+The block ships in two revisions. The ECO revision adds one rule, the
+cull, under an enable bit in ``CTRL``. Everything else in this document
+holds for both revisions, and with ``CULL_EN`` at 0 the ECO revision's
+ports behave exactly as the base revision's.
+
+8.1 Registers
+-------------
+
+The ECO revision changes two registers, as the table below gives.
+
+=======  ========  ====  =======  ==============================================
+Address  Name      Type  Reset    Contents in the ECO revision
+=======  ========  ====  =======  ==============================================
+0x00     ``CTRL``  RW    0x01     Bit 0 ``INTAKE_EN``, bit 1 ``CULL_EN``. Other
+                                  bits read 0 and ignore writes.
+0x01     ``ID``    RO    0xA2     Block identifier of the ECO revision
+=======  ========  ====  =======  ==============================================
+
+Software tells the revisions apart by ``ID``. In the base revision a
+write of 1 to bit 1 of ``CTRL`` is ignored and the bit reads 0.
+
+8.2 Cull rule
+-------------
+
+A triangle that is active on line ``L`` is culled on that line when
+the line's ``CULL_EN`` is 1 and its right edge lies at or left of its
+left edge on all four sub-rows:
+
+.. code-block:: text
+
+   cull = CULL_EN(L) and not (XR[0] > XL[0] or XR[1] > XL[1]
+                              or XR[2] > XL[2] or XR[3] > XL[3])
+
+``XL[s]`` and ``XR[s]`` are the unclamped 21-bit positions of section
+4.1. The compare takes all four sub-rows, including those that lie
+above the triangle's top or below its bottom, so it is the compare of
+the mask in section 4.1 without the top and bottom terms. A triangle
+that lies off the screen to the left with ``XR[s] > XL[s]`` on some
+sub-row is therefore never culled, although every clamped x of its span
+is 0. An edge pair that is equal on all four sub-rows is culled.
+
+A culled triangle emits no span for line ``L`` and is unlinked on line
+``L``, as if ``L`` were its bottom line. Its record is freed as in
+section 5.1. This holds on every line of the triangle:
+
+* On its top line the triangle is culled before it ever emits a span,
+  and it does not remain active on later lines.
+* On its bottom line it emits no span. It would have been unlinked
+  there in any case.
+* On a line between them it has emitted spans on earlier lines and
+  emits none from line ``L`` on.
+
+The other spans of the line keep the order of section 4.2, and their
+contents do not change. Sequence numbers are given at acceptance and
+are not reused by a cull, so the spans of a line with culled triangles
+show gaps in ``seq``. The line timing of section 5.3 holds with culls,
+since a culled triangle is still visited once on the line.
+
+8.3 When CULL_EN applies
+------------------------
+
+The core works from its copy of ``CTRL`` (section 6.2), and each line
+takes the value of ``CULL_EN`` that the core's copy holds at the edge
+at which the line starts. That value applies to the whole line. A write
+of ``CULL_EN`` therefore applies from the first line that starts 10
+``ring_clk`` cycles or more after the write's data byte is sampled. A
+line that starts earlier takes either the old or the new value, and a
+write during a line in progress never changes that line.
+
+After a ring reset alone, ``CULL_EN`` is 0 in ``CTRL``, and the
+value reaches the core's copy within 10 ``ring_clk`` cycles after the
+ring reset ends (section 6.3). After a core reset alone, the core's
+copy of ``CULL_EN`` is 0 until the configuration copy arrives, and then
+holds the ring's value. A line that starts before the copy has arrived
+is therefore not culled.
+
