@@ -164,6 +164,9 @@ test-clock-report:
 # Protocol models, outside CI
 include murphi/model.mk
 
+# The ECO revision
+include eco/eco.mk
+
 ci:
 	bash scripts/ci.sh
 
