@@ -9,6 +9,7 @@ LOGS  := $(BUILD)/logs
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/unit_size.mk
 
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)

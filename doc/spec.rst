@@ -384,9 +384,58 @@ The trial netlist has 39,590 synthesized cells, 10,782 of them
 registers, and 48,954 placed instances (run place-01). The plan's
 estimate of 60,000 to 70,000 cells and the requirement's estimate of
 95,000 placed instances are therefore high, with ``LANES`` already at
-3, the top of its range. The planned size is corrected to 40,000
-synthesized cells and about 55,000 placed instances with the clock tree
-and hold repair, and nothing is added to reach the earlier estimate.
+3, the top of its range. The frozen RTL synthesizes to 39,688 cells,
+and the planned size is corrected to twice that count, 80,000 cells.
+Nothing is added to reach the earlier estimate, and nothing is cut to
+meet either figure.
+
+The table below gives the standard cells and cell area of every unit, from
+a synthesis of the frozen RTL that keeps the module hierarchy.
+
+=============================================  ======  =========  ==========  =========
+Unit                                           Cells   Registers  Area (um2)  Share (%)
+=============================================  ======  =========  ==========  =========
+Intake                                         403     272        14,678      1.8
+Line control with bucket memory wrappers       605     181        12,522      1.6
+Lane 0 list manager                            637     183        12,864      1.6
+Lane 0 stepper                                 2,399   678        49,611      6.2
+Lane 0 free map                                6,223   1,034      97,861      12.3
+Lane 0 span queue                              1,747   886        51,777      6.5
+Lane 0 record memory wrappers and other logic  879     254        17,703      2.2
+Lane 1 list manager                            640     183        12,835      1.6
+Lane 1 stepper                                 2,408   678        49,658      6.2
+Lane 1 free map                                6,436   1,034      100,191     12.5
+Lane 1 span queue                              1,753   886        51,645      6.5
+Lane 1 record memory wrappers and other logic  878     254        17,762      2.2
+Lane 2 list manager                            639     183        12,896      1.6
+Lane 2 stepper                                 2,408   678        49,624      6.2
+Lane 2 free map                                6,416   1,034      99,687      12.5
+Lane 2 span queue                              1,756   886        51,863      6.5
+Lane 2 record memory wrappers and other logic  879     254        17,820      2.2
+Merge and output stage                         2,367   1,108      66,832      8.4
+Ring node                                      232     112        6,587       0.8
+Reset synchronizers                            9       6          348         0.0
+Top level                                      459     0          3,712       0.5
+Total of the units                             40,173  10,784     798,476     100.0
+Flat synthesis                                 39,688  10,784     794,952     \-
+Memories                                       14      \-         2,101,434   \-
+=============================================  ======  =========  ==========  =========
+
+The table is written by ``scripts/unit_table.py`` from the results of
+``make unit-size``, which synthesizes the RTL of commit 9a21c0e with the
+settings of the flat synthesis and the module hierarchy kept. Clock gates
+are counted in the unit that instantiates them, and the top-level row holds
+the port buffers, the tie cells and the logic that optimization over the
+borders leaves at the top. Each memory counts with its LEF outline of
+784.48 x 191.34 um. The shares are of the units' total. The hierarchical
+run has 485 cells (3,524 um2) more than the flat synthesis, all of them
+buffers (483 ``sg13g2_buf_1`` and 2 ``sg13g2_buf_2``) added at the kept
+borders. Every other cell type agrees in count, and every register lies in
+the same unit in both runs.
+
+The measured 40,173 standard cells of the table (39,688 in the flat
+synthesis) lie well below the requirement's estimate of about 95,000
+placed instances.
 
 12 Protocol models
 ==================
