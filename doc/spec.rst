@@ -29,7 +29,132 @@ line period.
 
 The units are listed in the next table, from north to south.
 
-==============.. list-table::
+====================  ==========================================================
+Module                Function
+====================  ==========================================================
+``atl``               Top level: pin registers, reset synchronizers, unit wiring
+``atl_intake``        Input register, sequence number, lane rotation, record
+                      reservation, append sequence
+``atl_line_ctrl``     Line and frame counters, strobe holding, flush, bucket
+                      memories and their arbitration, status counters
+``atl_lane``          One lane: four record memories, list manager, stepper,
+                      free map with frame bits, span queue
+``atl_list``          Lane loop: merge of active and bucket lists, link writes
+``atl_stepper``       Sub-row edges, mask, clamps, next-line values, write-back
+``atl_free_map``      512-bit free map, frame bits, prefetched free index
+``atl_span_queue``    Four-entry span queue with end-of-line marker
+``atl_merge``         Sequence-order merge of the lanes, output skid buffer
+``atl_ring``          Ring node, ``CTRL``, configuration and status crossings
+``atl_sram_512x64``   Memory wrapper with the output register at the pins
+``atl_clock_gate``    Clock gate wrapper (kit cell ``sg13g2_slgcp_1``)
+``atl_sync``          Two-flop synchronizer wrapper
+``atl_reset_sync``    Reset synchronizer with test bypass
+====================  ==========================================================
+
+3 Storage formats
+=================
+
+3.1 Record words
+----------------
+
+A record is stored as four 64-bit words at the same address in the
+lane's four record memories. The loop fields of word 0 sit on data bits
+16 to 49, nearest the memory's address pins. Values that the stepper
+rewrites every line are in words 1 to 3, and the stepper never writes
+word 0.
+
+====  =======  =========================================
+Word  Bits     Field
+====  =======  =========================================
+0     7:0      ``dr``
+0     15:8     ``dg``
+0     24:16    ``next``, index of the next record
+0     25       ``end``, no next record
+0     37:26    ``seq``
+0     49:38    ``bottom``
+0     61:50    ``top``
+0     63:62    zero
+1     19:0     ``xl``
+1     39:20    ``dxl``
+1     51:40    ``r``
+1     63:52    ``g``
+2     19:0     ``xr``
+2     39:20    ``dxr``
+2     51:40    ``b``
+2     63:52    ``a``
+3     23:0     ``z``
+3     47:24    ``dz``
+3     55:48    ``db``
+3     63:56    ``da``
+====  =======  =========================================
+
+A new record is written with ``end`` at 1. Linking a record behind
+another writes ``next`` and clears ``end`` with a bit-masked write of
+word 0. The ``end`` bit keeps all 512 indices usable, since no index is
+reserved for a null pointer.
+
+3.2 Bucket words
+----------------
+
+The bucket memories hold even lines (``bucket_even``) and odd lines
+(``bucket_odd``) at address ``line[9:1]``. Each word holds, for every
+lane ``k``, the fields below at bits ``19k + 18`` to ``19k``. Bits 63
+to 57 are zero.
+
+=========  ========================
+Bits       Field
+=========  ========================
+8:0        Head index
+17:9       Tail index
+18         Valid
+=========  ========================
+
+4 Lane loop
+===========
+
+4.1 Walk
+--------
+
+On every line a lane merges two lists, each in sequence order: its
+active list (head in a register) and the line's bucket list (head from
+the bucket word). Both are linked through word 0. The list manager keeps
+a held record (word 0 and index of the head of the list that is not
+advancing) and reads one candidate word 0 per visit. A visit takes two
+cycles: word 0 is read in the first, and in the second (the loop cycle)
+the candidate is compared with the held record.
+
+In the loop cycle, with candidate ``C`` and held ``H``:
+
+* If no record is held, ``C`` becomes held and nothing is emitted. The
+  next read is the bucket head if the bucket list has not been started
+  and is valid, else ``C.next`` unless ``C.end``.
+* If ``C`` precedes ``H``, ``C`` is emitted and ``H`` stays held. The
+  next read is ``C.next``, or ``H.next`` if ``C.end``.
+* Otherwise ``H`` is emitted and ``C`` becomes held. The next read is
+  ``H.next``, or ``C.next`` if ``H.end`` or if one list is already
+  exhausted. Once one list is exhausted, ``H`` and ``C`` come from the
+  same list, so every later visit takes this case and reads
+  ``C.next``.
+
+When both lists are exhausted, the held record is emitted in a final
+visit without a read. The next-address select therefore has three
+sources: the candidate's next, the held record's next and the bucket
+head. A line with ``n`` records takes ``n + 1`` visits.
+
+Every emitted record goes to the stepper. Records that are not unlinked
+form the next line's active list in emitted order. Its first record
+becomes the active head register, and the last gets ``end`` set once
+the walk has ended.
+
+4.2 Cycle table
+---------------
+
+The table below follows one record ``E`` whose word 0 is read at edge
+``t``. Word 0 alternates between reads (even edges) and writes (odd
+edges). Words 1 to 3 alternate the other way, so that the write-back of
+each record meets no read.
+
+.. list-table::
    :header-rows: 1
    :widths: 8 34 26 32
 
