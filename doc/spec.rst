@@ -599,3 +599,146 @@ Append not atomic         A line start while an append is between its
 Flush keeps the buckets   Two ``frame_start`` strobes with no line between:
                           bucket 0 names a freed record.
 ========================  ==================================================
+
+13 ECO revision
+===============
+
+The ECO revision adds the cull of the interface specification
+(Onitsha-ATL interface, section 8) to the base design. It adds four
+flops and changes the next state of a few existing registers. The clock
+tree, the lane loop and the name of every existing register are kept,
+and the new flops are placed on existing clock leaves and stitched into
+existing scan chains.
+
+13.1 Registers
+--------------
+
+The added registers are listed in the table below. Each flop with a
+reset is cleared by the reset of its own clock.
+
+============================  ============  =====  ========================================
+Register                      Clock         Reset  Contents
+============================  ============  =====  ========================================
+``u_ring.ctrl_cull_en``       ``ring_clk``  0      ``CULL_EN``, bit 1 of ``CTRL``
+``u_ring.cfg_cull_en``        ``ring_clk``  none   ``CULL_EN`` in the held transfer value
+``u_ring.cull_en``            ``clk``       0      Core copy of ``CULL_EN``
+``u_line_ctrl.line_cull_en``  ``clk``       0      ``CULL_EN`` of the line in progress
+============================  ============  =====  ========================================
+
+The existing registers whose next state changes are given in the next
+table. Each lane ``k`` has its own set.
+
+=========================  ===========================================  ==========================================
+Unit                       Registers                                    Change
+=========================  ===========================================  ==========================================
+``u_ring``                 ``cfg_req``                                  A change of ``CULL_EN`` starts a transfer
+``u_ring``                 ``ring_out_data[1:0]``                       ``CTRL`` bit 1 and ``ID`` 0xA2 on reads
+``u_lane_k.u_stepper``     ``s2_past_last``                             Cull term on its input
+``u_lane_k.u_list``        ``credits``                                  Credit returned for a culled record
+``u_lane_k.u_span_queue``  ``q_valid``, ``q_marker``, ``spare_count``,  No push for a culled record
+                           ``spare_marker``, ``write_sel``, enables of
+                           the head and spare clock gates
+=========================  ===========================================  ==========================================
+
+``cfg_value`` and ``cfg_resend`` also see the wider transfer start, but
+their next state is unchanged. A transfer that starts for ``CULL_EN``
+alone reloads ``cfg_value`` with the value it already holds and finds
+``cfg_resend`` already clear.
+
+13.2 Crossing
+-------------
+
+``CULL_EN`` crosses with ``INTAKE_EN`` in the configuration transfer of
+section 7. ``cfg_cull_en`` is loaded at the same transfer start as
+``cfg_value``, and a transfer also starts when ``ctrl_cull_en`` differs
+from ``cfg_cull_en``. The core loads ``cull_en`` from ``cfg_cull_en``
+on the synchronized request that loads ``intake_en``. No synchronizer
+is added, and both bits reach the core within the same copy time. The
+held bit is a flop of its own, because widening ``cfg_value`` to a
+vector would rename a register of the base netlist.
+
+13.3 Line copy
+--------------
+
+``line_cull_en`` is loaded from ``cull_en`` at the edge at which line
+control starts a line, where ``line_num`` steps and ``STATUS`` shows the
+line in progress. It is not loaded at the later ``line_go``, so a copy
+that reaches the core between the two edges leaves the line as it
+began. The next line starts only when every lane is idle, so every
+record of a line sees the same value. One flop in line control drives
+the three lanes.
+
+13.4 Cull term
+--------------
+
+The cull term sits in the stepper's S2 stage beside the retire flag.
+The table below gives its timing for a record ``E`` read at edge ``t``
+(section 4.2).
+
+=====  ==========================================================================
+Edge   Stepper and list manager
+=====  ==========================================================================
+t+6    ``s2_past_last`` takes ``s1_past_last`` or (``line_cull_en`` and no bit of
+       ``gt_next``). ``gt_next`` holds the four unclamped compares that ``s2_gt``
+       registers at the same edge, before the ``top`` and ``bottom`` gating.
+t+7    ``retire`` is ``s2_past_last`` as in the base revision, so a culled record
+       is not linked and is returned to the free map. ``culled`` is
+       ``s2_record`` and ``line_cull_en`` and no bit of ``s2_gt``. It blocks
+       ``span_push`` and returns one credit to ``credits``.
+=====  ==========================================================================
+
+A culled record pushes no span, so no pop returns its credit, and
+``culled`` returns it instead. Without that return a lane would stall
+after four culls in one line. The write-back of words 1 to 3 still takes
+place for a culled record and lands before the record is freed, as for a
+record on its bottom line.
+
+13.5 Lane loop
+--------------
+
+The list manager still sees the retire flag only as the output of
+``s2_past_last``. The sequence compare, the three-way select and the
+word-0 address of the loop cycle gain no logic, and the link lag of
+section 4.3 holds. The extra credit term comes from S2 registers and
+reaches only the data input of ``credits``. The cull term adds two
+gate levels behind the S2 compares. All 20 worst paths of the
+patched synthesis end in the S1 sub-row sums, as in the base revision,
+and none passes through the cull logic.
+
+13.6 Size
+---------
+
+The added cells expected from the RTL are listed in the table below.
+
+==================================  =====  ===========  =====
+Unit                                Flops  Logic cells  Total
+==================================  =====  ===========  =====
+Ring node, ``ring_clk`` side        2      6            8
+Ring node, ``clk`` side             1      1            2
+Line control                        1      1            2
+Steppers, three lanes               0      15           15
+List managers, three lanes          0      12           12
+Buffers on ``line_cull_en``         0      3            3
+All                                 4      38           42
+==================================  =====  ===========  =====
+
+This is well inside the limit of 300 cells added or moved in the ECO
+layout. The synthesis runs of the base RTL (``make synth``) and of the
+patched sources (``make eco-synth``), both with ``THREADS=4`` and the
+same script, are compared in the next table. Standard cells and their
+area exclude the 14 memories.
+
+==============================  ===========  ===========  ==========
+Figure                          Base         ECO          Change
+==============================  ===========  ===========  ==========
+Registers                       10,784       10,788       +4
+Standard cells                  39,688       39,649       -39
+Standard-cell area (um2)        794,952.0    795,576.5    +624.5
+==============================  ===========  ===========  ==========
+
+The four added registers carry the names of section 13.1, and every
+register of the base netlist is present under its own name. The cell
+count falls because the whole block is synthesized again, so it does not
+measure the change. The area added is that of four flops (196 um2) and
+about 46 logic cells of the base netlist's average size (9.2 um2), close
+to the 38 logic cells expected.

@@ -1,0 +1,337 @@
+diff --git a/rtl/atl.sv b/rtl/atl.sv
+index 3ce6efa..f4ecdee 100644
+--- a/rtl/atl.sv
++++ b/rtl/atl.sv
+@@ -68,6 +68,7 @@ module atl (
+   logic                   frame_start_q;
+   logic                   line_go;
+   logic [9:0]             line_num;
++  logic                   line_cull_en;
+   logic [LANES-1:0]       bucket_valid;
+   logic [LANES*9-1:0]     bucket_head;
+   logic                   abort;
+@@ -111,6 +112,7 @@ module atl (
+   logic [LANES-1:0]       q_pop;
+ 
+   logic                   intake_en;
++  logic                   cull_en;
+   logic                   config_copied;
+   logic                   line_active;
+   logic                   frame_seen;
+@@ -175,6 +177,7 @@ module atl (
+     .frame_start_q (frame_start_q),
+     .line_go       (line_go),
+     .line_num      (line_num),
++    .line_cull_en  (line_cull_en),
+     .bucket_valid  (bucket_valid),
+     .bucket_head   (bucket_head),
+     .abort         (abort),
+@@ -182,6 +185,7 @@ module atl (
+     .flush_frame   (flush_frame),
+     .busy          (busy),
+     .line_done     (line_done),
++    .cull_en       (cull_en),
+     .frame         (frame),
+     .line_any      (line_any),
+     .all_started   (all_started),
+@@ -217,6 +221,7 @@ module atl (
+     .scan_en      (scan_en),
+     .line_go      (line_go),
+     .line_num     (line_num),
++    .line_cull_en (line_cull_en),
+     .bucket_valid (bucket_valid[0]),
+     .bucket_head  (bucket_head[0 +: 9]),
+     .abort        (abort),
+@@ -248,6 +253,7 @@ module atl (
+     .scan_en      (scan_en),
+     .line_go      (line_go),
+     .line_num     (line_num),
++    .line_cull_en (line_cull_en),
+     .bucket_valid (bucket_valid[1]),
+     .bucket_head  (bucket_head[9 +: 9]),
+     .abort        (abort),
+@@ -279,6 +285,7 @@ module atl (
+     .scan_en      (scan_en),
+     .line_go      (line_go),
+     .line_num     (line_num),
++    .line_cull_en (line_cull_en),
+     .bucket_valid (bucket_valid[2]),
+     .bucket_head  (bucket_head[18 +: 9]),
+     .abort        (abort),
+@@ -341,6 +348,7 @@ module atl (
+     .rst_n          (core_rst_n),
+     .scan_en        (scan_en),
+     .intake_en      (intake_en),
++    .cull_en        (cull_en),
+     .config_copied  (config_copied),
+     .status         ({frame_seen, tri_ready, flushing, line_active}),
+     .line           (line_num),
+diff --git a/rtl/atl_lane.sv b/rtl/atl_lane.sv
+index d7cd4b4..1617ede 100644
+--- a/rtl/atl_lane.sv
++++ b/rtl/atl_lane.sv
+@@ -12,6 +12,7 @@ module atl_lane #(
+ 
+   input  logic         line_go,
+   input  logic [9:0]   line_num,
++  input  logic         line_cull_en,
+   input  logic         bucket_valid,
+   input  logic [8:0]   bucket_head,
+   input  logic         abort,
+@@ -132,6 +133,7 @@ module atl_lane #(
+   logic        s2_marker;
+   logic [8:0]  s2_index;
+   logic        retire;
++  logic        culled;
+   logic        pipe_busy;
+   logic        popped;
+ 
+@@ -169,6 +171,7 @@ module atl_lane #(
+     .s2_marker    (s2_marker),
+     .s2_index     (s2_index),
+     .retire       (retire),
++    .culled       (culled),
+     .pipe_busy    (pipe_busy),
+     .popped       (popped)
+   );
+@@ -187,6 +190,7 @@ module atl_lane #(
+     .scan_en     (scan_en),
+     .line_go     (line_go),
+     .line_num    (line_num),
++    .cull_en     (line_cull_en),
+     .abort       (abort),
+     .emit_record (emit_record),
+     .emit_marker (emit_marker),
+@@ -217,6 +221,7 @@ module atl_lane #(
+     .s2_marker   (s2_marker),
+     .s2_index    (s2_index),
+     .retire      (retire),
++    .culled      (culled),
+     .span_push   (span_push),
+     .marker_push (marker_push),
+     .span        (span),
+diff --git a/rtl/atl_line_ctrl.sv b/rtl/atl_line_ctrl.sv
+index 715c693..478ebb7 100644
+--- a/rtl/atl_line_ctrl.sv
++++ b/rtl/atl_line_ctrl.sv
+@@ -17,6 +17,7 @@ module atl_line_ctrl #(
+   // Lanes
+   output logic               line_go,
+   output logic [9:0]         line_num,
++  output logic               line_cull_en,
+   output logic [LANES-1:0]   bucket_valid,
+   output logic [LANES*9-1:0] bucket_head,
+   output logic               abort,
+@@ -27,6 +28,9 @@ module atl_line_ctrl #(
+   // Merge
+   input  logic               line_done,
+ 
++  // Ring
++  input  logic               cull_en,
++
+   // Intake
+   output logic               frame,
+   output logic               line_any,
+@@ -237,6 +241,16 @@ module atl_line_ctrl #(
+     end
+   end
+ 
++  // The line's CULL_EN is taken at its start and not at line_go, so that a
++  // copy that reaches the core in between leaves the line as it began.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      line_cull_en <= 1'b0;
++    end else if (start_line) begin
++      line_cull_en <= cull_en;
++    end
++  end
++
+   // Held line start, one deep
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+diff --git a/rtl/atl_list.sv b/rtl/atl_list.sv
+index bb4604d..7a620de 100644
+--- a/rtl/atl_list.sv
++++ b/rtl/atl_list.sv
+@@ -42,6 +42,7 @@ module atl_list (
+   input  logic         s2_marker,
+   input  logic [8:0]   s2_index,
+   input  logic         retire,
++  input  logic         culled,
+   input  logic         pipe_busy,
+   input  logic         popped
+ );
+@@ -246,7 +247,8 @@ module atl_list (
+   // Credits
+   // --------------------------------------------------------------------------
+ 
+-  // Pops in flight at an abort are dropped with the queue.
++  // Pops in flight at an abort are dropped with the queue. A culled record
++  // pushes no span, so its credit is returned here instead of by a pop.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       credits  <= 3'd4;
+@@ -256,7 +258,7 @@ module atl_list (
+       if (abort || aborting) begin
+         credits <= 3'd4;
+       end else begin
+-        credits <= credits - {2'b00, advance && needs_credit} + {2'b00, popped};
++        credits <= credits - {2'b00, advance && needs_credit} + {2'b00, popped} + {2'b00, culled};
+       end
+     end
+   end
+diff --git a/rtl/atl_ring.sv b/rtl/atl_ring.sv
+index cbf370a..8a6265c 100644
+--- a/rtl/atl_ring.sv
++++ b/rtl/atl_ring.sv
+@@ -18,6 +18,7 @@ module atl_ring (
+   input  logic        rst_n,
+   input  logic        scan_en,
+   output logic        intake_en,
++  output logic        cull_en,
+   output logic        config_copied,
+   input  logic [3:0]  status,
+   input  logic [9:0]  line,
+@@ -27,7 +28,7 @@ module atl_ring (
+ );
+ 
+   localparam logic [3:0] NODE     = 4'h2;
+-  localparam logic [7:0] BLOCK_ID = 8'hA1;
++  localparam logic [7:0] BLOCK_ID = 8'hA2;
+   localparam int         STATUS_W = 38;
+ 
+   // ==========================================================================
+@@ -40,6 +41,7 @@ module atl_ring (
+   logic [2:0]  select;
+   logic        select_ok;
+   logic        ctrl_intake_en;
++  logic        ctrl_cull_en;
+   logic [STATUS_W-1:0] snapshot;
+ 
+   logic        header_byte;
+@@ -93,19 +95,21 @@ module atl_ring (
+     end
+   end
+ 
+-  // CTRL, of which only INTAKE_EN has a flop
++  // CTRL, with flops for INTAKE_EN and CULL_EN only
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+       ctrl_intake_en <= 1'b1;
++      ctrl_cull_en   <= 1'b0;
+     end else if (data_byte && serve && write_op && select_ok && select == 3'd0) begin
+       ctrl_intake_en <= ring_in_data[0];
++      ctrl_cull_en   <= ring_in_data[1];
+     end
+   end
+ 
+   // Read data
+   always_comb begin
+     case (select)
+-      3'd0:    read_value = {7'd0, ctrl_intake_en};
++      3'd0:    read_value = {6'd0, ctrl_cull_en, ctrl_intake_en};
+       3'd1:    read_value = BLOCK_ID;
+       3'd2:    read_value = {4'd0, snapshot[3:0]};
+       3'd3:    read_value = snapshot[11:4];
+@@ -144,6 +148,7 @@ module atl_ring (
+   logic cfg_req;
+   logic cfg_resend;
+   logic cfg_value;
++  logic cfg_cull_en;
+   logic cfg_ack;
+   logic cfg_ack_sync;
+   logic cfg_req_sync;
+@@ -167,7 +172,8 @@ module atl_ring (
+ 
+   // A transfer follows a change, a ring reset or a request from the core.
+   assign cfg_start = !cfg_req && !cfg_ack_sync
+-                  && (cfg_resend || copy_request_sync || cfg_value != ctrl_intake_en);
++                  && (cfg_resend || copy_request_sync || cfg_value != ctrl_intake_en
++                      || cfg_cull_en != ctrl_cull_en);
+ 
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+@@ -185,7 +191,8 @@ module atl_ring (
+   // it. The core reads it only while cfg_req is high.
+   always_ff @(posedge ring_clk) begin
+     if (cfg_start) begin
+-      cfg_value <= ctrl_intake_en;
++      cfg_value   <= ctrl_intake_en;
++      cfg_cull_en <= ctrl_cull_en;
+     end
+   end
+ 
+@@ -202,10 +209,12 @@ module atl_ring (
+       cfg_ack      <= 1'b0;
+       copy_request <= 1'b1;
+       intake_en    <= 1'b0;
++      cull_en      <= 1'b0;
+     end else if (cfg_req_sync && !cfg_ack) begin
+       cfg_ack      <= 1'b1;
+       copy_request <= 1'b0;
+       intake_en    <= cfg_value;
++      cull_en      <= cfg_cull_en;
+     end else if (!cfg_req_sync && cfg_ack) begin
+       cfg_ack      <= 1'b0;
+     end
+diff --git a/rtl/atl_stepper.sv b/rtl/atl_stepper.sv
+index 316cb09..1352994 100644
+--- a/rtl/atl_stepper.sv
++++ b/rtl/atl_stepper.sv
+@@ -10,6 +10,7 @@ module atl_stepper (
+ 
+   input  logic         line_go,
+   input  logic [9:0]   line_num,
++  input  logic         cull_en,
+   input  logic         abort,
+ 
+   input  logic         emit_record,
+@@ -44,6 +45,7 @@ module atl_stepper (
+   output logic         s2_marker,
+   output logic [8:0]   s2_index,
+   output logic         retire,
++  output logic         culled,
+   output logic         span_push,
+   output logic         marker_push,
+   output logic [217:0] span,
+@@ -323,6 +325,7 @@ module atl_stepper (
+   // --------------------------------------------------------------------------
+ 
+   logic [3:0]  gt_next;
++  logic        cull_next;
+   logic [14:0] xl_clamped [4];
+   logic [14:0] xr_clamped [4];
+ 
+@@ -334,6 +337,9 @@ module atl_stepper (
+     end
+   end
+ 
++  // Cull on the unclamped compares, top and bottom aside
++  assign cull_next = cull_en && !(|gt_next);
++
+   // Pixel part in Q11.4, clamped to 0 .. 20480 (1,280.0)
+   function automatic logic [14:0] clamp_x(input logic [16:0] pixel);
+     if (pixel[16]) begin
+@@ -377,7 +383,7 @@ module atl_stepper (
+     s2_seq       <= s1_seq;
+     s2_rows      <= s1_rows;
+     s2_gt        <= gt_next;
+-    s2_past_last <= s1_past_last;
++    s2_past_last <= s1_past_last || cull_next;
+     s2_xl        <= xl_clamped;
+     s2_xr        <= xr_clamped;
+     s2_z         <= z;
+@@ -391,8 +397,12 @@ module atl_stepper (
+   // Retire, push and span
+   // --------------------------------------------------------------------------
+ 
++  // The retire flag already holds the cull, so the loop sees no new term.
++  // cull_en holds through the line, since the next line starts only once
++  // this stage is empty.
+   assign retire      = s2_past_last;
+-  assign span_push   = s2_record;
++  assign culled      = s2_record && cull_en && !(|s2_gt);
++  assign span_push   = s2_record && !culled;
+   assign marker_push = s2_marker;
+ 
+   assign span = {s2_alpha, s2_blue, s2_green, s2_red, s2_z,
