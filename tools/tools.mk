@@ -38,6 +38,10 @@ EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
 # repository root: $(call SIMULATE_4STATE,FILE_LIST,TOP,PLUSARGS)
 SIMULATE_4STATE = $(SIMULATOR) sim -f $(1) --top $(2) $(3)
 
+# A bench run of a file list on one thread, for runs side by side:
+# $(call SIMULATE_BENCH,FILE_LIST,TOP,PLUSARGS)
+SIMULATE_BENCH = $(SIMULATOR) sim --threads 1 --build-threads 1 -f $(1) --top $(2) $(3)
+
 # Four-state simulation of a netlist with the kit's cell models and no
 # timing checks: $(call SIMULATE_NETLIST,FILE_LIST,NETLIST,TOP,PLUSARGS)
 SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify -f $(1) $(2) --top $(3) $(4)
