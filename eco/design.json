@@ -51,17 +51,17 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=workload +cull=1",
       "+test=backpressure +seed=1",
       "+test=stores_full",
       "+test=extremes",
       "+test=early_frame",
       "+test=line_strobes",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reset_sweep",
+      "+test=core_reset,ring_reset,reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=cull"
     ]
   },
   "spec": "doc/spec.rst",
