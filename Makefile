@@ -165,6 +165,9 @@ test-clock-report:
 # Protocol models, outside CI
 include murphi/model.mk
 
+# Hand-off views of a routed revision
+include flow/views.mk
+
 # The ECO revision
 include eco/eco.mk
 
