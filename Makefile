@@ -16,9 +16,9 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
-FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/trees.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan early ci xcheck scan-check image doc-image versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan check-trees test-check-trees early ci xcheck scan-check image doc-image congestion-map versions clean FORCE
 
 all: place check-floorplan
 
@@ -158,7 +158,7 @@ test-clock-report:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/clock_report.py flow/$(BLOCK)/clock.tcl tests/cases/clock_bad/cts 3 $(CLOCK_SCENES) > $(BUILD)/clock_bad.log 2>&1; then \
 	    echo "clock_report passed a bad tree"; exit 1; fi
-	@for reason in "insertion" "skew" "missing" "unparsed" "no leaf" "ahead"; do \
+	@for reason in "insertion" "skew" "missing" "unparsed" "no leaf" "ahead" "after its flops"; do \
 	    grep -q "FAIL.*$$reason" $(BUILD)/clock_bad.log || { cat $(BUILD)/clock_bad.log; echo "clock_report missed: $$reason"; exit 1; }; done
 	@echo "clock_report refused the bad tree for every reason"
 
@@ -220,6 +220,28 @@ test-check-loop-delay: $(BUILD)/final.v
 	@grep -q "FAIL lane 0: .*bad_delay" build/loop/bad.log || { cat build/loop/bad.log; exit 1; }
 	@echo "check_loop_delay refused the delay in lane 0's loop"
 
+# Reset and test-port trees: worst slew of each at the slow corner's wire
+# load, from a session without case analysis.
+$(BUILD)/reports/final.trees: $(BUILD)/final.odb flow/lib/trees_report.tcl flow/lib/trees.tcl $(SETUP)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/trees_report.tcl > $(LOGS)/trees.log 2>&1 || { tail -20 $(LOGS)/trees.log; exit 1; }
+
+check-trees: $(BUILD)/reports/final.trees
+	python3 scripts/check_trees.py $(SETUP) $<
+
+# The check must refuse a slew over the limit, a missing tree and a line it
+# can't read.
+test-check-trees: $(BUILD)/reports/final.trees
+	@mkdir -p build/trees
+	@awk 'NR == 2 { $$5 = "9.999" } 1' $< > build/trees/slow.trees
+	@grep -v '^scan_en ' $< > build/trees/missing.trees
+	@{ cat $<; echo "scan_en garbled"; } > build/trees/garbled.trees
+	@for case in slow:"over" missing:"missing" garbled:"unparsed"; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    if python3 scripts/check_trees.py $(SETUP) build/trees/$$name.trees > build/trees/$$name.log 2>&1; then \
+	        echo "check_trees passed the $$name report"; exit 1; fi; \
+	    grep -q "FAIL.*$$reason" build/trees/$$name.log || { cat build/trees/$$name.log; echo "check_trees missed: $$reason"; exit 1; }; done
+	@echo "check_trees refused every bad report"
+
 # TopMetal2 stays empty for the chip, with the kit's TM2.bR spacing measured;
 # a GDS with two close wide lines must fail for both reasons.
 check-tm2: $(BUILD)/final.gds
@@ -242,7 +264,7 @@ early: $(BUILD)/place.def
 
 # The layout's own checks, then the whole sign-off on the routed database.
 OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
-              check-loop-delay test-check-loop-delay xcheck scan-check equiv test-equiv
+              check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@status=0; \
@@ -262,6 +284,11 @@ image: $(BUILD)/$(STAGE).def
 doc-image:
 	$(MAKE) image STAGE=final
 	convert $(BUILD)/final.png -resize 900x -colors 64 doc/images/atl_route.png
+
+# Overflowing gcells of the last global route over the floorplan (SVG)
+congestion-map: $(BUILD)/grt.def $(BUILD)/final.def
+	python3 scripts/congestion_map.py --def $(BUILD)/final.def --lef $(PLATFORM)/lef/$(MEMORY).lef \
+	    --congestion $(BUILD)/reports/grt.congestion.rpt --title "$(BLOCK) global route, $(RUN)" --out $(BUILD)/congestion.svg
 
 versions:
 	@echo "$(SYNTHESIS_VERSION)"

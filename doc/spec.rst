@@ -474,11 +474,16 @@ runs along the south band and up the two inner channels, never around a
 macro row, for an insertion delay of at most 3.0 ns and a skew of at most
 0.6 ns over every sink, memory clock pins included. Each memory hangs on
 the leaf of the flops that capture its outputs, and may be tapped up to
-0.4 ns ahead of them. Word 0 of each lane hangs on the branch that feeds
-such a leaf, one buffer ahead of its flops, because the lane loop's
-short paths into its address (a read register and the select) must meet
-the memory's hold time without delay cells. Leaves drive at most 8
-sinks.
+0.4 ns ahead of them. Word 0 of each lane is tapped by timing instead,
+because the lane loop's short paths into its address (a read register
+and the select) must meet the memory's hold time without delay cells,
+and the loop registers sit on several leaves, some behind clock gates.
+Its clock net is an ungated one whose arrival at the fast corner lies
+0.09 to 0.13 ns ahead of the lane's earliest loop register, driven from
+the side of the memory that carries its pins, since a clock wire round a
+memory row adds about 0.25 ns. Registers outside the loop that feed the
+address select get their hold delay on their own branch, ahead of the
+select. Leaves drive at most 8 sinks.
 
 10.3 Budgets
 ------------
@@ -501,6 +506,28 @@ Spans                       in 4.4 ns, out 4.4   Output stage at the south pins
 Line and frame strobes      in 3.2 ns            Flops at the west pins
 Ring                        in 20 ns, out 20 ns  Ring node at the west pins
 ==========================  ===================  =====================================
+
+10.4 Resets and test ports
+--------------------------
+
+Each synchronized reset (core, ring and status) and each test port
+(``scan_en`` and ``test_mode``) drives a buffered tree of its own. The
+pins are grouped by place, at most eight to a group, each group is
+driven by a buffer (``sg13g2_buf_8``) at its centre, and a repeater is
+added wherever a wire would run longer than 300 um. Later repair leaves
+these nets as built, and the ``scan_en`` and ``test_mode`` trees are
+built again once the clock tree has moved the clock gates to their
+sinks. Constant inputs take a tie cell for every group of at most eight
+pins, so that no tie net crosses the die.
+
+The transition at every pin of these trees must stay within 0.5 ns at
+the slow corner and sign-off's wire load. The library characterizes the
+constrained pin's transition of the flops' recovery, removal and
+scan-enable checks at 0.019, 0.516, 1.263 and 2.507 ns, so a transition
+above 0.516 ns is read from the widest interval of those tables, or at
+their edge. At 0.5 ns the transition is also one sixteenth of the clock
+period, so the extra delay that it adds at the receiving cell stays a
+small part of the recovery and shift budgets.
 
 11 Size
 =======

@@ -29,6 +29,10 @@ def read_limits(path):
     missing = [key for key in LIMIT_KEYS if key not in limits]
     if missing:
         raise CheckError(f"{path}: no clock({', '.join(missing)})")
+    match = re.search(r"set\s+clock\(loop_memory\)\s+(\S+)", Path(path).read_text())
+    if not match:
+        raise CheckError(f"{path}: no clock(loop_memory)")
+    limits["loop_memory"] = match[1]
     return limits
 
 
@@ -144,8 +148,12 @@ def main(argv):
         for tap in taps:
             ahead = tap["flops_ns"] - tap["memory_ns"]
             print(f"{tap['memory']:<34} {tap['leaf']:<24} {tap['sinks']:5d} {tap['shared']:6d} {ahead:9.3f}")
-            if tap["shared"] == 0:
+            # A loop memory is tapped by timing, off its flops' leaves.
+            loop = tap["memory"].endswith("." + limits["loop_memory"])
+            if tap["shared"] == 0 and not loop:
                 faults.append(f"{tap['memory']}: clock pin is on no leaf of its output flops")
+            if loop and ahead <= 0:
+                faults.append(f"{tap['memory']}: loop memory clocked {-ahead:.3f} ns after its flops")
             if tap["sinks"] > limits["max_fanout"]:
                 faults.append(f"{tap['memory']}: leaf {tap['leaf']} drives {tap['sinks']} sinks, over {limits['max_fanout']:.0f}")
             if ahead > limits["memory_ahead"]:

@@ -21,6 +21,16 @@ set clock(cluster_width) 60
 # read data. That much comes off the read path and is added to input hold.
 set clock(memory_ahead)  0.4
 
+# A loop memory is clocked ahead of its lane's earliest loop register by a
+# lead within these windows, slow then fast (ns). Its address hold time is
+# about 1.0 ns at the slow corner and 0.34 ns at the fast one, which a
+# register's clock-to-output and the select just cover, so the lead is the
+# hold margin, less what the derates take at sign-off. The slow window's top
+# keeps the memory within 0.4 ns of its own output flops.
+set clock(loop_lead)    {0.12 0.30 0.07 0.15}
+set clock(loop_buffer)  sg13g2_buf_16
+set clock(loop_tries)   24
+
 # Clock wires go on Metal3 to Metal5, away from the crowded Metal2.
 set clock(layers)        Metal3-Metal5
 
@@ -38,3 +48,8 @@ set clock(loop_lanes)     {u_lane_0 u_lane_1 u_lane_2}
 set clock(loop_memory)    u_word_0.u_macro
 set clock(loop_pins)      A_ADDR*
 set clock(loop_registers) {u_word_0.dout u_list.cand_ u_list.held_ u_list.bucket_pending u_list.act_ u_list.walking u_list.loop_phase u_list.start u_list.single u_list.credits}
+
+# Registers outside the loop that feed the address selects get their hold
+# delay on their own branch, at most this many cells each endpoint.
+set clock(loop_hold_cell)  sg13g2_dlygate4sd1_1
+set clock(loop_hold_limit) 4

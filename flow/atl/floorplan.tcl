@@ -97,6 +97,41 @@ place_memory [dict get $memories bucket,odd]  $column_x(2) $bucket_y R0
 cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
 
 # ------------------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------------------
+
+# Wires from the pin rows turn into the inner and side channels at the corners
+# of each column's pin-facing edges, where the memories leave only Metal5 for
+# horizontal tracks. Soft blockages keep the global placer's cells out of
+# those corners, so that the tracks there serve the wires.
+set mouth_w 60.0
+set mouth_h 40.0
+set pin_edges [list [expr {$word_y(3)}] [expr {$word_y(2) + $memory_h}] [expr {$word_y(1)}] [expr {$word_y(0) + $memory_h}]]
+set pin_sides {below above below above}
+set mouths 0
+for {set lane 0} {$lane < 3} {incr lane} {
+    set left  [expr {$margin_x + $column_x($lane)}]
+    set right [expr {$left + $memory_w}]
+    foreach edge $pin_edges side $pin_sides {
+        set edge [expr {$margin_y + $edge}]
+        if {$side eq "below"} {
+            set y0 [expr {$edge - $mouth_h}]
+            set y1 [expr {$edge + $mouth_h / 2}]
+        } else {
+            set y0 [expr {$edge - $mouth_h / 2}]
+            set y1 [expr {$edge + $mouth_h}]
+        }
+        foreach {x0 x1} [list [expr {$left - $mouth_w}] [expr {$left + $mouth_w / 2}] [expr {$right - $mouth_w / 2}] [expr {$right + $mouth_w}]] {
+            set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+            set blockage [odb::dbBlockage_create $block {*}$box]
+            $blockage setSoft
+            incr mouths
+        }
+    }
+}
+puts "floorplan: $mouths soft blockages at the channel mouths"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

@@ -27,7 +27,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 60.0 -offset 20.0 -spacing 26.0
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacked vias from the rails to each 4 um TopMetal1 strap are kept two
+# cuts wide. A full-width stack blocked 4 um of Metal2 to Metal4 at every
+# rail, so each gcell under a strap kept 7 to 9 of its 21 vertical tracks,
+# and those gcells carried the overflow left at the lane columns' corners
+# (run07).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # ------------------------------------------------------------------------------
 # Memory grid

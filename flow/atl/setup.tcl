@@ -91,13 +91,17 @@ set layers(pins_v)    Metal4
 set layers(track_x)   0.48
 set layers(track_y)   0.42
 
-# The channels' overflow at global route is vertical, so Metal2 keeps half
-# its tracks for the router (0.65 left 1,300 tracks over, 0.50 about 300).
+# Metal2 keeps 60 % of its tracks for the channels' vertical traffic. The
+# overflow left after the soft blockages at the channel mouths was
+# horizontal, where the pins of word 0 turn the corner into lane 0's inner
+# channel, so Metal3 keeps 65 % (0.50 left 28 tracks over in run06, 0.35
+# left 11). No cell has a pin on Metal4 or Metal5, so those keep 95 %
+# (9 tracks over at 0.15, 6 at 0.05, on run07's tree).
 set layers(adjust) {
     Metal2 0.40
-    Metal3 0.50
-    Metal4 0.15
-    Metal5 0.15
+    Metal3 0.35
+    Metal4 0.05
+    Metal5 0.05
 }
 
 # ------------------------------------------------------------------------------
@@ -141,6 +145,26 @@ set scan(core_clock)    clk
 set scan(core_chains)   16
 set scan(other_clocks)  ring_clk
 set scan(port_buffer)   sg13g2_buf_2
+
+# ------------------------------------------------------------------------------
+# Resets and constants
+# ------------------------------------------------------------------------------
+
+# Each synchronized reset and each test port drives a tree of buffers over
+# groups of at most eight nearby pins, with repeaters wherever a wire would
+# be longer than max_length, and later repair leaves these nets alone. A
+# buffer drives up to eight such wires, so the trees use buf_8 (a buf_4
+# tree left 0.54 ns of slew on scan_en in run08).
+# Synthesis drives every constant input from one tie cell, which repair
+# buffered across the whole die (a reset-less flop's RESET_B at 2.518 ns of
+# slew in signoff-01), so each group of eight constant inputs gets its own
+# tie cell instead.
+set resets(synchronizers) {u_core_reset.u_bypass u_ring_reset.u_bypass u_status_reset.u_bypass}
+set resets(ports)         {scan_en test_mode}
+set resets(buffer)        sg13g2_buf_8
+set resets(fanout)        8
+set resets(max_length)    300.0
+set resets(max_slew)      0.5
 
 # ------------------------------------------------------------------------------
 # Placement

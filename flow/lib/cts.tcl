@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
+source flow/lib/trees.tcl
 
 flow::begin cts
 uplevel #0 [list source flow/$::flow::block/clock.tcl]
@@ -60,24 +61,33 @@ proc driver_of {net} {
 
 # Each memory joins the leaf of its output flops that has room under the
 # fanout limit and whose buffer lies nearest to the clock pin. A loop memory
-# joins the branch that feeds such a leaf instead, one buffer ahead of its
-# flops, so that the loop's short paths into its address meet the memory's
-# hold time without delay cells.
+# is clocked by timing instead, through a buffer of its own from an ungated
+# clock net, so that it leads the lane's earliest loop register at both the
+# slow and the fast corner, because those registers sit on other leaves,
+# some behind clock gates, and the loop's short paths into the address must
+# meet the memory's hold time without delay cells. The net's driver must lie
+# on the pin's side of the memory, since a clock wire round a macro cost
+# 0.25 ns in run07.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 dict for {name memory} $memories {
     lassign $memory inst flops
     set clock_pin [$inst findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set ahead [expr {[lsearch -exact [lmap lane $clock(loop_lanes) { string cat $lane . $clock(loop_memory) }] $name] >= 0}]
+    set lane [lindex [split $name .] 0]
+    if {$lane in $clock(loop_lanes) && [string match $lane.$clock(loop_memory) $name]} {
+        set tap [flow::loop_memory_tap $lane $clock(loop_registers) $inst $clock(loop_buffer) \
+            $clock(loop_lead) $clock(max_fanout) $clock(loop_tries)]
+        lassign $tap net lead_slow lead_fast register_slow register_fast
+        puts "cts: $name on [$net getName] through its own buffer, [format %.3f $lead_slow] ns ahead of\
+            $register_slow at the slow corner, [format %.3f $lead_fast] ns ahead of $register_fast at the fast"
+        continue
+    }
     set best ""
     foreach flop $flops {
         set net [[$flop findITerm CLK] getNet]
         set driver [driver_of $net]
         if {$driver eq "NULL"} continue
-        if {$ahead && [string match *_buf_* [[$driver getMaster] getName]]} {
-            foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} continue
-        }
         if {[sinks_of $net] >= $clock(max_fanout)} continue
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -87,8 +97,14 @@ dict for {name memory} $memories {
     $clock_pin connect [lindex $best 0]
     puts "cts: $name on [[lindex $best 0] getName]"
 }
+unset_propagated_clock [all_clocks]
 
 repair_clock_nets
+
+# The tree builder moves clock gates to their sinks, up to 500 um from
+# where placement left them, so the test-port trees, which reach every
+# gate's SCE pin, are built again on the gates' final places.
+flow::build_port_trees $resets(ports) $resets(buffer) $resets(fanout) $resets(max_length)
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -38,6 +38,8 @@ flow::report_scenes grt.before_repair
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold  -hold_margin  $clock(hold_margin)
+flow::repair_loop_hold $clock(loop_lanes) $clock(loop_memory) $clock(loop_pins) $clock(hold_margin) \
+    $clock(loop_hold_cell) $clock(loop_hold_limit)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 
 flow::begin place
 flow::read_kit slow
@@ -29,6 +30,28 @@ scan::stitch $kit(scan_twin) $scan(core_clock) $scan(core_chains) $scan(other_cl
 
 # Every switching port gets its own buffer.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Constants and reset trees
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+foreach tie [list $kit(tie_high) $kit(tie_low)] {
+    puts "place: [flow::split_ties $tie $resets(fanout)] [lindex $tie 0] cells for the constant inputs"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list [lindex $kit(tie_high) 0] [lindex $kit(tie_low) 0]]} { $inst setDoNotTouch 1 }
+}
+foreach name $resets(synchronizers) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "place: no reset synchronizer $name" }
+    set net [[$inst findITerm X] getNet]
+    set buffers [flow::build_distribution $net $resets(buffer) $resets(fanout) $resets(max_length) [string map {. _} $name]_tree]
+    puts "place: reset tree of $name with $buffers buffers"
+}
+
+# The test ports keep their port buffers, and the trees start behind them.
+flow::build_port_trees $resets(ports) $resets(buffer) $resets(fanout) $resets(max_length)
 
 # ------------------------------------------------------------------------------
 # Repair

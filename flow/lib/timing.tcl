@@ -184,3 +184,145 @@ proc flow::hold_loop_nets {lanes memory pins registers delay_cells buffer} {
     puts "hold_loop_nets: [llength $kept] nets kept from repair"
     return $kept
 }
+
+# Hold into a loop memory's address from a register outside the loop. Hold
+# repair buffers only the endpoint's own net, which the loop keeps, and stops
+# there (RSZ-0064). A delay cell goes instead on the path's last net ahead of
+# the loop, before that path's load pin alone, until the endpoint has the
+# margin. A path that starts at a loop register gets nothing and is reported.
+proc flow::repair_loop_hold {lanes memory pins margin delay_cell limit} {
+    set added 0
+    foreach lane $lanes {
+        foreach pin [get_pins $lane.$memory/$pins] {
+            set name [get_full_name $pin]
+            for {set round 0} {$round < $limit} {incr round} {
+                set targets {}
+                set loop_slack ""
+                foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 50 \
+                                  -endpoint_path_count 50 -unique_paths_to_endpoint] {
+                    set slack [get_property $path slack]
+                    if {$slack >= $margin} continue
+                    set target ""
+                    foreach point [get_property $path points] {
+                        set sta_pin [get_property $point pin]
+                        if {[get_property $sta_pin direction] ne "input"} continue
+                        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+                        if {$net eq "NULL" || [$net isDoNotTouch]} break
+                        set target [get_full_name $sta_pin]
+                    }
+                    if {$target eq ""} {
+                        if {$loop_slack eq ""} { set loop_slack $slack }
+                    } elseif {[lsearch -exact $targets $target] < 0} {
+                        lappend targets $target
+                        puts "repair_loop_hold: $name: [format %.3f $slack] ns, $delay_cell before $target"
+                    }
+                }
+                if {$loop_slack ne "" && $round == 0} {
+                    puts "repair_loop_hold: $name: [format %.3f $loop_slack] ns from a loop register, left to the clock"
+                }
+                if {![llength $targets]} break
+                foreach target $targets {
+                    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $target] \
+                        -buffer_name loop_hold -net_name loop_hold
+                    incr added
+                }
+            }
+        }
+    }
+    return $added
+}
+
+# The clock of a loop memory: a buffer of its own beside the clock pin, fed
+# from an ungated clock net (only buffers up to the root) under the fanout
+# limit, with its driver on the pin's side of the memory. The memory's hold
+# binds at the slow corner (a hold time of about 1.0 ns) as well as at the
+# fast one, so each candidate is tried in order of distance until the pin
+# arrives within the lead window ahead of the lane's earliest loop register
+# at both corners. Returns the net, the leads and that register.
+proc flow::loop_memory_tap {lane registers memory buffer windows max_fanout tries} {
+    set block [ord::get_db_block]
+    set clock_pin [$memory findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set box [$memory getBBox]
+    set north [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
+
+    # Earliest loop register at the slow and fast corners
+    set first_slow ""
+    set first_fast ""
+    foreach inst [$block getInsts] {
+        if {![flow::loop_sequential $inst] || [[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        foreach pattern $registers {
+            if {![string match $lane.$pattern* $name]} continue
+            set pin [get_pins $name/CLK]
+            set slow [get_property $pin arrival_max_rise]
+            set fast [get_property $pin arrival_min_rise]
+            if {$first_slow eq "" || $slow < [lindex $first_slow 1]} { set first_slow [list $name $slow] }
+            if {$first_fast eq "" || $fast < [lindex $first_fast 1]} { set first_fast [list $name $fast] }
+            break
+        }
+    }
+    if {$first_slow eq ""} { error "loop_memory_tap: no loop register in $lane" }
+
+    # Candidates by distance
+    set candidates {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver NULL
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr sinks }
+        }
+        if {$driver eq "NULL" || $sinks >= $max_fanout} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {$north ? $y < [$box yMax] : $y > [$box yMin]} continue
+        if {![flow::ungated [$driver getInst]]} continue
+        lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    set candidates [lrange [lsort -integer -index 1 $candidates] 0 [expr {$tries - 1}]]
+    if {![llength $candidates]} { error "loop_memory_tap: no ungated clock net beside [$memory getName]" }
+
+    # The memory's own buffer, tried on each candidate
+    set name [string map {. _} [$memory getName]]_clock
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    $clock_pin connect $branch
+    [$cell findITerm X] connect $branch
+    $cell setLocation [expr {round($pin_x)}] [expr {$north ? [$box yMax] : [$box yMin] - [[$cell getMaster] getHeight]}]
+    $cell setPlacementStatus PLACED
+    lassign $windows slow_min slow_max fast_min fast_max
+    set best ""
+    foreach candidate $candidates {
+        set net [lindex $candidate 0]
+        [$cell findITerm A] connect $net
+        estimate_parasitics -placement
+        set pin [get_pins [$memory getName]/A_CLK]
+        set lead_slow [expr {[lindex $first_slow 1] - [get_property $pin arrival_max_rise]}]
+        set lead_fast [expr {[lindex $first_fast 1] - [get_property $pin arrival_min_rise]}]
+        set miss [expr {max(0.0, $slow_min - $lead_slow, $lead_slow - $slow_max, $fast_min - $lead_fast, $lead_fast - $fast_max)}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $lead_slow $lead_fast] }
+        [$cell findITerm A] disconnect
+        if {$miss == 0.0} break
+    }
+    lassign $best net miss lead_slow lead_fast
+    [$cell findITerm A] connect $net
+    if {$miss > 0.0} { puts "loop_memory_tap: [$memory getName] misses its lead window by [format %.3f $miss] ns" }
+    return [list $net $lead_slow $lead_fast [lindex $first_slow 0] [lindex $first_fast 0]]
+}
+
+# A clock buffer fed from the root through buffers alone.
+proc flow::ungated {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {![string match *_buf_* [[$inst getMaster] getName]]} { return 0 }
+        set input NULL
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set input $iterm } }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+        if {[llength [$net getBTerms]]} { return 1 }
+        set inst NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
+        if {$inst eq "NULL"} { return 0 }
+    }
+    return 0
+}
