@@ -478,10 +478,12 @@ the leaf of the flops that capture its outputs, and may be tapped up to
 because the lane loop's short paths into its address (a read register
 and the select) must meet the memory's hold time without delay cells,
 and the loop registers sit on several leaves, some behind clock gates.
-Its clock net is an ungated one whose arrival at the fast corner lies
-0.09 to 0.13 ns ahead of the lane's earliest loop register, driven from
-the side of the memory that carries its pins, since a clock wire round a
-memory row adds about 0.25 ns. Registers outside the loop that feed the
+It is clocked through a buffer of its own, fed from an ungated clock
+net, and its clock pin leads the lane's earliest loop register by 0.12
+to 0.30 ns at the slow corner and 0.07 to 0.15 ns at the fast one,
+because the address hold time binds at both (about 1.0 ns and 0.34 ns).
+The feeding net is driven from the side of the memory that carries its
+pins, since a clock wire round a memory row adds about 0.25 ns. Registers outside the loop that feed the
 address select get their hold delay on their own branch, ahead of the
 select. Leaves drive at most 8 sinks.
 

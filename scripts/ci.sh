@@ -51,6 +51,11 @@ step() {
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 step function signoff run signoff/atl.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# The ECO revision's bench on its patched sources, and its refusal of the
+# base RTL
+step eco_bench make -j3 eco-bench
+step eco_bench_faults make test-eco-bench
+
 # Full-size flow through detailed routing and the GDS
 step flow make final gds
 
@@ -72,6 +77,10 @@ step loop_delay make check-loop-delay
 step loop_delay_faults make test-check-loop-delay
 step tm2 make check-tm2
 step tm2_faults make test-check-tm2
+step trees make check-trees
+step trees_faults make test-check-trees
+step views make check-views
+step views_faults make test-check-views
 step early make early
 step xcheck make xcheck
 step scan make scan-check

@@ -25,6 +25,8 @@ flow::dont_use
 
 # Overflow is judged from the report and the map, so the route is kept even
 # where it leaves some.
+# The router writes the congestion report only where an edge overflows.
+file delete -force $design(build)/reports/grt.congestion.rpt
 global_route -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $design(build)/reports/grt.congestion.rpt -allow_congestion
 
@@ -42,6 +44,7 @@ flow::repair_loop_hold $clock(loop_lanes) $clock(loop_memory) $clock(loop_pins) 
     $clock(loop_hold_cell) $clock(loop_hold_limit)
 detailed_placement
 global_route -start_incremental
+file delete -force $design(build)/reports/grt.congestion.rpt
 global_route -end_incremental
 check_placement
 
@@ -52,6 +55,7 @@ check_placement
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
 detailed_placement
 global_route -start_incremental
+file delete -force $design(build)/reports/grt.congestion.rpt
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -69,14 +73,17 @@ flow::report_taps grt
 # report of the last incremental route.
 set edges 0
 set overflow 0
-set handle [open $design(build)/reports/grt.congestion.rpt]
-foreach line [split [read $handle] \n] {
-    if {[regexp {congestion:(\d+)} $line -> excess]} {
-        incr edges
-        incr overflow $excess
+if {[file exists $design(build)/reports/grt.congestion.rpt]} {
+    set handle [open $design(build)/reports/grt.congestion.rpt]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {congestion:(\d+)} $line -> excess]} {
+            incr edges
+            incr overflow $excess
+        }
     }
+    close $handle
+    if {$edges == 0} { error "grt: congestion report without an overflowing edge" }
 }
-close $handle
 set results [open $design(build)/reports/grt.results w]
 puts $results [format "%-16s %s"   stage          grt]
 puts $results [format "%-16s %d"   overflow_edges $edges]
