@@ -110,3 +110,73 @@ are given once the stage that measures them has run.
      - 0
      - 1.131
      - route_03.rst, signoff_01.rst
+   * - run06
+     - working tree of d912d51, first form
+     - detailed route, final, GDS; sign-off slack and electrical
+     - +0.175 (flow), +0.182 (sign-off)
+     - 0
+     - -0.012 (flow, fast), -0.0139 (sign-off)
+     - 22 tracks
+     - 0
+     - 1.116
+     - route_04.rst, route_05.rst, grt_03.rst
+   * - run07
+     - working tree of d912d51
+     - detailed route, final, GDS
+     - +0.215 (flow)
+     - 0
+     - -0.104 (flow, fast)
+     - 9 tracks
+     - 0
+     - not recorded
+     - route_05.rst, grt_03.rst
+   * - run08
+     - working tree of d912d51
+     - detailed route, final, GDS; sign-off slack and electrical
+     - +0.208 (flow), +0.2196 (sign-off)
+     - 0
+     - +0.013 (flow, fast), +0.0079 (sign-off)
+     - 8 tracks
+     - 0
+     - 1.136
+     - route_04.rst, route_05.rst, grt_03.rst
+   * - run10
+     - working tree of d912d51
+     - detailed route, final, GDS
+     - +0.256 (flow)
+     - 0
+     - +0.001 (flow, fast)
+     - 1 track
+     - 0
+     - 1.143
+     - route_05.rst, grt_03.rst
+   * - run11
+     - d912d51
+     - detailed route, final, GDS; sign-off slack, electrical, routing
+     - +0.279 (flow), +0.2933 (sign-off)
+     - 0
+     - +0.057 (flow, fast), +0.0498 (sign-off)
+     - 0 (read as 1 from run10's report)
+     - 0
+     - 1.143
+     - route_05.rst, grt_03.rst, cts_03.rst
+   * - run12, run13
+     - working trees after d912d51, taken back
+     - detailed route, final, GDS; sign-off slack (run12)
+     - +0.303 / +0.288 (flow), +0.315 (run12, sign-off)
+     - 0
+     - +0.018 / +0.052 (flow, fast), +0.0125 (run12, sign-off)
+     - 0 / 3 tracks
+     - 0
+     - 1.144
+     - route_05.rst, grt_03.rst
+   * - run14
+     - 7d3884a
+     - detailed route, final, GDS (final.def equal to run11's); full sign-off
+     - +0.279 (flow)
+     - 0
+     - +0.057 (flow, fast)
+     - 0
+     - 0
+     - 1.143
+     - signoff_03.rst

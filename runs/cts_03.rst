@@ -88,6 +88,6 @@ each run (memory against the mean of its own output flops):
    * - Other memories, lead over their flops
      - -0.054 to +0.026 ns
      - -0.079 to +0.051 ns
-   * - Flops, earliest early to latest late (derated)
-     - 2.194 to 2.807 ns
-     - see runs/signoff_03.rst
+   * - Every sink, earliest early to latest late (derated)
+     - 2.194 to 2.807 ns (0.613)
+     - 1.886 to 2.528 ns (0.642, run14 equal to run11)
