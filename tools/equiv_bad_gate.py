@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # equiv_bad_gate.py
-# Netlist copy with one lane AND gate made an OR
+# Netlist copy with one AND or OR gate made its dual
 # ==============================================================================
 
 import argparse
@@ -12,18 +12,37 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--unit", default="u_lane_0.")
+parser.add_argument("--driver-of", help="take the gate that drives INSTANCE/PIN, the instance named by its start")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
 
-# First two-input AND that reads a net of the unit
-gate = re.compile(r"\bsg13g2_and2_1(\s+(\S+)\s*\(([^;]*)\);)")
+# Two-input and three-input gates and their duals, of any drive strength
+gate = re.compile(r"\bsg13g2_(and|or|nand|nor)([23])_(\d+)(\s+\\?(\S+)\s*\(([^;]*)\);)")
+duals = {"and": "or", "or": "and", "nand": "nor", "nor": "nand"}
+
+if args.driver_of:
+    instance, pin = args.driver_of.rsplit("/", 1)
+    found = re.search(r"\s\\?" + re.escape(instance) + r"\S*\s*\(([^;]*)\);", text)
+    if not found:
+        sys.exit(f"equiv_bad_gate: no instance {instance} in {args.netlist}")
+    connection = re.search(r"\." + re.escape(pin) + r"\(\s*(\\?\S+?)\s*\)", found.group(1))
+    if not connection:
+        sys.exit(f"equiv_bad_gate: no pin {pin} on {instance}")
+    net = connection.group(1)
+    chosen = lambda match: re.search(r"\.[XY]\(\s*" + re.escape(net) + r"\s*\)", match.group(6))
+else:
+    # First two-input AND that reads a net of the unit
+    chosen = lambda match: match.group(1) == "and" and match.group(2) == "2" and match.group(3) == "1" \
+        and "\\" + args.unit in match.group(6)
+
 for match in gate.finditer(text):
-    if "\\" + args.unit in match.group(3):
+    if chosen(match):
         break
 else:
-    sys.exit(f"equiv_bad_gate: no sg13g2_and2_1 reads a net of {args.unit} in {args.netlist}")
+    sys.exit(f"equiv_bad_gate: no gate to change in {args.netlist}")
 
-text = text[:match.start()] + "sg13g2_or2_1" + match.group(1) + text[match.end():]
+changed = f"sg13g2_{duals[match.group(1)]}{match.group(2)}_{match.group(3)}"
+text = text[:match.start()] + changed + match.group(4) + text[match.end():]
 open(args.output, "w").write(text)
-print(f"equiv_bad_gate: {match.group(2)} is now sg13g2_or2_1 in {args.output}")
+print(f"equiv_bad_gate: {match.group(5)} is now {changed} in {args.output}")

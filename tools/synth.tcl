@@ -53,3 +53,7 @@ report_results                > $out_dir/reports/synth_results.txt
 report_cell_usage -flat       > $out_dir/reports/synth_cells.txt
 report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
 report_checks -path_count 20  > $out_dir/reports/synth_paths.txt
+
+# The choices guide the ECO revision's synthesis, so that unchanged logic
+# keeps its structure there.
+report_choices                > $out_dir/synth_choices.txt
