@@ -170,6 +170,8 @@ include flow/views.mk
 
 # The ECO revision
 include eco/eco.mk
+include eco/layout.mk
+include eco/checks.mk
 
 ci:
 	bash scripts/ci.sh
@@ -266,10 +268,13 @@ early: $(BUILD)/place.def
 OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
               check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+# Both revisions, one sign-off run after the other
+signoff: $(BUILD)/final.def $(BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(BLOCK).toml --out build/signoff-full || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	signoff run signoff/$(BLOCK)_eco.toml --out build/signoff-eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -24,6 +24,24 @@ name = "shift"
 sdc  = ["constraints/atl_shift.sdc"]
 
 # ------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------
+
+# The change is placed and routed on the base's routed database, whose
+# clock tree and placement stay as they were. Cells are only added, and the
+# four new registers hang on leaves of the existing tree.
+[frozen]
+start  = "build/atl/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_line_ctrl.line_cull_en*", "u_ring.cfg_cull_en*", "u_ring.ctrl_cull_en*", "u_ring.cull_en*"]
+reason = "CULL_EN's ring register, its copy and the core's and line's copies are new flops on existing clock leaves"
+
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_moved"
+max    = 300
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 
@@ -77,9 +95,9 @@ reason = "request and acknowledge levels of the configuration copy and the statu
 # synchronized level.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.cfg_value"]
-to     = ["u_ring.intake_en"]
-reason = "CTRL value held in the ring domain while the copy request is high, taken in the core on the synchronized request"
+from   = ["u_ring.cfg_value", "u_ring.cfg_cull_en"]
+to     = ["u_ring.intake_en", "u_ring.cull_en"]
+reason = "CTRL values held in the ring domain while the copy request is high, taken in the core on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
