@@ -332,6 +332,9 @@ if {$step eq "edit"} {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
             if {![$master isSequential] && ![$master isBlock]} { return 0 }
+            # A net into a clock gate lies higher in the tree: in run14 one
+            # arrived 0.4 ns ahead of the leaves.
+            if {[string match *gcp* [$master getName]]} { return 0 }
             if {[[$iterm getMTerm] getName] eq "CLK"} { incr flops }
         }
         return [expr {$flops > 0}]
