@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # equiv_bad_gate.py
-# Netlist copy with one AND or OR gate made its dual
+# Netlist copy with one gate made its dual
 # ==============================================================================
 
 import argparse
@@ -18,8 +18,9 @@ args = parser.parse_args()
 text = open(args.netlist).read()
 
 # Two-input and three-input gates and their duals, of any drive strength
-gate = re.compile(r"\bsg13g2_(and|or|nand|nor)([23])_(\d+)(\s+\\?(\S+)\s*\(([^;]*)\);)")
-duals = {"and": "or", "or": "and", "nand": "nor", "nor": "nand"}
+gate = re.compile(r"\bsg13g2_(and|or|nand|nor|a21oi|o21ai|a22oi|o22ai)([23]?)_(\d+)(\s+\\?(\S+)\s*\(([^;]*)\);)")
+duals = {"and": "or", "or": "and", "nand": "nor", "nor": "nand",
+         "a21oi": "o21ai", "o21ai": "a21oi", "a22oi": "o22ai", "o22ai": "a22oi"}
 
 if args.driver_of:
     instance, pin = args.driver_of.rsplit("/", 1)
@@ -30,6 +31,15 @@ if args.driver_of:
     if not connection:
         sys.exit(f"equiv_bad_gate: no pin {pin} on {instance}")
     net = connection.group(1)
+
+    # Back through the buffers and inverters that repair put in front
+    buffer = re.compile(r"\bsg13g2_(buf|inv)_\d+\s+\\?\S+\s*\(([^;]*)\);")
+    for depth in range(16):
+        driver = next((found for found in buffer.finditer(text)
+                       if re.search(r"\.[XY]\(\s*" + re.escape(net) + r"\s*\)", found.group(2))), None)
+        if driver is None:
+            break
+        net = re.search(r"\.A\(\s*(\\?\S+?)\s*\)", driver.group(2)).group(1)
     chosen = lambda match: re.search(r"\.[XY]\(\s*" + re.escape(net) + r"\s*\)", match.group(6))
 else:
     # First two-input AND that reads a net of the unit
