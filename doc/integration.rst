@@ -54,7 +54,7 @@ West   Metal3  60    ``clk``, ``frame_start``, ``line_start``, ``ring_clk``,
                      ``test_mode``
 =====  ======  ====  ==========================================================
 
-From run route-03 at commit 4c78b65.
+From run run14 at commit 7d3884a.
 
 .. end of generated: pins
 
@@ -87,15 +87,15 @@ model gives the chip's timer, at zero clock slew.
 ======  ============  =============  ===========  =========  ====================
 Corner  Clock         Earliest (ns)  Latest (ns)  Skew (ns)  Model tree path (ns)
 ======  ============  =============  ===========  =========  ====================
-Slow    ``clk``       1.873          2.502        0.629      1.890 / 2.302
-Slow    ``ring_clk``  0.605          0.684        0.079      0.582 / 0.598
-Typ     ``clk``       1.187          1.611        0.423      1.209 / 1.493
-Typ     ``ring_clk``  0.383          0.439        0.056      0.374 / 0.389
-Fast    ``clk``       0.803          1.111        0.308      0.824 / 1.037
-Fast    ``ring_clk``  0.256          0.296        0.040      0.254 / 0.266
+Slow    ``clk``       1.886          2.528        0.642      1.890 / 2.312
+Slow    ``ring_clk``  0.693          0.788        0.094      0.674 / 0.694
+Typ     ``clk``       1.217          1.629        0.411      1.231 / 1.501
+Typ     ``ring_clk``  0.444          0.498        0.054      0.437 / 0.444
+Fast    ``clk``       0.827          1.125        0.298      0.845 / 1.046
+Fast    ``ring_clk``  0.301          0.337        0.036      0.301 / 0.305
 ======  ============  =============  ===========  =========  ====================
 
-From run route-03 at commit 4c78b65.
+From run run14 at commit 7d3884a.
 
 .. end of generated: latency
 
@@ -180,7 +180,7 @@ Chain  Clock         Flops  Input            Output
 16     ``ring_clk``  70     ``scan_in[16]``  ``scan_out[16]``
 =====  ============  =====  ===============  ================
 
-From run route-03 at commit 4c78b65.
+From run run14 at commit 7d3884a.
 
 .. end of generated: chains
 
@@ -191,7 +191,7 @@ From run route-03 at commit 4c78b65.
 ------------------------
 
 ``VDD`` and ``VSS`` are pins on TopMetal1 straps of 4 um at a 60 um
-pitch, which join the Metal1 rails through stacked vias. Over each
+pitch, which join the Metal1 rails through stacked vias two cuts wide. Over each
 memory, Metal5 straps of 2 um at a 24 um pitch join the memory's Metal4
 supply pins to the TopMetal1 straps. TopMetal2 is left to the chip, which
 joins the straps from its own TopMetal2 grid by vias. The chip's
@@ -207,8 +207,9 @@ straps at their ends.
 The requirements allow a static IR drop of 3 % on each rail, shared
 between the chip's grid and the block's. The block claims 0.5 % of it,
 which leaves 2.5 % to the chip from its supplies to the block's
-TopMetal1 pins. Sign-off run signoff-01 measured 0.04 % (0.48 mV) in
-the block, with ideal supplies on the whole of its TopMetal1 pins. The
+TopMetal1 pins. Sign-off run signoff-03 measured 0.117 % (1.40 mV) on
+``VDD`` and 0.100 % (1.19 mV) on ``VSS`` in the block, with ideal
+supplies on the whole of its TopMetal1 pins. The
 share is larger than that figure because the chip feeds the straps only
 where its TopMetal2 crosses them.
 
@@ -239,10 +240,29 @@ agree within 10 ps or 1 % of the figure, whichever is larger.
 10 Revisions
 ============
 
-The base revision and the ECO share the outline, the pins and the clock
-tree. The ECO adds ``CULL_EN``, bit 1 of ``CTRL``, which the base
-reserves, and may read a different value from ``ID``. Its views are made
-by the same target with ``REV_BUILD=build/atl_eco
-VIEWS_DIR=build/views/atl_eco``, and its abstract must give the same
-pins as the base's. Its netlists, models and extraction differ, so the
-chip must take the views of the revision that it builds with.
+Two revisions ship. The ECO revision is the base revision's routed
+layout with a functional change made in metal and added cells: the cull
+of the interface specification (Onitsha-ATL interface, section 8). The
+differences that the chip sees are given in the table below.
+
+======================  =====================  ==========================
+Item                    Base                   ECO
+======================  =====================  ==========================
+``ID``                  0xA1                   0xA2
+``CTRL`` bit 1          reserved, reads 0      ``CULL_EN``, reset 0
+Outline, pins, grid     as section 1 and 7     the same
+Clock tree              as built               the same, four flops added
+                                               on existing leaves
+Cells                   as routed              142 cells added, none
+                                               moved
+Scan chains             section 6              chains 7 and 10 of
+                                               ``clk`` one flop longer
+                                               (671), chain 16 of
+                                               ``ring_clk`` two (72)
+======================  =====================  ==========================
+
+The ECO revision's views are made by the same targets with
+``REV_BUILD=build/atl_eco VIEWS_DIR=build/views/atl_eco``. Its abstract
+gives the same pins as the base's, while its netlists, models and
+extraction differ, so the chip must take the views of the revision that
+it builds with. Software tells the revisions apart by ``ID``.

@@ -28,7 +28,16 @@ VIEW_SPEF      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corne
 VIEW_PORTS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/ports_$(corner).txt)
 VIEW_FILES     := $(VIEWS_DIR)/$(BLOCK).gds $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PG) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC_FILES)
 
-.PHONY: views check-views test-check-views integration-tables
+.PHONY: views check-views test-check-views integration-tables views-all check-views-all
+
+# Both revisions: the base and the ECO on its routed copy
+views-all:
+	$(MAKE) views
+	$(MAKE) views REV_BUILD=build/$(BLOCK)_eco VIEWS_DIR=build/views/$(BLOCK)_eco
+
+check-views-all:
+	$(MAKE) check-views
+	$(MAKE) check-views REV_BUILD=build/$(BLOCK)_eco VIEWS_DIR=build/views/$(BLOCK)_eco
 
 $(VIEWS_DIR)/%: THREADS := $(VIEW_THREADS)
 

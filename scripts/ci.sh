@@ -64,6 +64,21 @@ step flow make final gds
 # passes only where signoff/pending lists it.
 step layout signoff run signoff/atl.toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff-layout
 
+# The ECO revision on the routed base: its layout stage, its layout's
+# sign-off checks with the frozen base and the cell goal, equivalence and
+# the own checks
+step eco make eco
+step eco_layout signoff run signoff/atl_eco.toml --only constrained,sdc,exceptions,macros,grid,routing,slack,frozen,goals --out build/signoff-eco-layout
+step eco_equiv make equiv-eco
+step eco_equiv_faults make test-equiv-eco
+step clock_eco make check-clock-eco
+step clock_eco_faults make test-clock-report-eco
+step loop_delay_eco make check-loop-delay-eco
+step loop_delay_eco_faults make test-check-loop-delay-eco
+step tm2_eco make check-tm2-eco
+step xcheck_eco make xcheck-eco
+step scan_eco make scan-check-eco
+
 # Equivalence of the routed netlist against the RTL
 step equiv make equiv NETLIST=build/atl/final.v
 step equiv_faults make test-equiv
@@ -79,7 +94,7 @@ step tm2 make check-tm2
 step tm2_faults make test-check-tm2
 step trees make check-trees
 step trees_faults make test-check-trees
-step views make check-views
+step views make check-views-all
 step views_faults make test-check-views
 step early make early
 step xcheck make xcheck
