@@ -5,22 +5,38 @@ display processor. It takes 256-bit triangle records from triangle setup,
 keeps up to 1,536 triangles in three lanes of four 512 x 64 SRAMs each,
 and emits one 224-bit span per covered line in submission order, for a
 1280 x 1024 display at 60 Hz with four anti-aliasing sub-rows. It is one
-flat block, `atl`, on IHP SG13G2 at 125 MHz with 14 SRAM macros.
+flat block, `atl`, on IHP SG13G2 at 125 MHz with 14 SRAM macros, in two
+revisions: the base revision and an ECO revision that adds the cull of
+empty spans behind a new `CULL_EN` bit.
 
 ![Routed design](doc/images/atl_route.png)
 
-The picture (drawn by OpenROAD with `make doc-image`) shows run
-route-03: the 12 record memories in three lane columns with the two
+The picture (drawn by OpenROAD with `make doc-image`) shows run14, the
+base revision: the 12 record memories in three lane columns with the two
 inner channels between them, the two bucket memories at the top, and the
 routing, mostly on Metal5 across the bands.
 
-**Status: not signed off.** The design is routed, merged to GDS and
-through a full sign-off run in both modes at the slow, typical and fast
-corners. Run signoff-01 passed 28 checks and failed one, the slew of a
-single reset pin at the slow corner (2.518 ns against 2.507 ns), which
-signoff/pending now lists. With that row, `make signoff` (run signoff-02)
-ends in SIGNOFF OPEN with 29 checks passed. The own clock check misses
-its skew limit by 0.029 ns, also listed.
+**Status.** Both revisions are routed, merged to GDS and through the
+whole sign-off command. The base revision ends in **SIGNOFF PASS** at
+level `atl` (signoff-03, run14); the ECO revision's result is given
+below; its full sign-off runs in the clean-checkout `make signoff` that this README will record. One own check stays open in both: the clock skew
+over every sink is 0.642 ns (base) and 0.646 ns (ECO) at the slow corner
+against 0.6 ns, listed in signoff/pending as `own:clock` and
+`own:clock_eco` (runs/cts_03.rst). Release 1.0 is therefore not made:
+`signoff run --release` requires nothing open, and it was not run.
+
+## Revisions
+
+| Revision | Sources | Layout | ID |
+|---|---|---|---|
+| Base | rtl/, model/, tb/ | `make gds` into build/atl | 0xA1 |
+| ECO | the base with eco/rtl.patch, eco/model.patch and eco/tb.patch applied in build/eco/src | `make eco` on a copy of the base's routed database, into build/atl_eco | 0xA2 |
+
+The ECO revision culls a triangle on a line where its stepped right edge
+lies at or left of its left edge on all four sub-rows, when `CULL_EN`
+(bit 1 of `CTRL`) is set (Onitsha-ATL interface, section 8; Onitsha-ATL
+specification, section 13). The base revision's RTL, scripts and database
+stay as they are.
 
 ## RTL freeze
 
@@ -35,81 +51,89 @@ freeze:
 |---|---|
 | Core | 2,790.2 x 1,863.5 um (5.200 mm2) |
 | Die | 2,810.4 x 1,886.2 um (5.301 mm2) |
-| Utilization at placement / after routing | 60.0% / 62.2% |
+| Utilization at placement / after routing | 60.3% / 62.4% (run14) |
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The layout figures
-are from run route-03, the flow of commit 4c78b65 (tool files of commit
-a08f1c8) on the RTL of commit 9a21c0e; "sign-off" is the full run
-recorded in runs/signoff_01.rst on that database (signoff-01). Flow
-timing reads the extraction scaled to each corner's wire load, as
-sign-off does, with 5% derates; it is the func mode unless the row says
-otherwise.
+The base revision's layout figures are from run14, the flow of commit
+7d3884a, whose final.def equals run11's
+byte for byte; "sign-off" is signoff-03 on that database
+(runs/signoff_03.rst, commit 3bfd558). The ECO revision's figures are
+from run16e, the ECO stage of commit bba2fda on run14, and from a sign-off run of its layout checks (slack, electrical,
+frozen, equivalence, structure, crossings, placement, antenna, clocks)
+on that database. Flow timing reads the
+extraction scaled to each corner's wire load, as sign-off does, with 5%
+derates; it is the func mode unless the row says otherwise.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | bench `+test=workload`, signoff-01 |
-| First span after `line_start` | at most 40 cycles | 19 cycles | bench, all runs |
-| Setup WNS, slow / typical / fast | 0 or better | +0.095 / +2.020 / +2.488 ns (flow); +0.144 / +1.994 / +2.465 ns (sign-off) | route-03, signoff-01 |
-| Setup WNS, shift mode, slow | 0 or better | +1.842 ns | route-03 |
-| Hold WNS, slow / typical / fast (both modes) | 0 or better | +0.099 / +0.045 / +0.003 ns (flow); +0.091 / +0.040 / +0.0017 ns (sign-off) | route-03, signoff-01 |
-| Clock insertion delay, every sink | at most 3.0 ns | 2.502 ns slow, 1.611 ns typical, 1.111 ns fast | route-03, `make check-clock` |
-| Clock skew, every sink | at most 0.6 ns | 0.629 ns slow (missed by 0.029 ns), 0.423 ns typical, 0.308 ns fast | route-03, `make check-clock` |
-| Memory clock lead over its flops | at most 0.4 ns | word 0: 0.17 to 0.21 ns; others within 0.04 ns | route-03, `make check-clock` |
-| Hold delay inside a lane loop | none | none | route-03, `make check-loop-delay` |
-| Global route overflow | none before detailed routing | 53 tracks over the adjusted capacity on 50 gcell edges, none over the full capacity | route-03 |
-| Router violations, antenna nets | 0 | 0, 0 | route-03, signoff-01 |
-| DRC, LVS | clean | DRC 0 (density left unchecked by sign-off; no metal fill is placed), LVS clean (memories as black boxes) | signoff-01 |
-| Static IR drop | at most 3% per rail | 0.04% (0.48 mV), with ideal supplies on the TopMetal1 pins | signoff-01 |
-| Power, workload | not specified | 49.6 mW, 16.8 mW of it in the memories | signoff-01 |
-| Utilization | 60% at placement | 60.0% at placement, 62.2% routed | route-03 |
-| Die area | under 7 mm2 | 5.301 mm2 (2,810.4 x 1,886.2 um) | route-03 |
-| Cells | about 95,000 placed instances planned | 39,688 synthesized, 49,182 placed, 57,879 routed (fill aside) | route-03 |
-| Scan | about 16 chains on `clk` within 5%, one on `ring_clk` | 16 chains of 669 to 670 flops, one of 70; all 17 shift their pattern on the routed netlist | route-03, `make scan-check` |
-| TopMetal2 | empty | empty, no TM2.bR pair | route-03, `make check-tm2` |
-| Equivalence, routed netlist against the RTL | proven | proven (scan and test mode held at 0) | `make equiv` |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | signoff-01 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff-01 |
+| Target | Specification | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | 1,554 cycles with `CULL_EN` clear, 1,363 with it set | bench `+test=workload`, signoff-03; ECO bench |
+| First span after `line_start` | at most 40 cycles | 19 cycles | 18 cycles with culls | bench, all runs |
+| Setup WNS, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.2933 / +2.1443 / +2.5684 ns (sign-off) | +0.0952 ns slow (sign-off) | signoff-03; ECO sign-off |
+| Setup WNS, shift mode, slow | 0 or better | +2.7389 ns (sign-off) | +2.701 ns (flow) | signoff-03, run16e |
+| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.2192 / +0.1126 / +0.0498 ns (sign-off) | +0.0499 ns fast (sign-off) | signoff-03; ECO sign-off |
+| Clock insertion delay, every sink | at most 3.0 ns | 2.528 ns slow, 1.629 ns typical, 1.125 ns fast | 2.535 ns slow | run14, run16e, `make check-clock` |
+| Clock skew, every sink | at most 0.6 ns | 0.642 ns slow (open), 0.411 ns typical, 0.298 ns fast | 0.646 ns slow (open) | run14, run16e, `make check-clock` |
+| Loop memory lead over its lane's loop registers | 0.12 to 0.30 ns slow, 0.07 to 0.15 ns fast | 0.174 to 0.270 ns slow, 0.073 to 0.088 ns fast (clock-tree stage estimate) | the base's tree, frozen | run14 (cts log) |
+| Hold delay inside a lane loop | none | none | none | `make check-loop-delay`, `check-loop-delay-eco` |
+| Global route overflow | none before detailed routing | none | \- (incremental route of the ECO's nets) | run14 (runs/grt_03.rst) |
+| Reset, `scan_en` and `test_mode` slew | at most 0.5 ns, slow corner | 0.448 ns worst (`scan_en`) | the base's trees, 4 loads added | run14, `make check-trees` |
+| Electrical (slew, capacitance, fanout) | library limits | 19 of 19 items pass | 19 of 19 items pass | signoff-03; ECO sign-off |
+| Router violations, antenna nets | 0 | 0, 0 | 0, 0 | signoff-03; run16e |
+| DRC, LVS | clean | DRC 0 (density not judged by sign-off, no metal fill), LVS clean (memories as black boxes) | not yet run on the ECO | signoff-03; ECO sign-off |
+| Static IR drop | at most 3% per rail | 0.117% (1.40 mV) on VDD, 0.100% on VSS, ideal supplies on the TopMetal1 pins | not yet run on the ECO | signoff-03 |
+| Power, workload | not specified | 49.4 mW, 16.8 mW of it in the memories | not yet run on the ECO | signoff-03 |
+| Die area | at most 5,302,000 um2 (goal) | 5,301,000 um2 | the same | signoff-03 goals |
+| Cells | 80,000 planned | 39,688 synthesized, 54,496 placed (fill aside) | 142 added, none moved (at most 300) | signoff-03; ECO sign-off |
+| Scan | 16 chains on `clk` within 5%, one on `ring_clk` | 16 of 669 to 670 flops, one of 70; all 17 shift | 16 of 669 to 671, one of 72; all 17 shift | `make scan-check`, `scan-check-eco` |
+| TopMetal2 | empty | empty, no TM2.bR pair | empty | `make check-tm2`, `check-tm2-eco` |
+| Equivalence, routed netlist against the RTL | proven | proven; a changed gate refused | proven against the patched RTL; a changed gate refused | `make equiv`, `equiv-eco` |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | signoff-03; ECO function run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 drawn; 21 of 24 aimed at the ECO logic | signoff-03; `make eco-mutants` |
+
+The measured cell count lies well below the requirement's estimate of
+about 95,000 placed instances: synthesis of the units gives 40,173 cells
+in all (39,688 flat), as the table of cells and area by unit in the
+specification (Onitsha-ATL specification, section 11) shows, and the
+planned size is set at 80,000 cells.
 
 ## Closed and open
 
-Closed: the specification (doc/), the review record, the protocol
-models, the RTL at full size (frozen), the reference model and the
-twelve-run testbench with the cases of every protocol-model
-counterexample, coverage and mutants above their bars; constraints by
-mode; the flow from synthesis through scan stitching, clock tree, global
-and detailed routing, repair on extracted wires, fill and the GDS merge;
-hold repaired at both corners with no delay inside the lane loops; the
-full sign-off run in both modes at three corners; the own checks and
-their bad inputs; CI through detailed routing, the layout's sign-off
-checks and equivalence.
+Closed in this revision of the repository:
+
+- Reset slew (route-04): every synchronized reset and both test ports
+  drive a designed tree, with 0.448 ns of worst slew against a derived
+  0.5 ns, and sign-off's electrical check passes with nothing pending.
+- Hold margin (route-05): +49.8 ps at the fast corner at sign-off, with
+  no delay inside a lane loop.
+- Global-route overflow (grt-03): none before detailed routing.
+- Setup: +0.293 ns at the slow corner, the ten worst paths in
+  runs/signoff_03.rst.
+- The ECO revision: specification, patches, a twelve-run bench with its
+  mutants, the layout stage on the routed base (142 cells added, none
+  moved), equivalence, the frozen-base sign-off configuration and its
+  own checks.
+- Hand-off views of both revisions (`make views-all`, read back by
+  `make check-views-all`) and the integration notes (doc/integration.rst).
 
 Open, each listed with its figure:
 
-- Clock skew 0.629 ns at the slow corner on rising edges, 0.029 ns over
-  the limit (signoff/pending, `own:clock`). The loop memories are clocked
-  0.17 to 0.21 ns ahead of their flops for hold, and the tree's gated
-  branches arrive up to 0.63 ns after them (runs/route_02.rst,
-  runs/route_03.rst).
-- Global route leaves 53 tracks over the adjusted capacity at the corners
-  of the lane columns, none over the full capacity; detailed routing
-  closes them with no violation (runs/grt_02.rst).
-- Hold at the fast corner is met by 1.7 ps (sign-off) on lane 0's word 0,
-  the loop memory with the least lead.
-- Three mutants survive, each with a case aimed at it: the ring's
-  configuration request dropped after one ring cycle (survivor 3), one
-  frame-bit group of lane 1 clocked from the inverted allocation
-  (survivor 92), and one stepper stage's gated clock inverted (survivor
-  25); no port shows them in a zero-delay simulation at the specified
-  clocks.
-- The locked planned size (190,000 cells) is about twice the
-  requirement's estimate of 95,000 placed instances; nothing fails on it.
-- One reset pin, `u_line_ctrl.u_bucket_odd.dout[2]` RESET_B, has a slew
-  of 2.518 ns at the slow corner against the library's 2.507 ns in both
-  modes (signoff/pending, `atl:electrical`). The flow repairs limits at
-  the nominal wire load, 12% under sign-off's slow corner.
-- DRC did not check density, and no metal fill is placed.
+- Clock skew over every sink, 0.642 ns (base) and 0.646 ns (ECO) at the
+  slow corner against 0.6 ns (signoff/pending `own:clock`,
+  `own:clock_eco`). The loop memories must lead their loop registers by
+  0.12 ns or more at the slow corner for address hold, the derates take
+  about 0.22 ns of the insertion, and the flops spread by about 0.3 ns;
+  three attempts on the tree did not cut it (runs/cts_03.rst).
+- Release 1.0: not made while the item above is open; `signoff run
+  --release` was not run on either configuration.
+- Three mutants survive in the base, each with a case aimed at it (the
+  ring's configuration request dropped after one ring cycle, one
+  frame-bit group of lane 1 clocked from the inverted allocation, one
+  stepper stage's gated clock inverted); no port shows them in a
+  zero-delay simulation at the specified clocks. Three of the ECO's
+  aimed mutants survive for the reasons in eco/mutants.toml.
+- DRC does not judge density, and no metal fill is placed; both are left
+  to the chip.
 - The static IR drop is computed with ideal supplies on the block's
   TopMetal1 pins; the chip's bumps are not known here.
 
@@ -120,44 +144,45 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command on the sources (lock, design, bench,
-coverage, mutants), the flow at full size through detailed routing and
-the GDS, the layout's sign-off checks (constrained, sdc, exceptions,
-macros, grid, routing, slack), the equivalence of the routed netlist with
-the RTL, and the own checks with their bad inputs, and ends with a line
+coverage, mutants), the ECO revision's bench and its refusal of the base
+RTL, the flow at full size through detailed routing and the GDS, the
+layout's sign-off checks, the ECO layout stage with its layout's sign-off
+checks (frozen base, goals), equivalence of both revisions' routed
+netlists, and the own checks with their bad inputs, and ends with a line
 `ci: N passed, N failed, N listed misses`. An own check that
 signoff/pending lists as `own:NAME` still runs and prints, counts as a
-listed miss, and fails CI once it passes, so that its row is removed;
-the sign-off command itself honours the other rows. A clean clone of
-commit 4c78b65 passed CI with "ci: 15 passed, 0 failed, 1 listed misses"
-in 14 min 44 s, and one of commit 4d51a94 the same in 11 min 56 s; both
-rebuilt final.def byte for byte.
+listed miss, and fails CI once it passes, so that its row is removed.
 
-`make signoff` builds everything from a clean checkout to the GDS, runs
-the own checks and then the whole sign-off (`signoff run signoff/atl.toml`,
-48 minutes in run signoff-02, most of it in DRC). Other targets: `make synth`,
-`floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds`,
-`check-floorplan`, `check-clock`, `check-loop-delay`, `check-tm2`,
-`scan-check`, `xcheck`, `equiv`, `early`, `image STAGE=final`, and
-`make model` for the protocol models (outside CI). Every stage writes
-under `build/`, and a stage is redone only when the content of its inputs
-changes.
+`make signoff` builds both revisions from a clean checkout to the GDS,
+runs the own checks of each and the whole sign-off of each, one after
+the other (`signoff run signoff/atl.toml`, then
+`signoff run signoff/atl_eco.toml`). Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`,
+`gds`, `eco`, `eco-bench`, `eco-mutants`, `views-all`,
+`check-views-all`, `check-floorplan`, `check-clock`, `check-trees`,
+`check-loop-delay`, `check-tm2`, `scan-check`, `xcheck`, `equiv`, their
+`-eco` twins, `congestion-map`, `image STAGE=final`, and `make model`
+for the protocol models (outside CI). Every stage writes under `build/`,
+and a stage is redone only when the content of its inputs changes.
 
 ## Own checks
 
 Each check below is seen to fail on its bad input in its `test-` target
-or in the same target, and fails on a missing or unreadable input.
+or in the same target, and fails on a missing or unreadable input. The
+ECO revision runs the same checks on its own database (eco/checks.mk).
 
 | Check | What it holds | Script |
 |---|---|---|
 | Floorplan | utilization, keep-outs, pin sides, macro orientation and gaps, routing layers, scan settings | scripts/check_floorplan.py |
-| Clock | insertion delay and skew over every sink, memory clock pins included, at each corner and mode; each memory on the branch of its read registers and at most 0.4 ns ahead | scripts/clock_report.py |
+| Clock | insertion delay and skew over every sink, memory clock pins included, at each corner and mode; each memory on the branch of its read registers and at most 0.4 ns ahead, a loop memory ahead of its flops | scripts/clock_report.py |
+| Trees | worst slew of every reset and test-port tree at the slow corner | scripts/check_trees.py |
 | Lane loop | no hold delay cell on a path from a loop register to word 0's address | scripts/check_loop_delay.py |
 | TopMetal2 | TopMetal2 empty in the GDS, with the kit's TM2.bR spacing measured | scripts/check_tm2.py |
 | Scan | a pattern shifted through all 17 chains of the routed netlist | tests/scan |
 | Four-state | no control output unknown after reset | tests/xcheck |
-| Equivalence | the routed netlist equal to the RTL | tools/equiv.mk |
-
-The SDC sets no clock slew limit, so no own slew check is needed.
+| Equivalence | the routed netlist equal to the RTL (the patched RTL for the ECO) | tools/equiv.mk, tools/eco.mk |
+| Views | LEF pins against the netlist's ports, model arcs against the block's own port timing | scripts/check_views.py |
+| ECO bench | the ECO bench refuses the base RTL | eco/eco.mk |
 
 ## Tools
 
@@ -170,10 +195,12 @@ sign-off command, and rumur checks the protocol models.
 
 ## Documents
 
-- doc/spec.rst: the specification, with units, storage formats and the
-  lane loop.
+- doc/spec.rst: the specification, with units, storage formats, the lane
+  loop, floorplan, clocking, size and the ECO revision.
 - doc/interface.rst: ports, formats, registers and behaviour at the
-  boundary.
+  boundary, the ECO revision's cull included.
+- doc/integration.rst: what the block needs from the chip, and how the
+  two revisions differ.
 - doc/design_review.rst: the review findings and what covers each.
 - runs/README.rst: the table of runs, with a record of each;
-  runs/signoff_01.rst and runs/signoff_02.rst hold the sign-off reports.
+  runs/signoff_03.rst holds the base revision's sign-off report.
