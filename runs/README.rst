@@ -180,3 +180,13 @@ are given once the stage that measures them has run.
      - 0
      - 1.143
      - signoff_03.rst
+   * - run16e (ECO)
+     - bba2fda
+     - ECO stage on run14: edit, incremental route, final, GDS; sign-off of the layout checks
+     - +0.116 (flow), +0.0952 (sign-off)
+     - 0
+     - +0.057 (flow, fast), +0.0499 (sign-off)
+     - \-
+     - 0
+     - 1.145
+     - eco_01.rst
