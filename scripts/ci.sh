@@ -65,11 +65,10 @@ step flow make final gds
 step layout signoff run signoff/atl.toml --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff-layout
 
 # The ECO revision on the routed base: its layout stage, its layout's
-# sign-off checks with the frozen base and the goals (the bench gives the
-# line-time figure), equivalence and
-# the own checks
+# sign-off checks with the frozen base and the goals (the bench and the
+# placement give their figures), equivalence and the own checks
 step eco make eco
-step eco_layout signoff run signoff/atl_eco.toml --only bench,constrained,sdc,exceptions,macros,grid,routing,slack,frozen,goals --out build/signoff-eco-layout
+step eco_layout signoff run signoff/atl_eco.toml --only bench,placement,constrained,sdc,exceptions,macros,grid,routing,slack,frozen,goals --out build/signoff-eco-layout
 step eco_equiv make equiv-eco
 step eco_equiv_faults make test-equiv-eco
 step clock_eco make check-clock-eco
