@@ -190,3 +190,13 @@ are given once the stage that measures them has run.
      - 0
      - 1.145
      - eco_01.rst
+   * - signoff-04
+     - b32601d (clean checkout)
+     - make signoff: both revisions built, own checks, full sign-off of each
+     - +0.2933 (base), +0.0952 (ECO), sign-off
+     - 0
+     - +0.0498 (base), +0.0499 (ECO), sign-off, fast
+     - 0
+     - 0
+     - 1.143 (base), 1.145 (ECO)
+     - signoff_04.rst

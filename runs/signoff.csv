@@ -13,3 +13,17 @@ atl,setup_slack_ns,0.293329
 atl,synth_cells,39688
 atl,timed_endpoints,50716
 atl,wire_length_um,4.82278e+06
+atl_eco,bench_full_line_cycles,1554
+atl_eco,cell_area_um2,1.145e+06
+atl_eco,core_area_um2,5.19972e+06
+atl_eco,die_area_um2,5.30103e+06
+atl_eco,excepted_endpoints,4110
+atl_eco,exceptions,10
+atl_eco,hold_slack_ns,0.049914
+atl_eco,max_delays_ns,8
+atl_eco,period_ns,8
+atl_eco,power_mw,49.4547
+atl_eco,setup_slack_ns,0.095187
+atl_eco,synth_cells,39649
+atl_eco,timed_endpoints,50738
+atl_eco,wire_length_um,4.85428e+06

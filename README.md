@@ -18,8 +18,11 @@ routing, mostly on Metal5 across the bands.
 
 **Status.** Both revisions are routed, merged to GDS and through the
 whole sign-off command. The base revision ends in **SIGNOFF PASS** at
-level `atl` (signoff-03, run14); the ECO revision's result is given
-below; its full sign-off runs in the clean-checkout `make signoff` that this README will record. One own check stays open in both: the clock skew
+level `atl` (signoff-03, run14, and again in signoff-04 from a clean
+checkout). The ECO revision passed every check of its full sign-off in
+signoff-04 except the record check, which had no recorded figures for it
+yet; they are now recorded (runs/signoff_04.rst). One own check stays
+open in both: the clock skew
 over every sink is 0.642 ns (base) and 0.646 ns (ECO) at the slow corner
 against 0.6 ns, listed in signoff/pending as `own:clock` and
 `own:clock_eco` (runs/cts_03.rst). Release 1.0 is therefore not made:
@@ -59,9 +62,8 @@ The base revision's layout figures are from run14, the flow of commit
 7d3884a, whose final.def equals run11's
 byte for byte; "sign-off" is signoff-03 on that database
 (runs/signoff_03.rst, commit 3bfd558). The ECO revision's figures are
-from run16e, the ECO stage of commit bba2fda on run14, and from a sign-off run of its layout checks (slack, electrical,
-frozen, equivalence, structure, crossings, placement, antenna, clocks)
-on that database. Flow timing reads the
+from run16e, the ECO stage of commit bba2fda on run14, and from the ECO's full sign-off in signoff-04 (a clean checkout of
+commit b32601d, whose ECO final.def equals run16e's). Flow timing reads the
 extraction scaled to each corner's wire load, as sign-off does, with 5%
 derates; it is the func mode unless the row says otherwise.
 
@@ -69,27 +71,27 @@ derates; it is the func mode unless the row says otherwise.
 |---|---|---|---|---|
 | Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles | 1,554 cycles with `CULL_EN` clear, 1,363 with it set | bench `+test=workload`, signoff-03; ECO bench |
 | First span after `line_start` | at most 40 cycles | 19 cycles | 18 cycles with culls | bench, all runs |
-| Setup WNS, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.2933 / +2.1443 / +2.5684 ns (sign-off) | +0.0952 ns slow (sign-off) | signoff-03; ECO sign-off |
+| Setup WNS, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.2933 / +2.1443 / +2.5684 ns (sign-off) | +0.0952 ns slow (sign-off) | signoff-03; signoff-04 |
 | Setup WNS, shift mode, slow | 0 or better | +2.7389 ns (sign-off) | +2.701 ns (flow) | signoff-03, run16e |
-| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.2192 / +0.1126 / +0.0498 ns (sign-off) | +0.0499 ns fast (sign-off) | signoff-03; ECO sign-off |
+| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.2192 / +0.1126 / +0.0498 ns (sign-off) | +0.0499 ns fast (sign-off) | signoff-03; signoff-04 |
 | Clock insertion delay, every sink | at most 3.0 ns | 2.528 ns slow, 1.629 ns typical, 1.125 ns fast | 2.535 ns slow | run14, run16e, `make check-clock` |
 | Clock skew, every sink | at most 0.6 ns | 0.642 ns slow (open), 0.411 ns typical, 0.298 ns fast | 0.646 ns slow (open) | run14, run16e, `make check-clock` |
 | Loop memory lead over its lane's loop registers | 0.12 to 0.30 ns slow, 0.07 to 0.15 ns fast | 0.174 to 0.270 ns slow, 0.073 to 0.088 ns fast (clock-tree stage estimate) | the base's tree, frozen | run14 (cts log) |
 | Hold delay inside a lane loop | none | none | none | `make check-loop-delay`, `check-loop-delay-eco` |
 | Global route overflow | none before detailed routing | none | \- (incremental route of the ECO's nets) | run14 (runs/grt_03.rst) |
 | Reset, `scan_en` and `test_mode` slew | at most 0.5 ns, slow corner | 0.448 ns worst (`scan_en`) | the base's trees, 4 loads added | run14, `make check-trees` |
-| Electrical (slew, capacitance, fanout) | library limits | 19 of 19 items pass | 19 of 19 items pass | signoff-03; ECO sign-off |
+| Electrical (slew, capacitance, fanout) | library limits | 19 of 19 items pass | 19 of 19 items pass | signoff-03; signoff-04 |
 | Router violations, antenna nets | 0 | 0, 0 | 0, 0 | signoff-03; run16e |
-| DRC, LVS | clean | DRC 0 (density not judged by sign-off, no metal fill), LVS clean (memories as black boxes) | not yet run on the ECO | signoff-03; ECO sign-off |
-| Static IR drop | at most 3% per rail | 0.117% (1.40 mV) on VDD, 0.100% on VSS, ideal supplies on the TopMetal1 pins | not yet run on the ECO | signoff-03 |
-| Power, workload | not specified | 49.4 mW, 16.8 mW of it in the memories | not yet run on the ECO | signoff-03 |
+| DRC, LVS | clean | DRC 0 (density not judged by sign-off, no metal fill), LVS clean (memories as black boxes) | DRC 0 (862 rules), LVS clean | signoff-03; signoff-04 |
+| Static IR drop | at most 3% per rail | 0.117% (1.40 mV) on VDD, 0.100% on VSS, ideal supplies on the TopMetal1 pins | 0.117% on VDD, 0.100% on VSS | signoff-03, signoff-04 |
+| Power, workload | not specified | 49.4 mW, 16.8 mW of it in the memories | 49.5 mW | signoff-03, signoff-04 |
 | Die area | at most 5,302,000 um2 (goal) | 5,301,000 um2 | the same | signoff-03 goals |
-| Cells | 80,000 planned | 39,688 synthesized, 54,496 placed (fill aside) | 142 added, none moved (at most 300) | signoff-03; ECO sign-off |
+| Cells | 80,000 planned | 39,688 synthesized, 54,496 placed (fill aside) | 142 added, none moved (at most 300) | signoff-03; signoff-04 |
 | Scan | 16 chains on `clk` within 5%, one on `ring_clk` | 16 of 669 to 670 flops, one of 70; all 17 shift | 16 of 669 to 671, one of 72; all 17 shift | `make scan-check`, `scan-check-eco` |
 | TopMetal2 | empty | empty, no TM2.bR pair | empty | `make check-tm2`, `check-tm2-eco` |
 | Equivalence, routed netlist against the RTL | proven | proven; a changed gate refused | proven against the patched RTL; a changed gate refused | `make equiv`, `equiv-eco` |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | signoff-03; ECO function run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 drawn; 21 of 24 aimed at the ECO logic | signoff-03; `make eco-mutants` |
+| Coverage, lines and branches | 90% | 99.7%, 98.4% | 99.7%, 98.4% | signoff-03, signoff-04 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 drawn; 21 of 24 aimed at the ECO logic | signoff-03, signoff-04; `make eco-mutants` |
 
 The measured cell count lies well below the requirement's estimate of
 about 95,000 placed instances: synthesis of the units gives 40,173 cells
@@ -152,11 +154,15 @@ netlists, and the own checks with their bad inputs, and ends with a line
 `ci: N passed, N failed, N listed misses`. An own check that
 signoff/pending lists as `own:NAME` still runs and prints, counts as a
 listed miss, and fails CI once it passes, so that its row is removed.
+A clean clone of commit a00f9d1 with an empty HOME passed CI with "ci: 31
+passed, 0 failed, 2 listed misses" (the two clock checks) in 21 min 50 s.
 
 `make signoff` builds both revisions from a clean checkout to the GDS,
 runs the own checks of each and the whole sign-off of each, one after
 the other (`signoff run signoff/atl.toml`, then
-`signoff run signoff/atl_eco.toml`). Other targets:
+`signoff run signoff/atl_eco.toml`). From a clean checkout of commit
+b32601d it took 118 min 41 s (signoff-04) and rebuilt both revisions'
+final.def byte for byte. Other targets:
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`,
 `gds`, `eco`, `eco-bench`, `eco-mutants`, `views-all`,
 `check-views-all`, `check-floorplan`, `check-clock`, `check-trees`,
