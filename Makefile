@@ -216,7 +216,7 @@ check-loop-delay: $(BUILD)/final.v
 
 test-check-loop-delay: $(BUILD)/final.v
 	@mkdir -p build/loop
-	python3 tests/loop/make_bad.py $< build/loop/bad.v
+	python3 tests/cases/loop_delay/make_bad.py $< build/loop/bad.v
 	@if python3 scripts/check_loop_delay.py build/loop/bad.v > build/loop/bad.log 2>&1; then \
 	    echo "check_loop_delay passed a delay in the loop"; exit 1; fi
 	@grep -q "FAIL lane 0: .*bad_delay" build/loop/bad.log || { cat build/loop/bad.log; exit 1; }
@@ -251,7 +251,7 @@ check-tm2: $(BUILD)/final.gds
 
 test-check-tm2:
 	@mkdir -p build/tm2
-	$(PYTHON_EXE) tests/tm2/make_bad.py build/tm2/bad.gds
+	$(PYTHON_EXE) tests/cases/tm2/make_bad.py build/tm2/bad.gds
 	@if $(PYTHON_EXE) scripts/check_tm2.py build/tm2/bad.gds --top $(BLOCK) > build/tm2/bad.log 2>&1; then \
 	    echo "check_tm2 passed a bad GDS"; exit 1; fi
 	@grep -q "FAIL TopMetal2" build/tm2/bad.log && grep -q "FAIL TM2.bR" build/tm2/bad.log || { cat build/tm2/bad.log; exit 1; }
@@ -268,12 +268,16 @@ early: $(BUILD)/place.def
 OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
               check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv
 
+# The hand-off views, which the sign-off compares with the committed ones
+VIEW_CHECKS := check-views test-check-views check-manifest test-check-manifest
+
 # Both revisions, one sign-off run after the other
 signoff: $(BUILD)/final.def $(BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	@status=0; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(VIEW_CHECKS) || status=1; \
 	signoff run signoff/$(BLOCK).toml --out build/signoff-full || status=1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(VIEW_CHECKS) $(ECO_VIEWS) || status=1; \
 	signoff run signoff/$(BLOCK)_eco.toml --out build/signoff-eco || status=1; \
 	exit $$status
 

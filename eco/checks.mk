@@ -71,7 +71,7 @@ check-loop-delay-eco: $(ECO_BUILD)/final.v
 
 test-check-loop-delay-eco: $(ECO_BUILD)/final.v
 	@mkdir -p $(ECO_CHECKS)
-	python3 tests/loop/make_bad.py $< $(ECO_CHECKS)/loop_bad.v
+	python3 tests/cases/loop_delay/make_bad.py $< $(ECO_CHECKS)/loop_bad.v
 	@if python3 scripts/check_loop_delay.py $(ECO_CHECKS)/loop_bad.v > $(ECO_CHECKS)/loop_bad.log 2>&1; then \
 	    echo "check_loop_delay passed a delay in the ECO netlist's loop"; exit 1; fi
 	@grep -q "FAIL lane 0: .*bad_delay" $(ECO_CHECKS)/loop_bad.log || { cat $(ECO_CHECKS)/loop_bad.log; exit 1; }

@@ -96,6 +96,10 @@ step trees make check-trees
 step trees_faults make test-check-trees
 step views make check-views-all
 step views_faults make test-check-views
+step manifest make check-manifest-all
+step manifest_faults make test-check-manifest
+step rebuilt signoff run signoff/atl.toml --only rebuilt --out build/signoff-rebuilt
+step rebuilt_eco signoff run signoff/atl_eco.toml --only rebuilt --out build/signoff-rebuilt-eco
 step early make early
 step xcheck make xcheck
 step scan make scan-check

@@ -126,3 +126,19 @@ reason = "record bits 255 to 232 are unused by the interface specification"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/atl/atl.lef"
+built     = "build/views/atl/atl.lef"
+
+[[rebuilt]]
+committed = "views/atl/atl_*.lib"
+built     = "build/views/atl/atl_*.lib"
+
+[[rebuilt]]
+committed = "views/atl/atl_*.sdc"
+built     = "build/views/atl/atl_*.sdc"

@@ -144,3 +144,19 @@ reason = "record bits 255 to 232 are unused by the interface specification"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/atl_eco/atl.lef"
+built     = "build/views/atl_eco/atl.lef"
+
+[[rebuilt]]
+committed = "views/atl_eco/atl_*.lib"
+built     = "build/views/atl_eco/atl_*.lib"
+
+[[rebuilt]]
+committed = "views/atl_eco/atl_*.sdc"
+built     = "build/views/atl_eco/atl_*.sdc"
