@@ -17,6 +17,7 @@ atl_eco,bench_full_line_cycles,1554
 atl_eco,cell_area_um2,1.145e+06
 atl_eco,core_area_um2,5.19972e+06
 atl_eco,die_area_um2,5.30103e+06
+atl_eco,eco_cells_changed,142
 atl_eco,excepted_endpoints,4110
 atl_eco,exceptions,10
 atl_eco,hold_slack_ns,0.049914
