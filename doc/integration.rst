@@ -19,7 +19,12 @@ around the block and how the hand-off views are to be read.
 
 The views of a revision are built from its routed database by ``make
 views`` into ``build/views/atl`` and checked by ``make check-views``. The
-files are listed in the table below.
+files are listed in the table below. The abstract, the timing models and
+the constraints of each revision are also committed in ``views/atl`` and
+``views/atl_eco``, where the sign-off compares them with every rebuild.
+The GDS, the netlists and the extraction are not committed: each folder's
+``manifest.txt`` gives every view's size and SHA-256 and the commit that
+built it, the GDS being hashed without its dates.
 
 ====================  ==========================================================
 File                  Contents

@@ -200,3 +200,13 @@ are given once the stage that measures them has run.
      - 0
      - 1.143 (base), 1.145 (ECO)
      - signoff_04.rst
+   * - signoff-05
+     - 254fd02 (clean checkout, release 1.0)
+     - make signoff: both revisions built, views, own checks, full sign-off of each; then both with --release
+     - +0.2933 (base), +0.0952 (ECO), sign-off
+     - 0
+     - +0.0498 (base), +0.0499 (ECO), sign-off, fast
+     - 0
+     - 0
+     - 1.143 (base), 1.145 (ECO)
+     - signoff_05.rst
