@@ -53,3 +53,16 @@ set clock(loop_registers) {u_word_0.dout u_list.cand_ u_list.held_ u_list.bucket
 # delay on their own branch, at most this many cells each endpoint.
 set clock(loop_hold_cell)  sg13g2_dlygate4sd1_1
 set clock(loop_hold_limit) 4
+
+# ------------------------------------------------------------------------------
+# Clock regions
+# ------------------------------------------------------------------------------
+
+# Columns and bands of the floorplan, from the lane memories' rows. Bands are
+# the strips where rows stand more than band_gap um apart.
+set clock(column_memories) u_lane_*
+set clock(band_gap)        100
+
+# Nominal latencies in the branch report are the late ones less the
+# constraints' late derate.
+set clock(late_derate)     1.05

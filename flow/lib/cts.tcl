@@ -143,3 +143,5 @@ flow::report_scenes cts
 report_clock_skew > $design(build)/reports/cts.skew
 
 flow::report_taps cts
+flow::report_branches cts [flow::clock_regions $clock(column_memories) $clock(band_gap)] \
+    $clock(late_derate) $kit(memory)

@@ -64,6 +64,8 @@ flow::save   grt
 flow::report grt
 flow::report_scenes grt
 flow::report_taps grt
+flow::report_branches grt [flow::clock_regions $clock(column_memories) $clock(band_gap)] \
+    $clock(late_derate) $kit(memory)
 
 # ------------------------------------------------------------------------------
 # Results

@@ -326,3 +326,134 @@ proc flow::ungated {inst} {
     }
     return 0
 }
+
+# ------------------------------------------------------------------------------
+# Clock regions
+# ------------------------------------------------------------------------------
+
+# Columns are the x extents of the memories that match a pattern, bands the
+# core's strips below, between and above their rows where rows stand more
+# than gap um apart. Both in database units, west to east and south to north.
+proc flow::clock_regions {pattern gap} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set columns {}
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    set columns [lsort -unique -integer -index 0 $columns]
+    set rows [lsort -unique -integer -index 0 $rows]
+    set core [$block getCoreArea]
+    set bands {}
+    set bottom [$core yMin]
+    foreach row $rows {
+        lassign $row low high
+        if {$low - $bottom > $gap * $dbu} { lappend bands [list $bottom $low] }
+        set bottom [expr {max($bottom, $high)}]
+    }
+    lappend bands [list $bottom [$core yMax]]
+    list $columns $bands
+}
+
+proc flow::nearest_interval {intervals value} {
+    set best 0
+    set distance ""
+    set index 0
+    foreach interval $intervals {
+        lassign $interval low high
+        set gap [expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0)}]
+        if {$distance eq "" || $gap < $distance} {
+            set best $index
+            set distance $gap
+        }
+        incr index
+    }
+    return $best
+}
+
+# Region of a point as {band column}, by the nearest band and column.
+proc flow::clock_region {regions x y} {
+    lassign $regions columns bands
+    list [flow::nearest_interval $bands $y] [flow::nearest_interval $columns $x]
+}
+
+# ------------------------------------------------------------------------------
+# Latency by branch
+# ------------------------------------------------------------------------------
+
+# The clock gate behind a sink's clock pin, through buffers and inverters,
+# or NULL for an ungated sink.
+proc flow::gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} { return $inst }
+        set net NULL
+        foreach input [$inst getITerms] { if {[$input isInputSignal]} { set net [$input getNet] } }
+    }
+    return NULL
+}
+
+# Late arrivals at the slow corner, taken back to nominal by the late
+# derate, for the designed nodes, each region's ungated sinks, each gated
+# subtree and each memory.
+proc flow::report_branches {name regions derate memory} {
+    global design
+    set block [ord::get_db_block]
+    set groups [dict create]
+    set gates [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq $memory} {
+            set pin [get_pins [$inst getName]/A_CLK]
+            dict lappend groups "memory [$inst getName]" [expr {[get_property $pin arrival_max_rise] / $derate}]
+            continue
+        }
+        if {![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_property $clock name }]
+        if {$arrival eq "" || "clk" ni $clocks} continue
+        set arrival [expr {$arrival / $derate}]
+        lassign [$iterm getAvgXY] found x y
+        lassign [flow::clock_region $regions $x $y] band column
+        set gate [flow::gate_of $iterm]
+        if {$gate eq "NULL"} {
+            dict lappend groups "ungated band $band column $column" $arrival
+        } else {
+            dict lappend groups "gated [$gate getName]" $arrival
+            dict set gates [$gate getName] $gate
+        }
+    }
+    set report [open $design(build)/reports/$name.branches w]
+    puts $report [format "%-60s %6s %9s %9s %9s" branch sinks first_ns last_ns spread_ns]
+    foreach inst [$block getInsts] {
+        if {![string match clock_* [$inst getName]]} continue
+        set pin [get_pins [$inst getName]/A]
+        puts $report [format "%-60s %6d %9.3f" "node [$inst getName]" 1 [expr {[get_property $pin arrival_max_rise] / $derate}]]
+    }
+    dict for {gate inst} $gates {
+        set pin [get_pins $gate/CLK]
+        puts $report [format "%-60s %6d %9.3f" "gate $gate" 1 [expr {[get_property $pin arrival_max_rise] / $derate}]]
+    }
+    set all {}
+    foreach group [lsort [dict keys $groups]] {
+        set values [dict get $groups $group]
+        lappend all {*}$values
+        set first [tcl::mathfunc::min {*}$values]
+        set last [tcl::mathfunc::max {*}$values]
+        puts $report [format "%-60s %6d %9.3f %9.3f %9.3f" $group [llength $values] $first $last [expr {$last - $first}]]
+    }
+    set first [tcl::mathfunc::min {*}$all]
+    set last [tcl::mathfunc::max {*}$all]
+    puts $report [format "%-60s %6d %9.3f %9.3f %9.3f" "every sink" [llength $all] $first $last [expr {$last - $first}]]
+    close $report
+}
