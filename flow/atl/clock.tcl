@@ -29,7 +29,16 @@ set clock(memory_ahead)  0.4
 # keeps the memory within 0.4 ns of its own output flops.
 set clock(loop_lead)    {0.12 0.30 0.07 0.15}
 set clock(loop_buffer)  sg13g2_buf_16
-set clock(loop_tries)   24
+set clock(loop_tries)   64
+
+# Where the nearest ungated nets lead by more than the window, delay cells
+# ahead of the memory's buffer bring the slow lead down towards loop_aim, as
+# long as hold from the loop registers keeps loop_hold_slack (ns), which
+# leaves room for the routed wires. The cells are listed with the delay that
+# each adds at the slow corner.
+set clock(loop_aim)        0.14
+set clock(loop_hold_slack) 0.04
+set clock(loop_delays)     {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.09 sg13g2_buf_4 0.06}
 
 # Clock wires go on Metal3 to Metal5, away from the crowded Metal2.
 set clock(layers)        Metal3-Metal5

@@ -77,7 +77,8 @@ dict for {name memory} $memories {
     set lane [lindex [split $name .] 0]
     if {$lane in $clock(loop_lanes) && [string match $lane.$clock(loop_memory) $name]} {
         set tap [flow::loop_memory_tap $lane $clock(loop_registers) $inst $clock(loop_buffer) \
-            $clock(loop_lead) $clock(max_fanout) $clock(loop_tries)]
+            $clock(loop_lead) $clock(max_fanout) $clock(loop_tries) $clock(loop_delays) $clock(loop_aim) \
+            [list $clock(loop_pins) $clock(loop_hold_slack)]]
         lassign $tap net lead_slow lead_fast register_slow register_fast
         puts "cts: $name on [$net getName] through its own buffer, [format %.3f $lead_slow] ns ahead of\
             $register_slow at the slow corner, [format %.3f $lead_fast] ns ahead of $register_fast at the fast"

@@ -236,32 +236,21 @@ proc flow::repair_loop_hold {lanes memory pins margin delay_cell limit} {
 # from an ungated clock net (only buffers up to the root) under the fanout
 # limit, with its driver on the pin's side of the memory. The memory's hold
 # binds at the slow corner (a hold time of about 1.0 ns) as well as at the
-# fast one, so each candidate is tried in order of distance until the pin
-# arrives within the lead window ahead of the lane's earliest loop register
-# at both corners. Returns the net, the leads and that register.
-proc flow::loop_memory_tap {lane registers memory buffer windows max_fanout tries} {
+# fast one, so each of the nearest candidates is tried, and the one that
+# brings the pin within the lead window ahead of the lane's earliest loop
+# register at both corners with the least lead at the slow corner is kept,
+# since every ns of lead adds to the skew. A designed tree gives the memory
+# a feed of its own (MEMORY_feed), which is then the only candidate, and
+# with delay cells given a lead over the window is trimmed by them. Returns
+# the net, the leads and that register.
+proc flow::loop_memory_tap {lane registers memory buffer windows max_fanout tries {delays {}} {aim 0.0} {hold {}}} {
     set block [ord::get_db_block]
     set clock_pin [$memory findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set box [$memory getBBox]
     set north [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
 
-    # Earliest loop register at the slow and fast corners
-    set first_slow ""
-    set first_fast ""
-    foreach inst [$block getInsts] {
-        if {![flow::loop_sequential $inst] || [[$inst getMaster] isBlock]} continue
-        set name [$inst getName]
-        foreach pattern $registers {
-            if {![string match $lane.$pattern* $name]} continue
-            set pin [get_pins $name/CLK]
-            set slow [get_property $pin arrival_max_rise]
-            set fast [get_property $pin arrival_min_rise]
-            if {$first_slow eq "" || $slow < [lindex $first_slow 1]} { set first_slow [list $name $slow] }
-            if {$first_fast eq "" || $fast < [lindex $first_fast 1]} { set first_fast [list $name $fast] }
-            break
-        }
-    }
+    lassign [flow::loop_first $lane $registers] first_slow first_fast
     if {$first_slow eq ""} { error "loop_memory_tap: no loop register in $lane" }
 
     # Candidates by distance
@@ -280,6 +269,8 @@ proc flow::loop_memory_tap {lane registers memory buffer windows max_fanout trie
         lappend candidates [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     }
     set candidates [lrange [lsort -integer -index 1 $candidates] 0 [expr {$tries - 1}]]
+    set feed [$block findNet [string map {. _} [$memory getName]]_feed]
+    if {$feed ne "NULL"} { set candidates [list [list $feed 0]] }
     if {![llength $candidates]} { error "loop_memory_tap: no ungated clock net beside [$memory getName]" }
 
     # The memory's own buffer, tried on each candidate
@@ -300,26 +291,114 @@ proc flow::loop_memory_tap {lane registers memory buffer windows max_fanout trie
         set pin [get_pins [$memory getName]/A_CLK]
         set lead_slow [expr {[lindex $first_slow 1] - [get_property $pin arrival_max_rise]}]
         set lead_fast [expr {[lindex $first_fast 1] - [get_property $pin arrival_min_rise]}]
-        set miss [expr {max(0.0, $slow_min - $lead_slow, $lead_slow - $slow_max, $fast_min - $lead_fast, $lead_fast - $fast_max)}]
-        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $lead_slow $lead_fast] }
+        set short [expr {max(0.0, $slow_min - $lead_slow, $fast_min - $lead_fast)}]
+        set long [expr {max(0.0, $lead_slow - $slow_max, $lead_fast - $fast_max)}]
+        set miss [expr {[llength $delays] ? $short : max($short, $long)}]
+        if {$best eq "" || $miss < [lindex $best 1] || ($miss == [lindex $best 1] && $lead_slow < [lindex $best 2])} {
+            set best [list $net $miss $lead_slow $lead_fast]
+        }
         [$cell findITerm A] disconnect
-        if {$miss == 0.0} break
     }
     lassign $best net miss lead_slow lead_fast
     [$cell findITerm A] connect $net
+
+    if {[llength $delays] && $miss == 0.0} {
+        lassign [flow::trim_loop_lead $lane $registers $memory $windows $delays $aim placement {*}$hold] lead_slow lead_fast
+    }
+    set miss [expr {max(0.0, $slow_min - $lead_slow, $lead_slow - $slow_max, $fast_min - $lead_fast, $lead_fast - $fast_max)}]
     if {$miss > 0.0} { puts "loop_memory_tap: [$memory getName] misses its lead window by [format %.3f $miss] ns" }
     return [list $net $lead_slow $lead_fast [lindex $first_slow 0] [lindex $first_fast 0]]
 }
 
-# A clock buffer fed from the root through buffers alone.
-proc flow::ungated {inst} {
+# The lane's earliest loop register at the slow and at the fast corner, each
+# as {name arrival}.
+proc flow::loop_first {lane registers} {
+    set first_slow ""
+    set first_fast ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![flow::loop_sequential $inst] || [[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        foreach pattern $registers {
+            if {![string match $lane.$pattern* $name]} continue
+            set pin [get_pins $name/CLK]
+            set slow [get_property $pin arrival_max_rise]
+            set fast [get_property $pin arrival_min_rise]
+            if {$first_slow eq "" || $slow < [lindex $first_slow 1]} { set first_slow [list $name $slow] }
+            if {$first_fast eq "" || $fast < [lindex $first_fast 1]} { set first_fast [list $name $fast] }
+            break
+        }
+    }
+    list $first_slow $first_fast
+}
+
+# Worst hold slack at a loop memory's address pins on paths from the lane's
+# loop registers, which no delay cell may mend.
+proc flow::loop_hold_slack {lane registers memory pins} {
+    set starts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![flow::loop_sequential $inst] || [[$inst getMaster] isBlock]} continue
+        foreach pattern $registers {
+            if {[string match $lane.$pattern* [$inst getName]]} { lappend starts [$inst getName]/CLK; break }
+        }
+    }
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -from [get_pins $starts] -to [get_pins [$memory getName]/$pins] \
+                      -group_path_count 4] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Delay cells ahead of a loop memory's own clock buffer take a lead that is
+# longer than needed down towards the aim at the slow corner, while both
+# leads stay within their windows' lower ends and hold from the loop
+# registers keeps the given slack. A cell that breaks one of these comes
+# out again and only shorter ones are tried. Returns the leads.
+proc flow::trim_loop_lead {lane registers memory windows delays aim parasitics {pins A_ADDR*} {slack 0.0}} {
+    set block [ord::get_db_block]
+    lassign $windows slow_min slow_max fast_min fast_max
+    lassign [flow::loop_first $lane $registers] first_slow first_fast
+    set name [string map {. _} [$memory getName]]_clock
+    set pin [get_pins [$memory getName]/A_CLK]
+    set lead_slow [expr {[lindex $first_slow 1] - [get_property $pin arrival_max_rise]}]
+    set lead_fast [expr {[lindex $first_fast 1] - [get_property $pin arrival_min_rise]}]
+    while {$lead_slow > $aim} {
+        set delay_cell ""
+        set longest 0.0
+        foreach {candidate delay} $delays {
+            if {$delay <= $lead_slow - $aim && $delay > $longest} {
+                set delay_cell $candidate
+                set longest $delay
+            }
+        }
+        if {$delay_cell eq ""} break
+        set added [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] -buffer_name ${name}_delay -net_name ${name}_delay]
+        estimate_parasitics -$parasitics
+        set new_slow [expr {[lindex $first_slow 1] - [get_property $pin arrival_max_rise]}]
+        set new_fast [expr {[lindex $first_fast 1] - [get_property $pin arrival_min_rise]}]
+        if {$new_fast >= $fast_min && $new_slow >= $slow_min && [flow::loop_hold_slack $lane $registers $memory $pins] >= $slack} {
+            set lead_slow $new_slow
+            set lead_fast $new_fast
+            continue
+        }
+        flow::remove_buffer [$block findInst [get_full_name $added]]
+        estimate_parasitics -$parasitics
+        set delays [concat {*}[lmap {candidate delay} $delays { if {$delay >= $longest} continue; list $candidate $delay }]]
+    }
+    puts "trim_loop_lead: [$memory getName] leads by [format %.3f $lead_slow] ns slow, [format %.3f $lead_fast] ns fast,\
+        hold from the loop [format %.3f [flow::loop_hold_slack $lane $registers $memory $pins]] ns"
+    list $lead_slow $lead_fast
+}
+
+# A clock buffer fed from the clock pin through buffers and delay cells alone.
+proc flow::ungated {inst {port clk}} {
     for {set depth 0} {$depth < 64} {incr depth} {
-        if {![string match *_buf_* [[$inst getMaster] getName]]} { return 0 }
+        if {![regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
         set input NULL
         foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set input $iterm } }
         if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
         set net [$input getNet]
-        if {[llength [$net getBTerms]]} { return 1 }
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}] }
         set inst NULL
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
         if {$inst eq "NULL"} { return 0 }
