@@ -78,7 +78,7 @@ $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
 	@cat $(BUILD)/reports/place.summary
 
 $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_tree.tcl) $(SDC),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	@mkdir -p $(LOGS)

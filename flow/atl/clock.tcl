@@ -75,3 +75,30 @@ set clock(band_gap)        100
 # Nominal latencies in the branch report are the late ones less the
 # constraints' late derate.
 set clock(late_derate)     1.05
+
+# ------------------------------------------------------------------------------
+# Designed distribution
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the pin to the centre with a buffer about every
+# trunk_step um, on wires of twice the width and spacing.
+set clock(trunk_buffer)     sg13g2_buf_16
+set clock(trunk_step)       1100
+set clock(trunk_width)      *2
+set clock(trunk_spacing)    *2
+set clock(tap_buffer)       sg13g2_buf_16
+set clock(gate_tree_buffer) sg13g2_buf_8
+
+# A clock gate is copied for each region that holds at least this many of
+# its registers.
+set clock(gate_split)       8
+
+# Clocks other than clk get the taps of one region at their pin.
+set clock(other_ports)      {ring_clk}
+
+# Subtrees are balanced to the latest within the tolerance (ns) by the cells
+# below, each listed with the delay that it is first taken to add at the
+# slow corner.
+set clock(balance_tolerance) 0.02
+set clock(balance_rounds)    10
+set clock(balance_cells)     {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.10 sg13g2_buf_2 0.08 sg13g2_buf_4 0.07 sg13g2_buf_8 0.06}

@@ -39,12 +39,18 @@ puts "cts: [dict size $memories] memory clock pins held off the tree"
 # Tree
 # ------------------------------------------------------------------------------
 
+# A block with a designed distribution builds its trunk and top tree in its
+# own script, and the tree builder works only below its taps.
 set_routing_layers -clock $clock(layers)
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
-    -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
-    -sink_clustering_max_diameter $clock(cluster_width) \
-    -balance_levels {*}[flow::hook clock_tree_options $clock(max_skew)]
+if {[file exists flow/$::flow::block/clock_tree.tcl]} {
+    source flow/$::flow::block/clock_tree.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
+        -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
+        -sink_clustering_max_diameter $clock(cluster_width) \
+        -balance_levels {*}[flow::hook clock_tree_options $clock(max_skew)]
+}
 
 # ------------------------------------------------------------------------------
 # Memory taps

@@ -536,3 +536,117 @@ proc flow::report_branches {name regions derate memory} {
     puts $report [format "%-60s %6d %9.3f %9.3f %9.3f" "every sink" [llength $all] $first $last [expr {$last - $first}]]
     close $report
 }
+
+# ------------------------------------------------------------------------------
+# Subtree balance
+# ------------------------------------------------------------------------------
+
+# A designed tree marks each subtree with a root buffer named clock_root*.
+# Returns {clock pin registers} for each: the root's input pin, where
+# balance cells go, and the register clock pins below it.
+proc flow::clock_subtrees {} {
+    set subtrees {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_root* [$inst getName]]} continue
+        set pins {}
+        set stack [list [[$inst findITerm X] getNet]]
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match *_buf_* [[$load getMaster] getName]]} {
+                    lappend stack [[$load findITerm X] getNet]
+                } elseif {[[$load getMaster] isSequential] && [$load findITerm GCLK] eq "NULL"} {
+                    lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        if {![llength $pins]} continue
+        set clocks [lmap clock [get_property [lindex $pins 0] clocks] { get_property $clock name }]
+        lappend subtrees [list [lindex $clocks 0] [$inst getName]/A $pins]
+    }
+    return $subtrees
+}
+
+proc flow::latest {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+# Undoes insert_buffer: the cell's loads go back to its input net.
+proc flow::remove_buffer {inst} {
+    set before [[$inst findITerm A] getNet]
+    set after [[$inst findITerm X] getNet]
+    foreach iterm [$after getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $before }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $after
+}
+
+# Each subtree's latest register is brought up to the latest of its clock,
+# one cell ahead of its root in each round. Cells are listed with the delay
+# that each is taken to add, and each round takes the mean of what they
+# added. A cell that takes a subtree past the target comes out again, and
+# that subtree then takes only shorter cells. Parasitics are estimated from
+# placement or from the global routes.
+proc flow::balance_subtrees {parasitics tolerance rounds cells} {
+    set block [ord::get_db_block]
+    set subtrees [flow::clock_subtrees]
+    set delays [dict create {*}$cells]
+    set limits [lrepeat [llength $subtrees] 1e9]
+    set targets [dict create]
+    set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
+    foreach subtree $subtrees arrival $arrivals {
+        set name [lindex $subtree 0]
+        if {![dict exists $targets $name] || $arrival > [dict get $targets $name]} { dict set targets $name $arrival }
+    }
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set inserted {}
+        set index -1
+        foreach subtree $subtrees arrival $arrivals {
+            incr index
+            set gap [expr {[dict get $targets [lindex $subtree 0]] - $arrival}]
+            if {$gap <= $tolerance} continue
+            set cell ""
+            set longest 0
+            dict for {candidate delay} $delays {
+                if {$delay <= $gap + $tolerance && $delay < [lindex $limits $index] && $delay > $longest} {
+                    set cell $candidate
+                    set longest $delay
+                }
+            }
+            if {$cell eq ""} continue
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $subtree 1]] -buffer_name balance -net_name balance]
+            lappend inserted $index $arrival $cell [$block findInst [get_full_name $buffer]]
+        }
+        estimate_parasitics -$parasitics
+
+        set sums [dict create]
+        set removed 0
+        foreach {index arrival cell inst} $inserted {
+            set subtree [lindex $subtrees $index]
+            set now [flow::latest [lindex $subtree 2]]
+            dict lappend sums $cell [expr {$now - $arrival}]
+            if {$now > [dict get $targets [lindex $subtree 0]] + $tolerance} {
+                flow::remove_buffer $inst
+                lset limits $index [dict get $delays $cell]
+                incr removed
+            } else {
+                incr added
+            }
+        }
+        dict for {cell values} $sums {
+            dict set delays $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        if {$removed} { estimate_parasitics -$parasitics }
+        puts "balance_subtrees: round $round, [expr {[llength $inserted] / 4}] of [llength $subtrees] subtrees early, $removed cells taken out"
+        if {![llength $inserted]} break
+        set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
+    }
+    puts "balance_subtrees: $added cells, latest registers at [join [lmap {name arrival} $targets { format "%s %.3f ns" $name $arrival }] {, }]"
+    return $added
+}
+
