@@ -514,17 +514,17 @@ get their hold delay on their own branch, ahead of the select.
 The delay budget from pin to leaf at the slow corner, without derates,
 is given in the table below.
 
-=============================  ======  ============  ============
-Segment                        Cells   Delay (ns)    Arrival (ns)
-=============================  ======  ============  ============
-Pin to centre (trunk)          3       0.40          0.40
-Centre to channel buffer       1       0.20          0.60
-Channel buffer to taps         1       0.25 to 0.40  0.85 to 1.00
-Gate tap to clock gate         1 to 2  0.25 to 0.50  1.15 to 1.50
-Clock gate and its buffer      2       0.30          1.45 to 1.80
-Leaf tree below a root         2 to 5  0.40 to 0.90  up to 2.50
-Balance cells                  0 to 6  to the latest 2.50
-=============================  ======  ============  ============
+=============================  ======  ==============  ============
+Segment                        Cells   Delay (ns)      Arrival (ns)
+=============================  ======  ==============  ============
+Pin to centre (trunk)          3       0.40            0.40
+Centre to channel buffer       1       0.20            0.60
+Channel buffer to taps         1       0.25 to 0.40    0.85 to 1.00
+Gate tap to clock gate         1 to 2  0.25 to 0.50    1.15 to 1.50
+Clock gate and its buffer      2       0.30            1.45 to 1.80
+Leaf tree below a root         2 to 5  0.40 to 0.90    up to 2.50
+Balance cells                  0 to 6  to the latest   2.50
+=============================  ======  ==============  ============
 
 With the 5% derates the latest register then arrives at about 2.6 ns at
 the slow corner, and the loop memories about 0.15 ns before the earliest
