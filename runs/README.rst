@@ -200,3 +200,13 @@ are given once the stage that measures them has run.
      - 0
      - 1.143 (base), 1.145 (ECO)
      - signoff_04.rst
+   * - run17
+     - b15867a
+     - designed clock distribution: tree, global route, detailed route, final; sign-off slack and clocks
+     - +0.214 (flow), +0.2298 (sign-off)
+     - 0
+     - +0.034 (flow, fast), +0.0279 (sign-off, fast)
+     - 0
+     - 0
+     - 1.187
+     - cts_04.rst
