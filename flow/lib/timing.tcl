@@ -373,7 +373,7 @@ proc flow::trim_loop_lead {lane registers memory windows delays aim parasitics {
         }
         if {$delay_cell eq ""} break
         set added [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] -buffer_name ${name}_delay -net_name ${name}_delay]
-        estimate_parasitics -$parasitics
+        flow::update_parasitics $parasitics
         set new_slow [expr {[lindex $first_slow 1] - [get_property $pin arrival_max_rise]}]
         set new_fast [expr {[lindex $first_fast 1] - [get_property $pin arrival_min_rise]}]
         if {$new_fast >= $fast_min && $new_slow >= $slow_min && [flow::loop_hold_slack $lane $registers $memory $pins] >= $slack} {
@@ -382,7 +382,7 @@ proc flow::trim_loop_lead {lane registers memory windows delays aim parasitics {
             continue
         }
         flow::remove_buffer [$block findInst [get_full_name $added]]
-        estimate_parasitics -$parasitics
+        flow::update_parasitics $parasitics
         set delays [concat {*}[lmap {candidate delay} $delays { if {$delay >= $longest} continue; list $candidate $delay }]]
     }
     puts "trim_loop_lead: [$memory getName] leads by [format %.3f $lead_slow] ns slow, [format %.3f $lead_fast] ns fast,\
@@ -570,6 +570,49 @@ proc flow::clock_subtrees {} {
     return $subtrees
 }
 
+# ------------------------------------------------------------------------------
+# Parasitics of edits
+# ------------------------------------------------------------------------------
+
+# Each corner reads the nominal extraction with its own wire capacitance, as
+# sign-off does, so that edits on the routed design are judged at the slow
+# corner's wire load.
+proc flow::read_extracted {name} {
+    global design kit
+    extract_parasitics -ext_model_file $kit(rc_rules)
+    write_spef $design(build)/$name.spef
+    foreach corner $::flow::corners {
+        exec python3 scripts/scale_spef.py $design(build)/$name.spef $design(build)/$name.$corner.spef $kit(wire_cap,$corner)
+        read_spef -name $corner $design(build)/$name.$corner.spef
+    }
+}
+
+# Edits of a routed design are legalized, routed by an incremental global
+# route and a detailed route of the changed nets, and extracted again. The
+# incremental session that begin_routed_edits opens is closed by each round
+# and opened again, and global_route -end_incremental closes the last.
+proc flow::begin_routed_edits {} {
+    global_route -start_incremental
+}
+
+proc flow::route_edits {} {
+    global route
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+        -droute_time_limit $route(repair_time_limit_s)
+    global_route -start_incremental
+}
+
+proc flow::update_parasitics {parasitics} {
+    if {$parasitics ne "routed"} {
+        estimate_parasitics -$parasitics
+        return
+    }
+    flow::route_edits
+    flow::read_extracted $::flow::stage
+}
+
 proc flow::latest {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
 }
@@ -590,8 +633,11 @@ proc flow::remove_buffer {inst} {
 # that each is taken to add, and each round takes the mean of what they
 # added. A cell that takes a subtree past the target comes out again, and
 # that subtree then takes only shorter cells. Parasitics are estimated from
-# placement or from the global routes.
-proc flow::balance_subtrees {parasitics tolerance rounds cells} {
+# placement or from the global routes, or extracted from the routed wires.
+# A lift raises the target above the latest, so that every subtree, the
+# latest among them, takes at least one cell where the least cell is coarser
+# than the tolerance.
+proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0}} {
     set block [ord::get_db_block]
     set subtrees [flow::clock_subtrees]
     set delays [dict create {*}$cells]
@@ -600,7 +646,7 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells} {
     set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
     foreach subtree $subtrees arrival $arrivals {
         set name [lindex $subtree 0]
-        if {![dict exists $targets $name] || $arrival > [dict get $targets $name]} { dict set targets $name $arrival }
+        if {![dict exists $targets $name] || $arrival + $lift > [dict get $targets $name]} { dict set targets $name [expr {$arrival + $lift}] }
     }
     set added 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -622,7 +668,7 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells} {
             set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lindex $subtree 1]] -buffer_name balance -net_name balance]
             lappend inserted $index $arrival $cell [$block findInst [get_full_name $buffer]]
         }
-        estimate_parasitics -$parasitics
+        flow::update_parasitics $parasitics
 
         set sums [dict create]
         set removed 0
@@ -641,7 +687,7 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells} {
         dict for {cell values} $sums {
             dict set delays $cell [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         }
-        if {$removed} { estimate_parasitics -$parasitics }
+        if {$removed} { flow::update_parasitics $parasitics }
         puts "balance_subtrees: round $round, [expr {[llength $inserted] / 4}] of [llength $subtrees] subtrees early, $removed cells taken out"
         if {![llength $inserted]} break
         set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
