@@ -102,3 +102,17 @@ set clock(other_ports)      {ring_clk}
 set clock(balance_tolerance) 0.02
 set clock(balance_rounds)    10
 set clock(balance_cells)     {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.10 sg13g2_buf_2 0.08 sg13g2_buf_4 0.07 sg13g2_buf_8 0.06}
+
+# On the routed wires the least step ahead of a subtree root, one
+# sg13g2_buf_8, adds about 0.10 ns at the slow corner, five times the
+# tolerance, so subtrees that lie less than that below the latest could not
+# be balanced there. The balance after detailed routing therefore aims one
+# step above the latest, and every subtree takes at least one cell. The
+# cells are listed with what each added there.
+set clock(routed_lift)      0.10
+set clock(routed_cells)     {sg13g2_dlygate4sd1_1 0.31 sg13g2_buf_1 0.20 sg13g2_buf_4 0.15 sg13g2_buf_8 0.10}
+
+# The loop memories' leads are trimmed again after that balance. The fast
+# lead and the loop's hold leave about 0.05 ns there, so the trim needs a
+# step as small as one sg13g2_buf_8 ahead of the memory's own buffer.
+set clock(routed_loop_delays) {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.19 sg13g2_buf_4 0.13 sg13g2_buf_8 0.10}
