@@ -494,7 +494,12 @@ that buffer and below each ungated tap, at most 8 sinks to a leaf. The
 builder balances each of these subtrees on its own, so delay cells are
 then put ahead of each subtree's root until its latest register arrives
 within 0.02 ns of the latest of its clock. The balance is repeated on the
-global routes.
+global routes, and once more on the extracted wires after detailed
+routing, in a stage of its own, where the subtrees would otherwise drift
+apart by about 0.1 ns. There the least cell adds about 0.10 ns at the slow
+corner, so the target lies one such step above the latest register, every
+subtree takes at least one cell, and the loop memories' leads are trimmed
+again in the same stage.
 
 Each memory hangs on the leaf of the flops that capture its outputs, and
 may be tapped up to 0.4 ns ahead of them. Word 0 of each lane is tapped
