@@ -98,6 +98,24 @@ proc eco::connect {iterm net} {
     return $old
 }
 
+# A clock gate of the designed tree has a copy for each region (NAME_rBC)
+# with the same inputs, so a pin that the patch connects on the gate is
+# connected on every copy too. Returns the nets that the copies left.
+proc eco::connect_copies {iterm net} {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} { return {} }
+    set prefix "[$gate getName]_r"
+    set pin [[$iterm getMTerm] getName]
+    set old {}
+    foreach copy [[ord::get_db_block] getInsts] {
+        set name [$copy getName]
+        if {[string first $prefix $name] != 0 || ![string is digit -strict [string range $name [string length $prefix] end]]} continue
+        if {[$copy getMaster] ne [$gate getMaster]} continue
+        lappend old [connect [$copy findITerm $pin] $net]
+    }
+    return $old
+}
+
 # ------------------------------------------------------------------------------
 # Edit
 # ------------------------------------------------------------------------------
@@ -193,6 +211,10 @@ if {$step eq "edit"} {
             default { error "eco: unread reference '$ref_kind' for $name/$pin" }
         }
         set old [eco::connect $iterm $net]
+        foreach copy_old [eco::connect_copies $iterm $net] {
+            if {$kind eq "rewire"} { incr rewired }
+            if {$kind eq "rewire" && $copy_old ne "NULL"} { lappend old_nets $copy_old }
+        }
         if {$kind eq "rewire"} {
             incr rewired
             if {$old ne "NULL"} { lappend old_nets $old }
@@ -358,6 +380,10 @@ if {$step eq "edit"} {
         if {$best eq ""} { error "eco: no [expr {$kind eq "clock" ? "clock leaf with room" : "net"}] for [$cell getName]/[[$iterm getMTerm] getName]" }
         set net [lindex $best 0]
         set old [eco::connect $iterm $net]
+        foreach copy_old [eco::connect_copies $iterm $net] {
+            if {$kind eq "rewire"} { incr rewired }
+            if {$kind eq "rewire" && $copy_old ne "NULL"} { lappend old_nets $copy_old }
+        }
         if {$kind eq "rewire"} {
             incr rewired
             if {$old ne "NULL"} { lappend old_nets $old }
