@@ -201,7 +201,7 @@ are given once the stage that measures them has run.
      - 1.143 (base), 1.145 (ECO)
      - signoff_04.rst
    * - run17
-     - b15867a
+     - ea67f16
      - designed clock distribution: tree, global route, detailed route, final; sign-off slack and clocks
      - +0.214 (flow), +0.2298 (sign-off)
      - 0
@@ -210,3 +210,13 @@ are given once the stage that measures them has run.
      - 0
      - 1.187
      - cts_04.rst
+   * - run18
+     - 06dd898
+     - clock balance on the extracted wires after detailed route, final, GDS, ECO; own checks of both revisions; sign-off slack, clocks, routing, antenna, electrical (fails on fanout)
+     - +0.168 (flow), +0.1959 (sign-off)
+     - 0
+     - +0.046 (flow, fast), +0.0403 (sign-off, fast)
+     - 0
+     - 0
+     - 1.192
+     - cts_05.rst

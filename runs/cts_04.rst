@@ -62,7 +62,7 @@ tree stage, global route and final.
 ==========
 
 The table below compares the base revision with the designed tree (run17,
-commit b15867a), both from the same placement. Skew is the project's
+commit ea67f16), both from the same placement. Skew is the project's
 measure at the slow corner, rise and fall edges. Nominal skew is the same
 span without derates. Insertion is the latest late arrival with derates.
 
