@@ -218,15 +218,17 @@ same nets through buffers and inverters. That merge then found the ECO
 patch's new enables on the three spare gates but not on their copies, a
 real difference, so the ECO stage now connects a gate's copies as it
 connects the gate. The ECO adds 190 cells and moves none, with setup
-+0.008 ns and hold +0.046 ns in the flow (+0.116 and +0.057 ns on run14).
-Its worst path is a gate copy's enable, since the lift moved the
-registers 0.1 ns later and left the clock gates where they were.
++0.008 ns and hold +0.046 ns in the flow (+0.116 and +0.057 ns on run14),
+and reads 0.531 / 0.534 ns of skew with derates at the slow corner. Its
+worst path is a gate copy's enable, since the lift moved the registers
+0.1 ns later and left the clock gates where they were.
 
 Sign-off's slack, clocks, routing and antenna groups pass on the base
 (``--only``): setup +0.1959 ns, hold +0.0403 ns at the fast corner and
 +0.1401 ns at the slow one, clock slew 46.7 ps, port skew 0.066 ns, no
-router violation. Its electrical group fails on the fanout of the two
-channel buffers of cts-04's top tree:
+router violation. The ECO's slack and clock groups pass too, with setup
++0.0305 ns and hold +0.0416 ns. The electrical group of both revisions
+fails on the fanout of the two channel buffers of cts-04's top tree:
 
 .. code-block:: text
 
@@ -273,8 +275,8 @@ ns on run17), still on a register into a clock gate's enable.
 ============
 
 The balance stage's incremental global routes are not counted for
-overflow, as the global route stage is. DRC, LVS, the whole sign-off and
-sign-off of the ECO revision were not run, the views were rebuilt and
-checked but not committed, so ``check-manifest`` still compares with
-release 1.0's, and ``own:clock`` and ``own:clock_eco`` stay in
-signoff/pending.
+overflow, as the global route stage is. DRC, LVS and the whole sign-off
+of either revision were not run, nor the ECO's routing and antenna
+groups. The views were rebuilt and checked but not committed, so
+``check-manifest`` still compares with release 1.0's, and ``own:clock``
+and ``own:clock_eco`` stay in signoff/pending.
