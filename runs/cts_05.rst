@@ -234,10 +234,11 @@ fails on the fanout of the two channel buffers of cts-04's top tree:
 
    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clock_side_1/X 12 (at most 8), clock_side_0/X 9 (at most 8)
 
-That group had not been run on run17. Each channel buffer was split in
-three further runs from the same placement, given in the table below,
-and each left lane 0's mouth into the north band, where word 0's pins turn
-into the channel, one or more tracks over at global route.
+That group had not been run on run17. Four further runs from the same
+placement took the fanout under 8, as given in the table below, and each
+left one or more tracks over at global route, most at lane 0's mouth into
+the north band, where word 0's pins turn into the channel (1 track on 23
+there in run19 and run21).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +255,9 @@ into the channel, one or more tracks over at global route.
    * - One or two, bands joined from the north (run21)
      - 0.543 / 0.552, 1, +0.252, +0.022
      - 0.559 / 0.547, +0.171, +0.061
+   * - One, each region's ungated tap behind its gate tap (run22)
+     - 0.540 / 0.557, 5, +0.180, +0.043
+     - not run
 
 Run18's tree is kept, since it holds every target of the release,
 overflow included, and the fanout of the channel buffers is left open.
