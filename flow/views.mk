@@ -151,10 +151,12 @@ test-check-views: $(VIEW_FILES) $(VIEW_PORTS)
 
 # The manifest names the newest commit that changed a source of the build,
 # which excludes the committed views, documents and run records. Sources
-# with uncommitted changes make it fail.
+# with uncommitted changes make it fail, and a checkout without its full
+# history gives "unknown", which only the check accepts.
 COMMITTED_VIEWS := views/$(notdir $(VIEWS_DIR))
 VIEW_PATHSPEC   := . ':(exclude)views' ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md'
-view_commit      = $(if $(shell git status --porcelain -- $(VIEW_PATHSPEC) 2>/dev/null),uncommitted,$(shell git log -1 --format=%H -- $(VIEW_PATHSPEC)))
+view_history     = $(filter false,$(shell git rev-parse --is-shallow-repository 2>/dev/null))
+view_commit      = $(if $(view_history),$(if $(shell git status --porcelain -- $(VIEW_PATHSPEC) 2>/dev/null),uncommitted,$(shell git log -1 --format=%H -- $(VIEW_PATHSPEC))),unknown)
 VIEW_MANIFEST    = python3 scripts/views_manifest.py --views $(VIEWS_DIR) --top $(BLOCK) --revision $(notdir $(VIEWS_DIR)) --commit "$(view_commit)"
 COMMITTED_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC_FILES)
 
@@ -164,8 +166,8 @@ manifest: $(VIEW_FILES)
 check-manifest: $(VIEW_FILES)
 	$(VIEW_MANIFEST) --out $(VIEWS_DIR)/manifest.txt --check $(COMMITTED_VIEWS)/manifest.txt
 
-# A committed manifest with one hash changed, and views with one missing,
-# must both fail.
+# A committed manifest with one hash changed, also where the history is
+# unknown, and views with one missing must all fail.
 test-check-manifest: $(VIEW_FILES)
 	@mkdir -p $(VIEWS_DIR)/bad_manifest
 	sed '/_slow.lib /s/  [0-9a-f]\{8\}/  00000000/' $(COMMITTED_VIEWS)/manifest.txt > $(VIEWS_DIR)/bad_manifest/changed.txt
@@ -173,11 +175,15 @@ test-check-manifest: $(VIEW_FILES)
 	@if $(VIEW_MANIFEST) --check $(VIEWS_DIR)/bad_manifest/changed.txt > $(VIEWS_DIR)/bad_manifest/changed.log 2>&1; then \
 	    echo "check-manifest passed a changed hash"; exit 1; fi
 	@grep -q "FAIL committed: $(BLOCK)_slow.lib" $(VIEWS_DIR)/bad_manifest/changed.log || { cat $(VIEWS_DIR)/bad_manifest/changed.log; exit 1; }
+	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR) --top $(BLOCK) --revision $(notdir $(VIEWS_DIR)) --commit unknown \
+	    --check $(VIEWS_DIR)/bad_manifest/changed.txt > $(VIEWS_DIR)/bad_manifest/unknown.log 2>&1; then \
+	    echo "check-manifest passed a changed hash without the history"; exit 1; fi
+	@grep -q "FAIL committed: $(BLOCK)_slow.lib" $(VIEWS_DIR)/bad_manifest/unknown.log || { cat $(VIEWS_DIR)/bad_manifest/unknown.log; exit 1; }
 	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR)/bad_manifest --top $(BLOCK) --revision bad --commit "$(view_commit)" \
 	    --check $(COMMITTED_VIEWS)/manifest.txt > $(VIEWS_DIR)/bad_manifest/missing.log 2>&1; then \
 	    echo "check-manifest passed missing views"; exit 1; fi
 	@grep -q "FAIL view missing" $(VIEWS_DIR)/bad_manifest/missing.log || { cat $(VIEWS_DIR)/bad_manifest/missing.log; exit 1; }
-	@echo "check-manifest refused a changed hash and missing views"
+	@echo "check-manifest refused a changed hash, with and without the history, and missing views"
 
 # Copies the small text views and the manifest into the repository.
 commit-views: manifest

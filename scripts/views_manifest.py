@@ -110,7 +110,14 @@ def main():
     parser.add_argument("--check", help="committed manifest that the views must reproduce")
     args = parser.parse_args()
 
-    if not re.fullmatch(r"[0-9a-f]{40}", args.commit):
+    # A checkout without its history (a shallow clone, or none) can't name
+    # the commit. The check then compares every view's row and says so;
+    # writing a manifest needs the commit.
+    unknown = args.commit == "unknown"
+    if unknown and not args.check:
+        print("FAIL the source commit is unknown here, so no manifest is written")
+        return 1
+    if not unknown and not re.fullmatch(r"[0-9a-f]{40}", args.commit):
         print(f"FAIL commit '{args.commit}' is not a full commit hash")
         return 1
     try:
@@ -129,6 +136,13 @@ def main():
             return 1
         committed = open(args.check).read().splitlines()
         rebuilt = text.splitlines()
+        if unknown:
+            source = [line for line in committed if line.startswith("# Built from commit")]
+            if len(source) != 1:
+                print(f"FAIL {args.check} names no source commit")
+                return 1
+            rebuilt = [source[0] if line.startswith("# Built from commit") else line for line in rebuilt]
+            print(f"note: no full history here, so the source commit is not compared: {source[0][2:]}")
         differs = [(old, new) for old, new in zip(committed, rebuilt) if old != new]
         if len(committed) != len(rebuilt):
             differs.append((f"{len(committed)} lines", f"{len(rebuilt)} lines"))
