@@ -74,9 +74,11 @@ equal to the view rebuilt from the layout (Liberty within 1 %) in both
 revisions. The GDS, the two netlists and the extraction at three corners
 are built by ``make views-all`` and not committed. Each folder's
 manifest.txt gives every view's size and SHA-256 and the commit whose
-sources built them (dd48f5d); the GDS is hashed without the dates that
-the merge stamps in it. The clean-checkout build of signoff-05
-reproduced both manifests. How the chip reads the views is given in the
+sources built them (dd48f5d at the release); the GDS is hashed without
+the dates that the merge stamps in it. The clean-checkout build of
+signoff-05 reproduced both manifests. From commit 995e4a2 on, where the
+manifest check learnt to run in a checkout without its history, the
+manifests name that commit, with every view's size and hash unchanged. How the chip reads the views is given in the
 Onitsha-ATL integration datasheet.
 
 1.4 Open items
@@ -96,7 +98,11 @@ Clock skew, every sink      0.642 ns (base), 0.646 ns (ECO) at  The loop memorie
                                                                 flops spread by about 0.3 ns. Three
                                                                 attempts on the tree missed it
                                                                 (runs/cts_03.rst). The sign-off's own
-                                                                clocks check passes.
+                                                                clocks check passes. A fourth, a
+                                                                designed distribution, reads 0.530 /
+                                                                0.536 ns (run18) but breaks the fanout
+                                                                limit on two buffers, and is left to
+                                                                release 1.1 (runs/cts_05.rst).
 Surviving mutants           2 of 30 and 1 of 20 in the          No port shows them in a zero-delay
                             sign-off's draw (base and ECO);     simulation at the specified clocks; the
                             3 of 24 aimed at the ECO logic      ECO survivors are argued in

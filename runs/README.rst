@@ -15,7 +15,10 @@ Slack is at the slow corner (1.08 V, 125 C) in the func mode, with 5%
 derates and 0.25 ns of setup uncertainty. Timing before the clock tree
 uses ideal clocks and placement parasitics. Area is the standard-cell
 area without the 14 memories (2.101 mm2). Hold, overflow and DRC count
-are given once the stage that measures them has run.
+are given once the stage that measures them has run. Runs 17 to 22 are
+the designed clock distribution for release 1.1, made on branch
+clock-tree; merge 7774584 records that branch in main's history without
+its changes, so release 1.0's flow does not contain them.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,23 @@ are given once the stage that measures them has run.
      - 0
      - 1.143 (base), 1.145 (ECO)
      - signoff_05.rst
+   * - run17
+     - ea67f16
+     - designed clock distribution: tree, global route, detailed route, final; sign-off slack and clocks
+     - +0.214 (flow), +0.2298 (sign-off)
+     - 0
+     - +0.034 (flow, fast), +0.0279 (sign-off, fast)
+     - 0
+     - 0
+     - 1.187
+     - cts_04.rst
+   * - run18
+     - 06dd898
+     - clock balance on the extracted wires after detailed route, final, GDS, ECO; own checks of both revisions; sign-off slack, clocks, routing, antenna, electrical (fails on fanout)
+     - +0.168 (flow), +0.1959 (sign-off)
+     - 0
+     - +0.046 (flow, fast), +0.0403 (sign-off, fast)
+     - 0
+     - 0
+     - 1.192
+     - cts_05.rst

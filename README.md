@@ -23,9 +23,15 @@ on a clean-checkout build of that commit (signoff-05,
 runs/signoff_05.rst). One own check stays open in both: the clock skew
 over every sink is 0.642 ns (base) and 0.646 ns (ECO) at the slow corner
 against 0.6 ns, listed in signoff/pending as `own:clock` and
-`own:clock_eco` after three attempts on the tree (runs/cts_03.rst). A
-designed clock distribution for release 1.1 is in progress and not part
-of this release.
+`own:clock_eco` after three attempts on the tree (runs/cts_03.rst).
+
+A fourth attempt for release 1.1, a designed clock distribution, reads
+0.530 / 0.536 ns (rise / fall) at the slow corner at final in run18
+(runs/cts_05.rst), but two of its channel buffers drive 12 and 9 loads
+against the fanout limit of 8, so sign-off's electrical check fails on
+it. It lies on branch clock-tree, which merge 7774584 records in main's
+history without its changes; the flow of release 1.0 does not contain
+it.
 
 ## Revisions
 
@@ -131,7 +137,9 @@ Open at release 1.0, each with its figure:
   about 0.22 ns of the insertion, and the flops spread by about 0.3 ns;
   three attempts on the tree did not cut it (runs/cts_03.rst). The
   sign-off command does not judge this figure; its own clocks check
-  passes.
+  passes. The designed distribution of release 1.1 (runs/cts_04.rst,
+  runs/cts_05.rst) is not merged: its best run still breaks the fanout
+  limit on two channel buffers.
 - Three mutants survive in the base, each with a case aimed at it (the
   ring's configuration request dropped after one ring cycle, one
   frame-bit group of lane 1 clocked from the inverted allocation, one
