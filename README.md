@@ -172,7 +172,9 @@ check that signoff/pending lists as `own:NAME` still runs and prints,
 counts as a listed miss, and fails CI once it passes, so that its row is
 removed. A clean clone of the release commit 254fd02 with an empty HOME
 passed CI with "ci: 35 passed, 0 failed, 2 listed misses" (the two clock
-checks) in 35 min, on five cores while a sign-off ran beside it.
+checks) in 35 min, on five cores while a sign-off ran beside it, and a
+shallow clone of commit 5ba0431 (where the manifest check compares the
+views without the source commit) gave the same line in 19 min.
 
 `make signoff` builds both revisions from a clean checkout to the GDS,
 builds their hand-off views, runs the own checks of each and the whole
