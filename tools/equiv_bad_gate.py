@@ -46,6 +46,23 @@ else:
     chosen = lambda match: match.group(1) == "and" and match.group(2) == "2" and match.group(3) == "1" \
         and "\\" + args.unit in match.group(6)
 
+# Repair may remap the driver into a gate with one inverted input, whose
+# dual has its pins the other way round: !(!A_N & B) becomes !(B | !A_N).
+inverted = re.compile(r"\bsg13g2_(nand2b|nor2b)_(\d+)(\s+\\?(\S+)\s*\(([^;]*)\);)")
+if args.driver_of:
+    for match in inverted.finditer(text):
+        if re.search(r"\.Y\(\s*" + re.escape(net) + r"\s*\)", match.group(5)):
+            if match.group(1) == "nand2b":
+                changed, pins = "sg13g2_nor2b", {"A_N": "B_N", "B": "A"}
+            else:
+                changed, pins = "sg13g2_nand2b", {"A": "B", "B_N": "A_N"}
+            changed += f"_{match.group(2)}"
+            body = re.sub(r"\.(\w+)\(", lambda pin: f".{pins.get(pin.group(1), pin.group(1))}(", match.group(3))
+            text = text[:match.start()] + changed + body + text[match.end():]
+            open(args.output, "w").write(text)
+            print(f"equiv_bad_gate: {match.group(4)} is now {changed} in {args.output}")
+            sys.exit(0)
+
 for match in gate.finditer(text):
     if chosen(match):
         break

@@ -5,7 +5,8 @@
 # ==============================================================================
 
 # Arguments: working folder, run name, netlist. Environment from equiv.mk:
-# EQUIV_TOP, EQUIV_LIBERTY, EQUIV_HINTS, EQUIV_THREADS, EQUIV_WALL_S.
+# EQUIV_TOP, EQUIV_LIBERTY, EQUIV_HINTS, EQUIV_THREADS, EQUIV_WALL_S, and
+# EQUIV_CLOCK_GATE, the kit's clock gate, whose layout copies are merged.
 set -euo pipefail
 
 # eqcheck refuses a path through a symbolic link, and build is one.
@@ -16,7 +17,8 @@ checker=${EQUIVALENCE:-eqcheck}
 
 # Netlist copy
 mkdir -p "$work/inputs"
-python3 tools/equiv_netlist.py "$netlist" "$work/inputs/$name.v" --top "$EQUIV_TOP" --remove-port scan_out
+python3 tools/equiv_netlist.py "$netlist" "$work/inputs/$name.v" --top "$EQUIV_TOP" --remove-port scan_out \
+    --merge-gate-copies "${EQUIV_CLOCK_GATE:-sg13g2_slgcp_1}"
 
 # Job file
 liberty=""
