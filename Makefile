@@ -18,7 +18,7 @@ SETUP    := flow/$(BLOCK)/setup.tcl
 SDC      := constraints/atl_common.sdc constraints/atl_func.sdc constraints/atl_shift.sdc
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/trees.tcl $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan place cts grt route final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan check-trees test-check-trees early ci xcheck scan-check image doc-image congestion-map versions clean FORCE
+.PHONY: all synth floorplan place cts grt route balance final gds signoff check-tm2 test-check-tm2 check-clock check-loop-delay test-check-loop-delay check-floorplan test-check-floorplan check-trees test-check-trees early ci xcheck scan-check image doc-image congestion-map versions clean FORCE
 
 all: place check-floorplan
 
@@ -28,6 +28,7 @@ place:     $(BUILD)/place.def
 cts:       $(BUILD)/cts.def
 grt:       $(BUILD)/grt.def
 route:     $(BUILD)/route.def
+balance:   $(BUILD)/balance.def
 final:     $(BUILD)/final.def
 gds:       $(BUILD)/final.gds
 
@@ -78,7 +79,7 @@ $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
 	@cat $(BUILD)/reports/place.summary
 
 $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_tree.tcl) $(SDC),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.stamp
 	@mkdir -p $(LOGS)
@@ -101,7 +102,15 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/route.stamp
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@cat $(BUILD)/reports/route.timing
 
-$(BUILD)/final.stamp: $(BUILD)/route.def FORCE
+$(BUILD)/balance.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/balance.tcl scripts/scale_spef.py $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD)/balance.odb $(BUILD)/balance.def &: $(BUILD)/balance.stamp
+	@mkdir -p $(LOGS)
+	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/balance.tcl > $(LOGS)/balance.log 2>&1 || { tail -20 $(LOGS)/balance.log; exit 1; }
+	@cat $(BUILD)/reports/balance.timing
+
+$(BUILD)/final.stamp: $(BUILD)/balance.def FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/final.tcl flow/lib/report.tcl scripts/scale_spef.py $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC) $(LAYOUT_HOOKS),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/final.stamp

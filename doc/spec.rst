@@ -469,23 +469,78 @@ no multicycle path.
 ---------------
 
 The clock enters at the southwest corner, while most sinks lie north
-and east, up to about 4.5 mm away (Manhattan) on this outline. The trunk
-runs along the south band and up the two inner channels, never around a
-macro row, for an insertion delay of at most 3.0 ns and a skew of at most
-0.6 ns over every sink, memory clock pins included. Each memory hangs on
-the leaf of the flops that capture its outputs, and may be tapped up to
-0.4 ns ahead of them. Word 0 of each lane is tapped by timing instead,
-because the lane loop's short paths into its address (a read register
-and the select) must meet the memory's hold time without delay cells,
-and the loop registers sit on several leaves, some behind clock gates.
-It is clocked through a buffer of its own, fed from an ungated clock
-net, and its clock pin leads the lane's earliest loop register by 0.12
-to 0.30 ns at the slow corner and 0.07 to 0.15 ns at the fast one,
-because the address hold time binds at both (about 1.0 ns and 0.34 ns).
-The feeding net is driven from the side of the memory that carries its
-pins, since a clock wire round a memory row adds about 0.25 ns. Registers outside the loop that feed the
-address select get their hold delay on their own branch, ahead of the
-select. Leaves drive at most 8 sinks.
+and east, up to about 4.5 mm away (Manhattan) on this outline. The tree
+is designed down to a pair of taps in each region, and the tree builder
+works only below them. Insertion delay must stay within 3.0 ns and skew
+within 0.6 ns over every sink, memory clock pins included, and 0.55 ns
+is aimed for at the slow corner.
+
+The trunk runs from the pin east along the south band, up the western
+inner channel and east to the centre of the stepper channel, never
+around a macro row. Its ``sg13g2_buf_16`` cells stand at fixed places
+about 1,100 um apart, and its wires have twice the default width and
+spacing. From the centre one buffer in each inner channel drives the
+taps of the regions beside it. A region is a band (south band, stepper
+channel, intake band) within a lane column, and the middle column's
+regions are shared between the two channels so that both carry about as
+many sinks. Each region has two taps at the centroid of its sinks, one
+for its ungated registers and one for its clock gates. A channel buffer
+then drives up to 12 loads against the fanout limit of 8, so the loads
+that serve the middle column move to a copy of the buffer beside it, on
+the same input net, once the design is routed (``make balance``): the
+copy made at the tree stage left one track over at global route at lane
+0's channel mouth in every try, a spot without a spare track.
+
+A clock gate whose registers lie in several regions is copied, one copy
+for each region that holds at least 8 of them, and each gate is placed at
+the centroid of its own registers. The gate cell is weak, so it drives
+one strong buffer beside it, and the tree builder builds the leaves below
+that buffer and below each ungated tap, at most 8 sinks to a leaf. The
+builder balances each of these subtrees on its own, so delay cells are
+then put ahead of each subtree's root until its latest register arrives
+within 0.02 ns of the latest of its clock. The balance is repeated on the
+global routes, and once more on the extracted wires after detailed
+routing, in a stage of its own, where the subtrees would otherwise drift
+apart by about 0.1 ns. There the least cell adds about 0.10 ns at the slow
+corner, so the target lies one such step above the latest register, every
+subtree takes at least one cell, and the loop memories' leads are trimmed
+again in the same stage. That balance sets a target for each clock edge
+and stops a subtree when either edge reaches its target, since the delay
+cells are slower falling than rising.
+
+Each memory hangs on the leaf of the flops that capture its outputs, and
+may be tapped up to 0.4 ns ahead of them. Word 0 of each lane is tapped
+by timing instead, because the lane loop's short paths into its address
+(a read register and the select) must meet the memory's hold time without
+delay cells. Its clock pin is driven by a ``sg13g2_buf_16`` beside the
+pin, on a branch of its own from the channel buffer, so that its clock
+slew is small and no leaf of the registers carries its wire. Delay cells
+ahead of that buffer bring its lead over the lane's earliest loop
+register down towards 0.14 ns at the slow corner, but never below 0.12 ns
+at the slow corner or 0.07 ns at the fast one (address hold times of about
+1.0 ns and 0.34 ns), and never below 0.04 ns of hold slack from the loop
+registers. The lead stays within 0.30 ns at the slow corner and 0.15 ns
+at the fast one. Registers outside the loop that feed the address select
+get their hold delay on their own branch, ahead of the select.
+
+The delay budget from pin to leaf at the slow corner, without derates,
+is given in the table below.
+
+=============================  ======  ==============  ============
+Segment                        Cells   Delay (ns)      Arrival (ns)
+=============================  ======  ==============  ============
+Pin to centre (trunk)          3       0.40            0.40
+Centre to channel buffer       1       0.20            0.60
+Channel buffer to taps         1       0.25 to 0.40    0.85 to 1.00
+Gate tap to clock gate         1 to 2  0.25 to 0.50    1.15 to 1.50
+Clock gate and its buffer      2       0.30            1.45 to 1.80
+Leaf tree below a root         2 to 5  0.40 to 0.90    up to 2.50
+Balance cells                  0 to 6  to the latest   2.50
+=============================  ======  ==============  ============
+
+With the 5% derates the latest register then arrives at about 2.6 ns at
+the slow corner, and the loop memories about 0.15 ns before the earliest
+loop register.
 
 10.3 Budgets
 ------------

@@ -29,7 +29,16 @@ set clock(memory_ahead)  0.4
 # keeps the memory within 0.4 ns of its own output flops.
 set clock(loop_lead)    {0.12 0.30 0.07 0.15}
 set clock(loop_buffer)  sg13g2_buf_16
-set clock(loop_tries)   24
+set clock(loop_tries)   64
+
+# Where the nearest ungated nets lead by more than the window, delay cells
+# ahead of the memory's buffer bring the slow lead down towards loop_aim, as
+# long as hold from the loop registers keeps loop_hold_slack (ns), which
+# leaves room for the routed wires. The cells are listed with the delay that
+# each adds at the slow corner.
+set clock(loop_aim)        0.14
+set clock(loop_hold_slack) 0.04
+set clock(loop_delays)     {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_1 0.09 sg13g2_buf_4 0.06}
 
 # Clock wires go on Metal3 to Metal5, away from the crowded Metal2.
 set clock(layers)        Metal3-Metal5
@@ -53,3 +62,57 @@ set clock(loop_registers) {u_word_0.dout u_list.cand_ u_list.held_ u_list.bucket
 # delay on their own branch, at most this many cells each endpoint.
 set clock(loop_hold_cell)  sg13g2_dlygate4sd1_1
 set clock(loop_hold_limit) 4
+
+# ------------------------------------------------------------------------------
+# Clock regions
+# ------------------------------------------------------------------------------
+
+# Columns and bands of the floorplan, from the lane memories' rows. Bands are
+# the strips where rows stand more than band_gap um apart.
+set clock(column_memories) u_lane_*
+set clock(band_gap)        100
+
+# Nominal latencies in the branch report are the late ones less the
+# constraints' late derate.
+set clock(late_derate)     1.05
+
+# ------------------------------------------------------------------------------
+# Designed distribution
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the pin to the centre with a buffer about every
+# trunk_step um, on wires of twice the width and spacing.
+set clock(trunk_buffer)     sg13g2_buf_16
+set clock(trunk_step)       1100
+set clock(trunk_width)      *2
+set clock(trunk_spacing)    *2
+set clock(tap_buffer)       sg13g2_buf_16
+set clock(gate_tree_buffer) sg13g2_buf_8
+
+# A clock gate is copied for each region that holds at least this many of
+# its registers.
+set clock(gate_split)       8
+
+# Clocks other than clk get the taps of one region at their pin.
+set clock(other_ports)      {ring_clk}
+
+# Subtrees are balanced to the latest within the tolerance (ns) by the cells
+# below, each listed with the delay that it is first taken to add at the
+# slow corner.
+set clock(balance_tolerance) 0.02
+set clock(balance_rounds)    10
+set clock(balance_cells)     {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.10 sg13g2_buf_2 0.08 sg13g2_buf_4 0.07 sg13g2_buf_8 0.06}
+
+# On the routed wires the least step ahead of a subtree root, one
+# sg13g2_buf_8, adds about 0.10 ns at the slow corner, five times the
+# tolerance, so subtrees that lie less than that below the latest could not
+# be balanced there. The balance after detailed routing therefore aims one
+# step above the latest, and every subtree takes at least one cell. The
+# cells are listed with what each added there.
+set clock(routed_lift)      0.10
+set clock(routed_cells)     {sg13g2_dlygate4sd1_1 0.31 sg13g2_buf_1 0.20 sg13g2_buf_4 0.15 sg13g2_buf_8 0.10}
+
+# The loop memories' leads are trimmed again after that balance. The fast
+# lead and the loop's hold leave about 0.05 ns there, so the trim needs a
+# step as small as one sg13g2_buf_8 ahead of the memory's own buffer.
+set clock(routed_loop_delays) {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.19 sg13g2_buf_4 0.13 sg13g2_buf_8 0.10}

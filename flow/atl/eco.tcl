@@ -98,6 +98,24 @@ proc eco::connect {iterm net} {
     return $old
 }
 
+# A clock gate of the designed tree has a copy for each region (NAME_rBC)
+# with the same inputs, so a pin that the patch connects on the gate is
+# connected on every copy too. Returns the nets that the copies left.
+proc eco::connect_copies {iterm net} {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} { return {} }
+    set prefix "[$gate getName]_r"
+    set pin [[$iterm getMTerm] getName]
+    set old {}
+    foreach copy [[ord::get_db_block] getInsts] {
+        set name [$copy getName]
+        if {[string first $prefix $name] != 0 || ![string is digit -strict [string range $name [string length $prefix] end]]} continue
+        if {[$copy getMaster] ne [$gate getMaster]} continue
+        lappend old [connect [$copy findITerm $pin] $net]
+    }
+    return $old
+}
+
 # ------------------------------------------------------------------------------
 # Edit
 # ------------------------------------------------------------------------------
@@ -165,6 +183,7 @@ if {$step eq "edit"} {
     set deferred {}
     set old_nets {}
     set rewired 0
+    set gate_pins {}
     foreach record $records {
         lassign $record kind name pin ref_kind ref
         if {$kind eq "reclock"} { error "eco: the clock of $name changes, which the frozen tree can't take" }
@@ -193,6 +212,7 @@ if {$step eq "edit"} {
             default { error "eco: unread reference '$ref_kind' for $name/$pin" }
         }
         set old [eco::connect $iterm $net]
+        lappend gate_pins [list $kind $iterm $net]
         if {$kind eq "rewire"} {
             incr rewired
             if {$old ne "NULL"} { lappend old_nets $old }
@@ -358,12 +378,29 @@ if {$step eq "edit"} {
         if {$best eq ""} { error "eco: no [expr {$kind eq "clock" ? "clock leaf with room" : "net"}] for [$cell getName]/[[$iterm getMTerm] getName]" }
         set net [lindex $best 0]
         set old [eco::connect $iterm $net]
+        lappend gate_pins [list $kind $iterm $net]
         if {$kind eq "rewire"} {
             incr rewired
             if {$old ne "NULL"} { lappend old_nets $old }
         }
         if {$kind eq "clock"} {
             lappend leaves [list [$cell getName] [$net getName] [eco::sinks $net] [format %.1f [expr {[lindex $best 1] / 1000.0}]]]
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Clock gate copies
+    # --------------------------------------------------------------------------
+
+    # The copies of a gate are connected once the new cells have their
+    # places, so that copies in far regions don't draw the patch's cells
+    # away from its other loads.
+    foreach item $gate_pins {
+        lassign $item kind iterm net
+        foreach old [eco::connect_copies $iterm $net] {
+            if {$kind ne "rewire"} continue
+            incr rewired
+            if {$old ne "NULL"} { lappend old_nets $old }
         }
     }
 

@@ -39,12 +39,18 @@ puts "cts: [dict size $memories] memory clock pins held off the tree"
 # Tree
 # ------------------------------------------------------------------------------
 
+# A block with a designed distribution builds its trunk and top tree in its
+# own script, and the tree builder works only below its taps.
 set_routing_layers -clock $clock(layers)
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
-    -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
-    -sink_clustering_max_diameter $clock(cluster_width) \
-    -balance_levels {*}[flow::hook clock_tree_options $clock(max_skew)]
+if {[file exists flow/$::flow::block/clock_tree.tcl]} {
+    source flow/$::flow::block/clock_tree.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock(root_buffer) -buf_list $clock(buffers) \
+        -sink_clustering_enable -sink_clustering_size $clock(cluster_size) \
+        -sink_clustering_max_diameter $clock(cluster_width) \
+        -balance_levels {*}[flow::hook clock_tree_options $clock(max_skew)]
+}
 
 # ------------------------------------------------------------------------------
 # Memory taps
@@ -77,7 +83,8 @@ dict for {name memory} $memories {
     set lane [lindex [split $name .] 0]
     if {$lane in $clock(loop_lanes) && [string match $lane.$clock(loop_memory) $name]} {
         set tap [flow::loop_memory_tap $lane $clock(loop_registers) $inst $clock(loop_buffer) \
-            $clock(loop_lead) $clock(max_fanout) $clock(loop_tries)]
+            $clock(loop_lead) $clock(max_fanout) $clock(loop_tries) $clock(loop_delays) $clock(loop_aim) \
+            [list $clock(loop_pins) $clock(loop_hold_slack)]]
         lassign $tap net lead_slow lead_fast register_slow register_fast
         puts "cts: $name on [$net getName] through its own buffer, [format %.3f $lead_slow] ns ahead of\
             $register_slow at the slow corner, [format %.3f $lead_fast] ns ahead of $register_fast at the fast"
@@ -143,3 +150,5 @@ flow::report_scenes cts
 report_clock_skew > $design(build)/reports/cts.skew
 
 flow::report_taps cts
+flow::report_branches cts [flow::clock_regions $clock(column_memories) $clock(band_gap)] \
+    $clock(late_derate) $kit(memory)

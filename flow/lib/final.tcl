@@ -10,7 +10,7 @@ flow::begin final
 uplevel #0 [list source flow/$::flow::block/clock.tcl]
 uplevel #0 [list source flow/$::flow::block/route.tcl]
 flow::read_kit {slow typ fast}
-flow::load route
+flow::load balance
 set ::clock_tree_built 1
 flow::read_constraints
 set_propagated_clock [all_clocks]

@@ -34,6 +34,20 @@ estimate_parasitics -global_routing
 flow::report_scenes grt.before_repair
 
 # ------------------------------------------------------------------------------
+# Clock balance on the global routes
+# ------------------------------------------------------------------------------
+
+# A designed tree's subtrees are balanced again on the routed wires, and the
+# loop memories' leads trimmed to what the balance left.
+if {[llength [flow::clock_subtrees]]} {
+    flow::balance_subtrees global_routing $clock(balance_tolerance) $clock(balance_rounds) $clock(balance_cells)
+    foreach lane $clock(loop_lanes) {
+        flow::trim_loop_lead $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
+            $clock(loop_lead) $clock(loop_delays) $clock(loop_aim) global_routing $clock(loop_pins) $clock(loop_hold_slack)
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Repair on the global routes
 # ------------------------------------------------------------------------------
 
@@ -64,6 +78,8 @@ flow::save   grt
 flow::report grt
 flow::report_scenes grt
 flow::report_taps grt
+flow::report_branches grt [flow::clock_regions $clock(column_memories) $clock(band_gap)] \
+    $clock(late_derate) $kit(memory)
 
 # ------------------------------------------------------------------------------
 # Results

@@ -33,6 +33,8 @@ set_propagated_clock [all_clocks]
 flow::report final
 flow::report_scenes final
 flow::report_taps final
+flow::report_branches final [flow::clock_regions $clock(column_memories) $clock(band_gap)] \
+    $clock(late_derate) $kit(memory)
 
 set results [open $design(build)/reports/final.results w]
 puts $results [format "%-16s %s" stage final]
