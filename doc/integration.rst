@@ -59,7 +59,7 @@ West   Metal3  60    ``clk``, ``frame_start``, ``line_start``, ``ring_clk``,
                      ``test_mode``
 =====  ======  ====  ==========================================================
 
-From run run14 at commit 7d3884a.
+From run run28 at commit 42cbee8.
 
 .. end of generated: pins
 
@@ -92,15 +92,15 @@ model gives the chip's timer, at zero clock slew.
 ======  ============  =============  ===========  =========  ====================
 Corner  Clock         Earliest (ns)  Latest (ns)  Skew (ns)  Model tree path (ns)
 ======  ============  =============  ===========  =========  ====================
-Slow    ``clk``       1.886          2.528        0.642      1.890 / 2.312
-Slow    ``ring_clk``  0.693          0.788        0.094      0.674 / 0.694
-Typ     ``clk``       1.217          1.629        0.411      1.231 / 1.501
-Typ     ``ring_clk``  0.444          0.498        0.054      0.437 / 0.444
-Fast    ``clk``       0.827          1.125        0.298      0.845 / 1.046
-Fast    ``ring_clk``  0.301          0.337        0.036      0.301 / 0.305
+Slow    ``clk``       2.201          2.733        0.532      2.286 / 2.572
+Slow    ``ring_clk``  0.826          0.989        0.163      0.806 / 0.878
+Typ     ``clk``       1.400          1.760        0.359      1.456 / 1.658
+Typ     ``ring_clk``  0.526          0.626        0.100      0.518 / 0.560
+Fast    ``clk``       0.959          1.230        0.271      0.998 / 1.161
+Fast    ``ring_clk``  0.362          0.427        0.065      0.361 / 0.387
 ======  ============  =============  ===========  =========  ====================
 
-From run run14 at commit 7d3884a.
+From run run28 at commit 42cbee8.
 
 .. end of generated: latency
 
@@ -185,7 +185,7 @@ Chain  Clock         Flops  Input            Output
 16     ``ring_clk``  70     ``scan_in[16]``  ``scan_out[16]``
 =====  ============  =====  ===============  ================
 
-From run run14 at commit 7d3884a.
+From run run28 at commit 42cbee8.
 
 .. end of generated: chains
 
