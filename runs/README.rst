@@ -233,3 +233,63 @@ its changes, so release 1.0's flow does not contain them.
      - 0
      - 1.192
      - cts_05.rst
+   * - run23
+     - 0c11372 with three branch buffers at the tree stage (not committed)
+     - tree, global route, detailed route, final
+     - +0.130 (flow)
+     - 0
+     - +0.047 (flow, fast)
+     - 1
+     - 0
+     - 1.193
+     - cts_06.rst
+   * - run24
+     - as run23, whole design routed again after the repairs (not committed)
+     - global route; stopped
+     - \-
+     - \-
+     - \-
+     - 1
+     - \-
+     - \-
+     - cts_06.rst
+   * - run25
+     - b274a04
+     - balance stage with the channel buffers' split on run18's routes, final
+     - +0.161 (flow)
+     - 0
+     - +0.043 (flow, fast)
+     - 0
+     - 0
+     - 1.192
+     - cts_06.rst
+   * - run26
+     - b274a04 with one target over both edges (not committed)
+     - balance, final
+     - +0.159 (flow)
+     - 0
+     - +0.039 (flow, fast)
+     - 0
+     - 0
+     - 1.196
+     - cts_06.rst
+   * - run27
+     - b274a04 with a rising target held against both edges (not committed)
+     - balance, final
+     - +0.219 (flow)
+     - 0
+     - +0.011 (flow, fast)
+     - 0
+     - 0
+     - 1.188
+     - cts_06.rst
+   * - run28
+     - 73099bc (main 42cbee8)
+     - balance with a target for each edge, final, GDS, ECO; own checks of both revisions; sign-off electrical, slack, clocks, routing
+     - +0.160 (flow), +0.1877 (sign-off)
+     - 0
+     - +0.043 (flow, fast), +0.0437 (sign-off, fast)
+     - 0
+     - 0
+     - 1.192
+     - cts_06.rst
