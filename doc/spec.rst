@@ -484,7 +484,12 @@ taps of the regions beside it. A region is a band (south band, stepper
 channel, intake band) within a lane column, and the middle column's
 regions are shared between the two channels so that both carry about as
 many sinks. Each region has two taps at the centroid of its sinks, one
-for its ungated registers and one for its clock gates.
+for its ungated registers and one for its clock gates. A channel buffer
+then drives up to 12 loads against the fanout limit of 8, so the loads
+that serve the middle column move to a copy of the buffer beside it, on
+the same input net, once the design is routed (``make balance``): the
+copy made at the tree stage left one track over at global route at lane
+0's channel mouth in every try, a spot without a spare track.
 
 A clock gate whose registers lie in several regions is copied, one copy
 for each region that holds at least 8 of them, and each gate is placed at
