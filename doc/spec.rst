@@ -504,7 +504,9 @@ routing, in a stage of its own, where the subtrees would otherwise drift
 apart by about 0.1 ns. There the least cell adds about 0.10 ns at the slow
 corner, so the target lies one such step above the latest register, every
 subtree takes at least one cell, and the loop memories' leads are trimmed
-again in the same stage.
+again in the same stage. That balance sets a target for each clock edge
+and stops a subtree when either edge reaches its target, since the delay
+cells are slower falling than rising.
 
 Each memory hangs on the leaf of the flops that capture its outputs, and
 may be tapped up to 0.4 ns ahead of them. Word 0 of each lane is tapped

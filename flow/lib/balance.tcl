@@ -108,7 +108,7 @@ if {[llength [flow::clock_subtrees]]} {
 if {[llength [flow::clock_subtrees]]} {
     flow::begin_routed_edits
     flow::balance_subtrees routed $clock(balance_tolerance) $clock(balance_rounds) $clock(routed_cells) \
-        $clock(routed_lift)
+        $clock(routed_lift) {rise fall}
     foreach lane $clock(loop_lanes) {
         flow::trim_loop_lead $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
             $clock(loop_lead) $clock(routed_loop_delays) $clock(loop_aim) routed $clock(loop_pins) $clock(loop_hold_slack)

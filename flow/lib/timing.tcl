@@ -613,8 +613,17 @@ proc flow::update_parasitics {parasitics} {
     flow::read_extracted $::flow::stage
 }
 
-proc flow::latest {pins} {
-    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+# The latest arrival over the pins on the edges given.
+proc flow::latest {pins {edges rise}} {
+    tcl::mathfunc::max {*}[lmap pin $pins {
+        tcl::mathfunc::max {*}[lmap edge $edges { get_property $pin arrival_max_$edge }]
+    }]
+}
+
+# The latest arrival over the pins on each edge given, as a list in the
+# edges' order.
+proc flow::latest_by_edge {pins edges} {
+    lmap edge $edges { flow::latest $pins $edge }
 }
 
 # Undoes insert_buffer: the cell's loads go back to its input net.
@@ -636,17 +645,24 @@ proc flow::remove_buffer {inst} {
 # placement or from the global routes, or extracted from the routed wires.
 # A lift raises the target above the latest, so that every subtree, the
 # latest among them, takes at least one cell where the least cell is coarser
-# than the tolerance.
-proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0}} {
+# than the tolerance. Each edge given has its own target, a subtree's gap is
+# the least over its edges and a cell comes out again if it takes any edge
+# past its target. Balanced on rising edges alone, a subtree whose cells are
+# slower falling ended 0.03 ns past the latest rising edge (0.532 / 0.567 ns
+# of skew with derates, run25); one target over both edges lifted the whole
+# clock (0.594 / 0.516 ns, run26), and a rising target held against both
+# edges took every cell out again, since falling edges run later.
+proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0} {edges rise}} {
     set block [ord::get_db_block]
     set subtrees [flow::clock_subtrees]
     set delays [dict create {*}$cells]
     set limits [lrepeat [llength $subtrees] 1e9]
     set targets [dict create]
-    set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
+    set arrivals [lmap subtree $subtrees { flow::latest_by_edge [lindex $subtree 2] $edges }]
     foreach subtree $subtrees arrival $arrivals {
         set name [lindex $subtree 0]
-        if {![dict exists $targets $name] || $arrival + $lift > [dict get $targets $name]} { dict set targets $name [expr {$arrival + $lift}] }
+        if {![dict exists $targets $name]} { dict set targets $name [lrepeat [llength $edges] -1e9] }
+        dict set targets $name [lmap old [dict get $targets $name] new $arrival { expr {max($old, $new + $lift)} }]
     }
     set added 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -654,7 +670,7 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0}} {
         set index -1
         foreach subtree $subtrees arrival $arrivals {
             incr index
-            set gap [expr {[dict get $targets [lindex $subtree 0]] - $arrival}]
+            set gap [tcl::mathfunc::min {*}[lmap target [dict get $targets [lindex $subtree 0]] edge_arrival $arrival { expr {$target - $edge_arrival} }]]
             if {$gap <= $tolerance} continue
             set cell ""
             set longest 0
@@ -674,9 +690,10 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0}} {
         set removed 0
         foreach {index arrival cell inst} $inserted {
             set subtree [lindex $subtrees $index]
-            set now [flow::latest [lindex $subtree 2]]
-            dict lappend sums $cell [expr {$now - $arrival}]
-            if {$now > [dict get $targets [lindex $subtree 0]] + $tolerance} {
+            set now [flow::latest_by_edge [lindex $subtree 2] $edges]
+            dict lappend sums $cell [expr {[lindex $now 0] - [lindex $arrival 0]}]
+            set over [tcl::mathfunc::max {*}[lmap target [dict get $targets [lindex $subtree 0]] edge_now $now { expr {$edge_now - $target} }]]
+            if {$over > $tolerance} {
                 flow::remove_buffer $inst
                 lset limits $index [dict get $delays $cell]
                 incr removed
@@ -690,9 +707,9 @@ proc flow::balance_subtrees {parasitics tolerance rounds cells {lift 0.0}} {
         if {$removed} { flow::update_parasitics $parasitics }
         puts "balance_subtrees: round $round, [expr {[llength $inserted] / 4}] of [llength $subtrees] subtrees early, $removed cells taken out"
         if {![llength $inserted]} break
-        set arrivals [lmap subtree $subtrees { flow::latest [lindex $subtree 2] }]
+        set arrivals [lmap subtree $subtrees { flow::latest_by_edge [lindex $subtree 2] $edges }]
     }
-    puts "balance_subtrees: $added cells, latest registers at [join [lmap {name arrival} $targets { format "%s %.3f ns" $name $arrival }] {, }]"
+    puts "balance_subtrees: $added cells, latest registers at [join [lmap {name arrival} $targets { format "%s %s ns" $name [join [lmap value $arrival { format %.3f $value }] /] }] {, }]"
     return $added
 }
 
