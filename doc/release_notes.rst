@@ -7,11 +7,159 @@
 Onitsha-ATL release notes
 =================================
 
+1.1
+===
+
+Contents
+--------
+
+Release 1.1 is commit a699065 (a699065e66867842b04efce7f7506e736191d2d0), tagged ``v1.1``.
+Later commits on the same line add only the run record, these notes, the
+README and the layout picture. Release 1.0 stays buildable from its tag
+``v1.0``. The revisions, their IDs and sources are those of release 1.0
+(the table in section 1.0): the RTL, the ECO patches and the constraints
+are unchanged. What changed is the clock distribution and what follows
+from it:
+
+- A designed clock distribution (Onitsha-ATL specification, clock
+  section; runs/cts_04.rst to runs/cts_06.rst): a fixed trunk from the
+  southwest pin to the centre with a wide rule, a buffer in each inner
+  channel, two taps per region, clock gates copied by region, leaf trees
+  below the taps only, subtrees balanced at the tree stage, at global
+  route and again on the extracted wires after detailed routing (the
+  balance stage, ``make balance``), and the loop memories' leads
+  trimmed in each of those steps. The channel buffers' loads over the
+  fanout limit move to a copy beside each on the routed design.
+- The ECO revision rebuilt by its script on the new base: 189 cells
+  added, none moved (142 on release 1.0's base), its tree the base's.
+- Hand-off views of both revisions rebuilt and committed (source commit
+  42cbee8), the integration datasheet's generated tables redone from
+  run28, and the sign-off record (runs/signoff.csv) renewed.
+- The pending list is empty: ``own:clock`` and ``own:clock_eco`` were
+  removed once both checks passed.
+
+Sign-off
+--------
+
+Both revisions were signed off in run signoff-06 (runs/signoff_06.rst):
+``make signoff`` in a clean clone of the release commit with an empty
+build folder, then ``signoff run signoff/atl.toml --release`` and
+``signoff run signoff/atl_eco.toml --release`` on the same build. Each of
+the four runs ended in SIGNOFF PASS, and ``make signoff`` exited 0 with
+every own check passing. The base's final.def came out equal byte for
+byte to run28's. The main figures are given in the table below.
+
+==============================  ===========================  ===========================
+Check or figure                 Base (``atl``)               ECO (``atl_eco``)
+==============================  ===========================  ===========================
+Verdict, plain run              SIGNOFF PASS, 30 passed      SIGNOFF PASS, 31 passed
+Verdict, ``--release``          SIGNOFF PASS, 30 passed                 SIGNOFF PASS, 31 passed
+Setup WNS, func, slow           +0.1877 ns                   +0.0050 ns
+Hold WNS, fast                  +0.0437 ns                   +0.0455 ns
+DRC, LVS                        0 (862 rules), clean         0 (862 rules), clean
+Router violations, antennas     0, 0                         0, 0
+IR drop, VDD                    0.104 %                      0.104 %
+Power, workload                 52.2 mW                      52.3 mW
+Full line, 1,536 triangles      1,554 cycles                 1,554 cycles, 1,363 culled
+Coverage, lines and branches    99.7 %, 98.4 %               99.7 %, 98.4 %
+Mutants, all and control        28 of 30, 19 of 20           28 of 30, 19 of 20
+Cells                           39,688 synthesized, 55,636   189 added, none moved
+                                placed
+Committed views                 6 of 6 equal (rebuilt)       6 of 6 equal (rebuilt)
+==============================  ===========================  ===========================
+
+Clock distribution
+------------------
+
+The measure is the one of release 1.0: the latest late arrival less the
+earliest early arrival over every register and memory clock pin, with
+the sign-off's 5 % derates and each corner's wire load (``make
+check-clock``), in both modes. The figures below come from the own
+checks of signoff-06; the shift mode reads the same as func.
+
+==============================  ======================  ======================
+Figure                          Release 1.0 (run14)     Release 1.1 (run28)
+==============================  ======================  ======================
+Skew, slow, rise / fall         0.642 / 0.546 ns        0.532 / 0.563 ns
+Skew, typical, rise / fall      0.411 ns (rise)         0.359 / 0.380 ns
+Skew, fast, rise / fall         0.298 ns (rise)         0.271 / 0.279 ns
+Skew, ECO revision, slow        0.646 ns (rise)         0.531 / 0.559 ns
+Insertion, slow, with derates   2.528 ns                2.733 / 2.760 ns
+Nominal skew, slow              \-                      0.286 ns
+``report_clock_skew``, slow     \-                      1.857 ns
+==============================  ======================  ======================
+
+Nominal skew is the span of late arrivals at the slow corner without
+derates. ``report_clock_skew`` is OpenSTA's worst launch and capture
+pair with common path pessimism removed; it falls on a register into a
+clock gate's clock pin, which the gates' early clock makes by design, and
+it was read on run28's database (runs/cts_06.rst). Neither replaces the
+measure above.
+
+Against the targets of this release: the skew is within 0.6 ns at every
+corner and mode in both revisions, and the 0.55 ns aimed for at the slow
+corner is met on rising edges and missed on falling edges by 0.013 ns
+(base) and 0.009 ns (ECO). The insertion stays under the 3.0 ns
+limit and over the 2.0 ns aim. Setup at the slow corner in func is
++0.1877 ns (at least +0.10 ns kept), hold at least +43.7 ps at every
+corner and mode, no delay inside a lane loop (``check-loop-delay``), no
+global-route overflow, no router violation, reset and test-port slews
+within 0.5 ns (``check-trees``), and all 17 scan chains shift. The ECO
+revision keeps its setup by only 5 ps (+0.0050 ns) at sign-off.
+
+Hand-off views
+--------------
+
+Both folders in views/ hold the views of this release, built from commit
+42cbee8 (the newest commit that changes a build input), with manifests
+that name it. The sign-off's rebuilt check found every committed view
+equal to its rebuild in both revisions, and ``check-manifest`` in
+signoff-06 reproduced both manifests. The pins and their sides are those
+of release 1.0; the abstract's obstructions and the timing models
+changed with the layout. The Onitsha-ATL integration datasheet's pin,
+latency and scan tables come from run28.
+
+Open items
+----------
+
+The release is signed off by the sign-off command with nothing pending.
+The items below are open.
+
+==========================  ==================================  ==========================================
+Item                        Figure                              Reason
+==========================  ==================================  ==========================================
+Skew aim at the slow        0.563 ns (base) and 0.559 ns (ECO)  The loop memories, the earliest sinks,
+corner                      on falling edges, against the       lead the registers by 0.15 to 0.22 ns,
+                            0.55 ns aimed for; 0.532 and 0.531  bound by hold from lane 0's loop
+                            ns on rising edges                  registers and by the fast lead window;
+                                                                falling edges of the delay cells run
+                                                                about 0.03 ns later (runs/cts_06.rst).
+                                                                The 0.6 ns limit is met.
+Insertion aim               2.760 ns at the slow corner, with   The trunk, the channel buffers, the taps,
+                            derates, against the 2.0 ns aimed   the gates' trees and the balance cells
+                            for                                 add up; the 3.0 ns limit is met.
+ECO setup margin            +0.0050 ns at sign-off              Lane 1's ``s2_past_last`` path crosses two
+                                                                memory rows through the patch's cells;
+                                                                the base's cells stay locked.
+Surviving mutants           2 of 30 and 1 of 20 in the          No port shows them in a zero-delay
+                            sign-off's draw (base and ECO);     simulation at the specified clocks; the
+                            3 of 24 aimed at the ECO logic      ECO survivors are argued in
+                                                                eco/mutants.toml, not proven.
+Density and metal fill      not checked, no fill placed         Left to the chip, whose fill covers the
+                                                                block (Onitsha-ATL integration
+                                                                datasheet, section 8).
+IR drop supplies            0.104 % with ideal supplies on the  The chip's bumps and its grid above the
+                            TopMetal1 pins                      block are not known here.
+==========================  ==================================  ==========================================
+
+Power under the workload rose from 49.4 mW to 52.2 mW with the designed
+tree, 14.7 mW of it in the clock; no power target is specified.
+
 1.0
 ===
 
-1.1 Contents
-------------
+Contents
+--------
 
 Release 1.0 is commit 254fd02 (254fd02cb3275751810ce0b23cf65b78e5f4212e), tagged ``v1.0``. Later commits
 on the same line add only the run record, these notes and the README.
@@ -31,8 +179,8 @@ The ECO revision culls empty spans when ``CULL_EN`` is set (Onitsha-ATL
 interface, section 8; Onitsha-ATL specification, section 13). With the
 bit clear it behaves as the base revision, apart from ``ID``.
 
-1.2 Sign-off
-------------
+Sign-off
+--------
 
 Both revisions were signed off in run signoff-05 (runs/signoff_05.rst):
 ``make signoff`` in a clean clone of the release commit with an empty
@@ -62,10 +210,10 @@ Committed views                 6 of 6 equal (rebuilt)       6 of 6 equal (rebui
 
 The project's own checks ran in the same ``make signoff`` on both
 revisions, with their bad-input tests. All passed except the clock skew,
-which is an open item (section 1.4).
+which is an open item (below).
 
-1.3 Hand-off views
-------------------
+Hand-off views
+--------------
 
 Each revision's abstract, timing models at the slow, typical and fast
 corners and constraints of the func and shift modes are committed in
@@ -81,8 +229,8 @@ manifest check learnt to run in a checkout without its history, the
 manifests name that commit, with every view's size and hash unchanged. How the chip reads the views is given in the
 Onitsha-ATL integration datasheet.
 
-1.4 Open items
---------------
+Open items
+----------
 
 The release is signed off by the sign-off command with nothing pending
 for it. The items below are open. The first is listed in signoff/pending

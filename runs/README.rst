@@ -293,3 +293,13 @@ its changes, so release 1.0's flow does not contain them.
      - 0
      - 1.192
      - cts_06.rst
+   * - signoff-06
+     - a699065 (clean checkout, release 1.1)
+     - make signoff: both revisions built (final.def equal to run28's and its ECO's), views, own checks, full sign-off of each; then both with --release
+     - +0.1877 (base), +0.0050 (ECO), sign-off
+     - 0
+     - +0.0437 (base), +0.0455 (ECO), sign-off, fast
+     - 0
+     - 0
+     - 1.192 (base), 1.194 (ECO)
+     - signoff_06.rst

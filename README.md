@@ -12,26 +12,21 @@ empty spans behind a new `CULL_EN` bit.
 ![Routed design](doc/images/atl_route.png)
 
 The picture (drawn by OpenROAD with `make doc-image`) shows the base
-revision of run14, whose final.def the release build rebuilt byte for
+revision of run28, whose final.def the release 1.1 build rebuilt byte for
 byte: the 12 record memories in three lane columns with the two inner
 channels between them, the two bucket memories at the top, and the
 routing, mostly on Metal5 across the bands.
 
-**Status: release 1.0**, commit 254fd02 (tag `v1.0`; doc/release_notes.rst).
-Both revisions end in **SIGNOFF PASS**, with and without `--release`,
-on a clean-checkout build of that commit (signoff-05,
-runs/signoff_05.rst). One own check stays open in both: the clock skew
-over every sink is 0.642 ns (base) and 0.646 ns (ECO) at the slow corner
-against 0.6 ns, listed in signoff/pending as `own:clock` and
-`own:clock_eco` after three attempts on the tree (runs/cts_03.rst).
-
-A fourth attempt for release 1.1, a designed clock distribution, reads
-0.530 / 0.536 ns (rise / fall) at the slow corner at final in run18
-(runs/cts_05.rst), but two of its channel buffers drive 12 and 9 loads
-against the fanout limit of 8, so sign-off's electrical check fails on
-it. It lies on branch clock-tree, which merge 7774584 records in main's
-history without its changes; the flow of release 1.0 does not contain
-it.
+**Status: release 1.1**, commit a699065 (tag `v1.1`;
+doc/release_notes.rst). Both revisions end in **SIGNOFF PASS**, with and
+without `--release`, on a clean-checkout build of that commit
+(signoff-06, runs/signoff_06.rst), and every own check passes; the
+pending list is empty. Release 1.1 replaces the clock tree of release
+1.0 by a designed distribution (runs/cts_04.rst to runs/cts_06.rst),
+which closes the clock skew over every sink: 0.532 / 0.563 ns (rise /
+fall) in the base and 0.531 / 0.559 ns in the ECO revision at the slow
+corner, against 0.6 ns (0.642 ns and 0.646 ns at release 1.0). Release
+1.0 (commit 254fd02, tag `v1.0`) stays buildable from its tag.
 
 ## Revisions
 
@@ -59,14 +54,14 @@ freeze:
 |---|---|
 | Core | 2,790.2 x 1,863.5 um (5.200 mm2) |
 | Die | 2,810.4 x 1,886.2 um (5.301 mm2) |
-| Utilization at placement / after routing | 60.3% / 62.4% (signoff-05) |
+| Utilization at placement / after routing | 60.3% / 63.3% (signoff-06) |
 
 ## Targets and results
 
-Every figure below is from signoff-05: `make signoff` in a clean clone
-of commit 254fd02, which built both revisions (base final.def equal to
-run14's, ECO final.def equal to run16e's), ran the own checks of each,
-and ran the sign-off of each (runs/signoff_05.rst). "Sign-off" marks the
+Every figure below is from signoff-06: `make signoff` in a clean clone
+of commit a699065, which built both revisions (final.def of each equal
+to run28's and its ECO's), ran the own checks of each, and ran the sign-off of each
+(runs/signoff_06.rst). "Sign-off" marks the
 sign-off command's figures; the others come from the own checks and the
 flow's reports of that build. Flow timing reads the extraction scaled to
 each corner's wire load, as sign-off does, with 5% derates; it is the
@@ -76,25 +71,25 @@ func mode unless the row says otherwise.
 |---|---|---|---|
 | Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles (sign-off bench) | 1,554 cycles with `CULL_EN` clear, 1,363 with it set (sign-off bench) |
 | First span after `line_start` | at most 40 cycles | 18 cycles worst (sign-off bench, workload) | 18 cycles worst, with `CULL_EN` clear and set (sign-off bench, workload) |
-| Setup WNS, func, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.2933 / +2.1443 / +2.5684 ns (sign-off) | +0.0952 / +2.1441 / +2.5682 ns (sign-off) |
-| Setup WNS, shift, slow / typical / fast | 0 or better | +2.7389 / +4.6696 / +5.7647 ns (sign-off) | +2.7341 / +4.6667 / +5.7630 ns (sign-off) |
-| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.2192 / +0.1126 / +0.0498 ns (sign-off) | +0.2202 / +0.1129 / +0.0499 ns (sign-off) |
-| Clock insertion delay, every sink | at most 3.0 ns | 2.528 ns slow, 1.629 ns typical, 1.125 ns fast | 2.535 ns slow, 1.631 ns typical, 1.127 ns fast |
-| Clock skew, every sink | at most 0.6 ns | 0.642 ns slow (open), 0.411 ns typical, 0.298 ns fast | 0.646 ns slow (open), 0.413 ns typical, 0.300 ns fast |
-| Loop memory lead over its lane's loop registers | 0.12 to 0.30 ns slow, 0.07 to 0.15 ns fast | 0.174 to 0.270 ns slow, 0.073 to 0.088 ns fast (clock-tree stage estimate) | the base's tree, frozen |
+| Setup WNS, func, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.1877 / +1.7710 / +2.3070 ns (sign-off) | +0.0050 / +1.7700 / +2.3069 ns (sign-off) |
+| Setup WNS, shift, slow / typical / fast | 0 or better | +2.4800 / +4.4873 / +5.6108 ns (sign-off) | +2.4731 / +4.4834 / +5.6094 ns (sign-off) |
+| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.1511 / +0.0895 / +0.0437 ns (sign-off) | +0.1572 / +0.0933 / +0.0455 ns (sign-off) |
+| Clock insertion delay, every sink (rise / fall) | at most 3.0 ns (2.0 ns aimed for at slow) | 2.733 / 2.760 ns slow, 1.760 / 1.791 ns typical, 1.230 / 1.245 ns fast | 2.736 / 2.760 ns slow, 1.760 / 1.794 ns typical, 1.229 / 1.240 ns fast |
+| Clock skew, every sink (rise / fall) | at most 0.6 ns (0.55 ns aimed for at slow) | 0.532 / 0.563 ns slow, 0.359 / 0.380 ns typical, 0.271 / 0.279 ns fast | 0.531 / 0.559 ns slow, 0.357 / 0.380 ns typical, 0.270 / 0.277 ns fast |
+| Loop memory lead over its lane's loop registers | 0.12 to 0.30 ns slow, 0.07 to 0.15 ns fast | 0.148 to 0.222 ns slow, 0.090 to 0.121 ns fast (balance stage, after the last trim) | the base's tree, frozen |
 | Hold delay inside a lane loop | none | none | none |
 | Global route overflow | none before detailed routing | none | \- (incremental route of the ECO's nets) |
-| Reset, `scan_en` and `test_mode` slew | at most 0.5 ns, slow corner | 0.448 ns worst (`scan_en`) | the base's trees, 4 loads added |
+| Reset, `scan_en` and `test_mode` slew | at most 0.5 ns, slow corner | 0.470 ns worst (`scan_en`) | the base's trees, 4 loads added |
 | Electrical (slew, capacitance, fanout) | library limits | 19 of 19 items pass (sign-off) | 19 of 19 items pass (sign-off) |
 | Router violations, antenna nets | 0 | 0, 0 (sign-off) | 0, 0 (sign-off) |
-| DRC, LVS | clean | DRC 0, LVS clean (sign-off; density not judged, no metal fill, memories as black boxes in LVS) | DRC 0, LVS clean (sign-off) |
-| Static IR drop | at most 3% per rail | 0.117% (1.40 mV) on VDD, ideal supplies on the TopMetal1 pins (sign-off) | 0.117% (1.40 mV) on VDD (sign-off) |
-| Power, workload | not specified | 49.4 mW, 16.8 mW of it in the memories (sign-off) | 49.5 mW (sign-off) |
+| DRC, LVS | clean | DRC 0 (862 rules), LVS clean (sign-off; density not judged, no metal fill, memories as black boxes in LVS) | DRC 0 (862 rules), LVS clean (sign-off) |
+| Static IR drop | at most 3% per rail | 0.104% (1.25 mV) on VDD, ideal supplies on the TopMetal1 pins (sign-off) | 0.104% (1.25 mV) on VDD (sign-off) |
+| Power, workload | not specified | 52.2 mW, 14.7 mW of it in the clock and 16.8 mW in the memories (sign-off) | 52.3 mW (sign-off) |
 | Die area | at most 5,302,000 um2 (goal) | 5,301,000 um2 (sign-off) | the same |
-| Cells | 80,000 planned | 39,688 synthesized, 54,496 placed, fill aside (sign-off) | 39,649 synthesized, 54,638 placed; 142 added, none moved, at most 300 (sign-off goals) |
+| Cells | 80,000 planned | 39,688 synthesized, 55,636 placed, fill aside (sign-off) | 39,649 synthesized, 55,825 placed; 189 added, 0 moved, at most 300 (sign-off goals) |
 | Scan | 16 chains on `clk` within 5%, one on `ring_clk` | 16 of 669 to 670 flops, one of 70; all 17 shift | 16 of 669 to 671, one of 72; all 17 shift |
 | TopMetal2 | empty | empty, no TM2.bR pair | empty, no TM2.bR pair |
-| Equivalence, routed netlist against the RTL | proven | proven; a changed gate refused | proven against the patched RTL; a changed gate refused |
+| Equivalence, routed netlist against the RTL | proven | proven (72 clock gate copies merged into their originals first); a changed gate refused | proven against the patched RTL; a changed gate refused |
 | Coverage, lines and branches | 90% | 99.7%, 98.4% (sign-off) | 99.7%, 98.4% (sign-off) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (sign-off) | 28 of 30, 19 of 20 (sign-off); 21 of 24 aimed at the ECO logic (`make eco-mutants`, eco-01) |
 | Hand-off views | committed views equal to the rebuilt ones | LEF, 3 Liberty, 2 SDC equal (sign-off rebuilt); manifest reproduced | LEF, 3 Liberty, 2 SDC equal (sign-off rebuilt); manifest reproduced |
@@ -107,39 +102,46 @@ planned size is set at 80,000 cells.
 
 ## Closed and open
 
-Closed at release 1.0:
+Closed at release 1.1:
 
+- Clock skew over every sink (runs/cts_04.rst to runs/cts_06.rst): the
+  designed distribution reads 0.532 / 0.563 ns (base) and 0.531 / 0.559
+  ns (ECO) at the slow corner, rise / fall, within 0.6 ns at every corner
+  and mode; `own:clock` and `own:clock_eco` left the pending list, which
+  is now empty.
+- Fanout of the top tree's channel buffers: 12 and 9 loads on the first
+  designed tree (run18), now 7 and 7 with a copy of each taking the
+  middle column's taps, made on the routed design (run28); sign-off's
+  electrical check passes in both revisions.
 - Both revisions signed off, with and without `--release`, from one
-  clean-checkout build of the release commit (signoff-05).
-- Reset slew (route-04): every synchronized reset and both test ports
-  drive a designed tree, with 0.448 ns of worst slew against a derived
-  0.5 ns.
-- Hold margin (route-05): +49.8 ps at the fast corner at sign-off, with
-  no delay inside a lane loop.
-- Global-route overflow (grt-03): none before detailed routing.
-- Setup: +0.293 ns (base) at the slow corner; the ten worst paths are in
-  runs/signoff_03.rst, on a byte-equal database.
-- The ECO revision: specification, patches, a twelve-run bench with its
-  mutants, the layout stage on the routed base (142 cells added, none
-  moved), equivalence, the frozen-base sign-off configuration and its
-  own checks.
-- Hand-off views of both revisions committed in views/, compared with
-  every rebuild by the sign-off's rebuilt check, with a manifest of every
-  view's hash that a clean checkout reproduced (views/README.rst,
-  doc/integration.rst).
+  clean-checkout build of the release commit (signoff-06), with the
+  other targets of release 1.0 held: setup +0.1877 ns (base) at the slow
+  corner, hold +43.7 ps at the fast corner, no delay inside a lane loop,
+  no global-route overflow, 0 router violations, reset and test-port
+  slews within 0.5 ns, all 17 scan chains shifting.
+- The ECO revision rebuilt by its script on the new base: 189 cells
+  added, none moved, its tree the base's, equivalence proven.
+- Hand-off views of both revisions rebuilt and committed, with manifests
+  that the clean build reproduced.
 
-Open at release 1.0, each with its figure:
+Open at release 1.1, each with its figure:
 
-- Clock skew over every sink, 0.642 ns (base) and 0.646 ns (ECO) at the
-  slow corner against 0.6 ns (signoff/pending `own:clock`,
-  `own:clock_eco`). The loop memories must lead their loop registers by
-  0.12 ns or more at the slow corner for address hold, the derates take
-  about 0.22 ns of the insertion, and the flops spread by about 0.3 ns;
-  three attempts on the tree did not cut it (runs/cts_03.rst). The
-  sign-off command does not judge this figure; its own clocks check
-  passes. The designed distribution of release 1.1 (runs/cts_04.rst,
-  runs/cts_05.rst) is not merged: its best run still breaks the fanout
-  limit on two channel buffers.
+- The 0.55 ns aimed for at the slow corner is met on rising edges and
+  missed on falling edges by 0.013 ns (base) and 0.009 ns (ECO). The
+  earliest sinks are the loop memories, 0.15 to 0.22 ns ahead of the
+  registers, bound by hold from lane 0's loop registers and by the fast
+  lead window; falling edges of the delay cells run about 0.03 ns later
+  (runs/cts_06.rst).
+- Insertion delay 2.76 ns with derates at the slow corner, under the 3.0
+  ns limit and over the 2.0 ns aimed for.
+- The ECO revision keeps its setup by 5 ps at sign-off (+0.0050 ns), on
+  lane 1's `s2_past_last`, a path that crosses two memory rows through
+  the patch's cells.
+- OpenSTA's `report_clock_skew` reads 1.857 ns at the slow corner, on a
+  register into a clock gate's clock pin, which the gates' early clock
+  makes by design; the project's measure is the one above.
+- Power rose from 49.4 mW to 52.2 mW (14.7 mW in the clock) with the
+  designed tree; no power target is specified.
 - Three mutants survive in the base, each with a case aimed at it (the
   ring's configuration request dropped after one ring cycle, one
   frame-bit group of lane 1 clocked from the inverted allocation, one
@@ -170,20 +172,21 @@ both revisions (read-back, manifest, and the sign-off's rebuilt check),
 and ends with a line `ci: N passed, N failed, N listed misses`. An own
 check that signoff/pending lists as `own:NAME` still runs and prints,
 counts as a listed miss, and fails CI once it passes, so that its row is
-removed. A clean clone of the release commit 254fd02 with an empty HOME
-passed CI with "ci: 35 passed, 0 failed, 2 listed misses" (the two clock
-checks) in 35 min, on five cores while a sign-off ran beside it, and a
-shallow clone of commit 5ba0431 (where the manifest check compares the
-views without the source commit) gave the same line in 19 min.
+removed. A clean clone of commit a699065 with an empty HOME passed CI
+with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
+cores while a sign-off ran beside it. At release 1.0 (commit 254fd02)
+the same rehearsal gave "ci: 35 passed, 0 failed, 2 listed misses" (the
+two clock checks).
 
 `make signoff` builds both revisions from a clean checkout to the GDS,
 builds their hand-off views, runs the own checks of each and the whole
 sign-off of each, one after the other (`signoff run signoff/atl.toml`,
 then `signoff run signoff/atl_eco.toml`). It exits non-zero while a
-listed own check fails. From a clean checkout of commit 254fd02 it took
-124 min (signoff-05) and rebuilt both revisions' final.def byte for byte.
+listed own check fails. From a clean checkout of commit a699065 it took
+136 min (signoff-06), exited 0 and rebuilt both revisions' final.def
+byte for byte (run28 and its ECO).
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`,
-`route`, `final`, `gds`, `eco`, `eco-bench`, `eco-mutants`, `views-all`,
+`route`, `balance`, `final`, `gds`, `eco`, `eco-bench`, `eco-mutants`, `views-all`,
 `check-views-all`, `manifest-all`, `check-manifest-all`,
 `commit-views-all` (copies the views and manifests into views/),
 `check-floorplan`, `check-clock`, `check-trees`, `check-loop-delay`,
@@ -235,4 +238,5 @@ sign-off command, and rumur checks the protocol models.
 - views/README.rst: the committed hand-off views and their manifests.
 - tests/README.rst: the own checks' bad inputs and benches.
 - runs/README.rst: the table of runs, with a record of each;
-  runs/signoff_05.rst holds the release's sign-off reports.
+  runs/signoff_06.rst holds release 1.1's sign-off reports and
+  runs/signoff_05.rst release 1.0's.
