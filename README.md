@@ -60,10 +60,10 @@ freeze:
 
 Every figure below is from signoff-06: `make signoff` in a clean clone
 of commit a699065, which built both revisions (final.def of each equal
-to run28's and its ECO's), ran the own checks of each, and ran the sign-off of each
-(runs/signoff_06.rst). "Sign-off" marks the
-sign-off command's figures; the others come from the own checks and the
-flow's reports of that build. Flow timing reads the extraction scaled to
+to run28's and its ECO's), ran the own checks of each, and ran the
+sign-off of each (runs/signoff_06.rst). "Sign-off" marks the sign-off
+command's figures; the others come from the own checks and the flow's
+reports of that build. Flow timing reads the extraction scaled to
 each corner's wire load, as sign-off does, with 5% derates; it is the
 func mode unless the row says otherwise.
 
