@@ -525,7 +525,7 @@
      // ------------------------------------------------------------
      // Run: backpressure
      // ------------------------------------------------------------
-@@ -1855,7 +2084,7 @@
+@@ -1868,7 +2097,7 @@
        // Every register after reset
        phase = "registers after reset";
        expect_reg(8'h00, 8'h01);
@@ -534,7 +534,7 @@
        expect_status(8'h04);
        expect_counters();
        undefined = '{8'h02, 8'h03, 8'h0f, 8'h16, 8'h17, 8'h20, 8'h7f, 8'h80, 8'hff};
-@@ -1893,23 +2122,23 @@
+@@ -1906,23 +2135,23 @@
        ring_write_reg(8'h01, 8'h55);
        ring_write_reg(8'h15, 8'h55);
        ring_write_reg(8'h40, 8'h55);
@@ -562,7 +562,7 @@
        cycles(400);
        if (feed.size() == 0) fail("bench: intake drained before INTAKE_EN fell");
        expect_status(8'h00);
-@@ -2371,7 +2600,7 @@
+@@ -2384,7 +2613,7 @@
                ended_early = 1;
                break;
              end
@@ -571,7 +571,7 @@
              3: begin
                ctrl_write_and_wait(0);
                cycles($urandom_range(100));
-@@ -2394,17 +2623,380 @@
+@@ -2407,17 +2636,380 @@
        expect_counters();
      endtask
  
@@ -953,7 +953,7 @@
      fork
        begin
          #(limit_ns);
-@@ -2414,8 +3006,17 @@
+@@ -2427,8 +3019,17 @@
      join_none
  
      sequences = new();
@@ -973,7 +973,7 @@
        "workload":     sequences.test_workload();
        "backpressure": sequences.test_backpressure();
        "stores_full":  sequences.test_stores_full();
-@@ -2427,13 +3028,13 @@
+@@ -2440,13 +3041,13 @@
        "ring_reset":   sequences.test_ring_reset();
        "reset_sweep":  sequences.test_reset_sweep();
        "random":       sequences.test_random();

@@ -1455,6 +1455,19 @@ module atl_tb;
       run_lines(8);
       wait_lines_done();
 
+      // Every lane was full of old records, index 511 among them, while the
+      // new frame's triangles arrived. The flush must have freed them all, so
+      // all 1,536 records take triangles again.
+      phase = "refill after early frame_start";
+      expect_all_free(phase);
+      feed_sized(FULL_LOAD, 0, 0, 0, 1);
+      wait_fed(60000, phase);
+      cycles(50);
+      if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
+      frame_go();
+      run_lines(2);
+      wait_lines_done();
+
       // frame_start in mid-line with span_ready low and the lane queues partly
       // full (review case 1)
       phase = "stalled early frame_start";
