@@ -25,6 +25,16 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 	@grep -h "FLOW-040\|FLOW-063" $(ECO_LOGS)/synth.log || true
 
 # ------------------------------------------------------------------------------
+# Spare synthesis
+# ------------------------------------------------------------------------------
+
+# The patch's cone, built again from the spare types alone. Words: the cone
+# module, the result netlist, then the spare types.
+SPARE_SYNTHESIS_SCRIPT := tools/spare_synth.tcl
+SPARE_THREADS          := 1
+SPARE_SYNTHESIS_RUN     = THREADS=$(SPARE_THREADS) $(SYNTHESIS) $(SPARE_SYNTHESIS_SCRIPT)
+
+# ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 

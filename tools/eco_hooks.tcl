@@ -26,3 +26,10 @@ proc hooks::eco_repair_options {} {
 proc hooks::eco_settings {} {
     set_opt_config -close_reachable 1 -area_per_period 20
 }
+
+# Antennas on the rerouted nets of a metal-only change are cured by metal
+# bridges alone, since no cell may be added. Wires may leave the tracks to
+# reach pins between held wires.
+proc hooks::eco_route_options {} {
+    return {-bridge_antennas -spread_off_track}
+}
