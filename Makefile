@@ -63,7 +63,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 # ------------------------------------------------------------------------------
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/lib/floorplan.tcl $(SETUP) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
+	$(call stamp,$< $(FLOW_LIB) flow/lib/floorplan.tcl $(SETUP) flow/$(BLOCK)/floorplan.tcl $(wildcard flow/$(BLOCK)/spares.tcl) flow/$(BLOCK)/pdn.tcl $(SDC),$(LAYOUT_VERSION) $(THREADS))
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.stamp
 	@mkdir -p $(LOGS)
@@ -76,7 +76,7 @@ $(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.stamp
 	@mkdir -p $(LOGS)
 	BLOCK=$(BLOCK) $(LAYOUT_RUN) flow/lib/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
-	@cat $(BUILD)/reports/place.summary
+	@cat $(BUILD)/reports/place.summary $(BUILD)/reports/place.congestion
 
 $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/timing.tcl flow/lib/cts.tcl $(SETUP) flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_tree.tcl) $(SDC),$(LAYOUT_VERSION) $(THREADS))
@@ -177,10 +177,14 @@ include murphi/model.mk
 # Hand-off views of a routed revision
 include flow/views.mk
 
+# Spare islands of the base
+include flow/spares.mk
+
 # The ECO revision
 include eco/eco.mk
 include eco/layout.mk
 include eco/checks.mk
+include eco/masks.mk
 
 ci:
 	bash scripts/ci.sh
@@ -275,7 +279,8 @@ early: $(BUILD)/place.def
 
 # The layout's own checks, then the whole sign-off on the routed database.
 OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
-              check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv
+              check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv \
+              check-spares test-check-spares
 
 # The hand-off views, which the sign-off compares with the committed ones
 VIEW_CHECKS := check-views test-check-views check-manifest test-check-manifest

@@ -103,23 +103,26 @@ cut_rows -halo_width_x $macros(halo) -halo_width_y $macros(halo)
 # Wires from the pin rows turn into the inner and side channels at the corners
 # of each column's pin-facing edges, where the memories leave only Metal5 for
 # horizontal tracks. Soft blockages keep the global placer's cells out of
-# those corners, so that the tracks there serve the wires.
+# those corners, so that the tracks there serve the wires. The row above
+# word 0 uses every track, so its mouths reach 60 um from the edge: at 40,
+# the spare islands' base left 2 to 8 tracks over there (runs 29 and 30).
 set mouth_w 60.0
-set mouth_h 40.0
+set mouth_h {3 40.0 2 40.0 1 40.0 0 60.0}
 set pin_edges [list [expr {$word_y(3)}] [expr {$word_y(2) + $memory_h}] [expr {$word_y(1)}] [expr {$word_y(0) + $memory_h}]]
 set pin_sides {below above below above}
 set mouths 0
 for {set lane 0} {$lane < 3} {incr lane} {
     set left  [expr {$margin_x + $column_x($lane)}]
     set right [expr {$left + $memory_w}]
-    foreach edge $pin_edges side $pin_sides {
+    foreach edge $pin_edges side $pin_sides word {3 2 1 0} {
         set edge [expr {$margin_y + $edge}]
+        set height [dict get $mouth_h $word]
         if {$side eq "below"} {
-            set y0 [expr {$edge - $mouth_h}]
-            set y1 [expr {$edge + $mouth_h / 2}]
+            set y0 [expr {$edge - $height}]
+            set y1 [expr {$edge + $height / 2}]
         } else {
-            set y0 [expr {$edge - $mouth_h / 2}]
-            set y1 [expr {$edge + $mouth_h}]
+            set y0 [expr {$edge - $height / 2}]
+            set y1 [expr {$edge + $height}]
         }
         foreach {x0 x1} [list [expr {$left - $mouth_w}] [expr {$left + $mouth_w / 2}] [expr {$right - $mouth_w / 2}] [expr {$right + $mouth_w}]] {
             set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]

@@ -175,3 +175,85 @@ set resets(max_slew)      0.5
 # channels (0.68 left 1,730 tracks over at global route).
 set place(density)        0.55
 set place(seed)           1
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare islands are fixed before global placement. Field islands stand on a
+# grid over the three bands and the inner channels; site islands stand where
+# the ECO's cones meet the base, at the places that the release 1.1 ECO's
+# placement gave them (die coordinates in um, clock of their flops).
+# Islands keep 40 um from word 0's pin edge, whose row above lane 0 uses
+# every track, and out of the channel mouths' blockages.
+set spares(gates)        {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+                          sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_and2_1 sg13g2_or2_1
+                          sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd3_1 sg13g2_antennanp}
+set spares(flop)         sg13g2_sdfrbpq_1
+set spares(tie_fanout)   8
+set spares(width)        30.0
+
+# A free site after each spare leaves its pins a way in past the held
+# wires of a metal-only change: islands of abutted cells left 5 router
+# violations at their pins after four rounds of the held route (eco-01).
+set spares(gap_sites)    1
+set spares(pitch_x)      232.5
+set spares(word0_clear)  40.0
+set spares(site_clear)   80.0
+
+# One field island: two thirds general logic, one of each select and
+# compare type, a driver and a delay gate, a diode, and a flop in every
+# other island.
+set spares(field) {
+    sg13g2_nand2_1 2  sg13g2_nor2_1 1  sg13g2_inv_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1  sg13g2_xor2_1 1  sg13g2_xnor2_1 1  sg13g2_and2_1 1  sg13g2_or2_1 1
+    sg13g2_buf_4 1  sg13g2_dlygate4sd3_1 1  sg13g2_antennanp 1
+}
+
+# Island rows of the field in each band and channel, in um from the die's
+# origin.
+set spares(band_rows)    {100.0 260.0 860.0 1450.0 1610.0}
+set spares(top_row)      1790.0
+set spares(channel_rows) {470.0 670.0 1060.0 1260.0}
+
+# Site islands hold twice the trial count of each type at their site (the
+# cull resynthesized from the spare types, with the drivers that its
+# repair needed), a buf_8 at least and a tie-high cell. Each stands at the
+# nearest free place to its cones: the stage-1 compares of lanes 0 and 2
+# in the inner channels and of lane 1 below its column, the retire terms
+# beside s2_past_last and the credits, the span queues in the south band.
+set spares(sites) {
+    ring         300.0 1500.0 {ring_clk 4 clk 2}
+        {nand2_1 12 nor2_1 16 inv_1 6 a21oi_1 8 o21ai_1 4 mux2_1 2 xnor2_1 4 and2_1 4 buf_4 4 buf_8 1}
+    line        1034.0 1420.0 {clk 2}
+        {nand2_1 10 nor2_1 8 inv_1 4 mux2_1 2 and2_1 4 buf_4 4 buf_8 2 dlygate4sd3_1 2}
+    lane0_s1     830.0  520.0 {}
+        {nor2_1 4 inv_1 2 a21oi_1 2 or2_1 2 buf_4 3 buf_8 1}
+    lane1_s1    1315.0  320.0 {}
+        {nor2_1 4 inv_1 2 a21oi_1 2 or2_1 2 buf_4 5 buf_8 4}
+    lane2_s1    1940.0  500.0 {}
+        {nor2_1 4 inv_1 2 a21oi_1 2 or2_1 2 buf_4 2 buf_8 1}
+    lane0_tail   876.0 1100.0 {}
+        {nand2_1 6 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 6 or2_1 2 buf_4 4 buf_8 1}
+    lane1_tail  1300.0 1420.0 {}
+        {nand2_1 6 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 6 or2_1 2 buf_4 10 buf_8 1}
+    lane2_tail  1860.0 1150.0 {}
+        {nand2_1 4 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 2 xnor2_1 8 buf_4 6 buf_8 1}
+    lane0_queue  855.0  250.0 {}
+        {nor2_1 2 inv_1 2 a21oi_1 4 and2_1 8 buf_4 10 buf_8 1}
+    lane1_queue 1259.0  250.0 {}
+        {nor2_1 6 inv_1 4 a21oi_1 6 o21ai_1 2 and2_1 6 or2_1 2 buf_4 19 buf_8 2}
+    lane2_queue 1846.0  250.0 {}
+        {nor2_1 2 inv_1 6 a21oi_1 6 o21ai_1 2 and2_1 8 or2_1 2 buf_4 17 buf_8 1}
+}
+set spares(site_width)   40.0
+
+# Site islands give most of a change's spares, so their cells stand two
+# sites apart: at one, a tie net that stayed on an unused spare beside a
+# used one kept a violation at the lane 2 compares' island through six
+# rounds of the held route (eco-02).
+set spares(site_gap_sites) 2
+
+# Spare flops join their own domain's clock root and reset tree.
+set spares(clock,clk)      {clk u_core_reset.u_bypass}
+set spares(clock,ring_clk) {ring_clk u_ring_reset.u_bypass}

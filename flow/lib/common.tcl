@@ -100,7 +100,7 @@ proc flow::write_settings {path} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set out [open $path w]
-    foreach array {design kit layers outline macros place scan} {
+    foreach array {design kit layers outline macros place scan spares} {
         upvar #0 $array values
         if {![array exists values]} continue
         foreach key [lsort [array names values]] {

@@ -32,6 +32,7 @@ flow::read_constraints
 # ------------------------------------------------------------------------------
 
 source flow/$::flow::block/floorplan.tcl
+if {[file exists flow/$::flow::block/spares.tcl]} { source flow/$::flow::block/spares.tcl }
 flow::set_routing
 source flow/$::flow::block/pdn.tcl
 

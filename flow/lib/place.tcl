@@ -72,3 +72,40 @@ check_placement
 
 flow::save   place
 flow::report place
+
+# ------------------------------------------------------------------------------
+# Trial global route
+# ------------------------------------------------------------------------------
+
+# Overflow on the placed design, before the tree, and how much of it lies
+# at word 0's pin edges, whose rows use every track. The route is not kept.
+uplevel #0 [list source flow/$::flow::block/route.tcl]
+file delete -force $design(build)/reports/place.congestion.rpt
+global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $design(build)/reports/place.congestion.rpt -allow_congestion
+set edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {u_word_0\W} [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax] [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]]
+}
+set total 0
+set near 0
+if {[file exists $design(build)/reports/place.congestion.rpt]} {
+    set handle [open $design(build)/reports/place.congestion.rpt]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+        incr total
+        set dbu [[ord::get_db_block] getDefUnits]
+        foreach edge $edges {
+            lassign $edge left right y
+            if {$x1 * $dbu >= $left - 60 * $dbu && $x0 * $dbu <= $right + 60 * $dbu && abs(($y0 + $y1) / 2 * $dbu - $y) <= 40 * $dbu} { incr near; break }
+        }
+    }
+    close $handle
+}
+set out [open $design(build)/reports/place.congestion w]
+puts $out [format "%-20s %d" overflow_gcells $total]
+puts $out [format "%-20s %d" word0_edge_gcells $near]
+close $out
+puts [exec cat $design(build)/reports/place.congestion]

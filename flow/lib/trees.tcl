@@ -248,7 +248,8 @@ proc flow::build_port_trees {ports buffer fanout length} {
 
 # Synthesis drives every constant input from one tie cell. Each group of at
 # most fanout loads gets a tie cell of its own at its centre instead, and the
-# shared net and its cell are removed. Returns the number of tie cells.
+# shared net and its cell are removed. Tie cells under dont_touch, such as
+# the spare islands' own, stay as they are. Returns the number of tie cells.
 proc flow::split_ties {tie fanout} {
     lassign $tie cell_name pin_name
     set block [ord::get_db_block]
@@ -261,7 +262,7 @@ proc flow::split_ties {tie fanout} {
     set count 0
     foreach inst $shared {
         set net [[$inst findITerm $pin_name] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [$inst isDoNotTouch]} continue
         flow::flatten_tree $net
         set points [flow::load_points $net]
         if {[llength $points] <= $fanout} continue
