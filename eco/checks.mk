@@ -47,20 +47,19 @@ xcheck-eco: $(ECO_CHECKS)/atl_xcheck.f
 # Scan
 # ------------------------------------------------------------------------------
 
-# Shift through every chain of the ECO netlist, with the lengths that the
-# stitching reported. The new flops lengthen three chains, so the base's
-# lengths must fail.
+# Shift through every chain of the ECO netlist. The metal-only change keeps
+# the base's chains, its spare flops included, so the base's lengths hold;
+# the same lengths with chain 3 one flop longer must fail.
 scan-check-eco: $(ECO_BUILD)/final.v
 	@mkdir -p $(ECO_CHECKS)
-	@test -s $(ECO_BUILD)/reports/place.chains || { echo "no chain report $(ECO_BUILD)/reports/place.chains"; exit 1; }
-	@cmp -s $(ECO_BUILD)/reports/place.chains $(BUILD)/reports/place.chains && { echo "the ECO chains are the base's"; exit 1; } || true
-	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$<,atl_scan_tb,$(call scan_lengths,$(ECO_BUILD)/reports/place.chains)) \
+	@test -s $(SCAN_CHAINS) || { echo "no chain report $(SCAN_CHAINS)"; exit 1; }
+	$(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$<,atl_scan_tb,$(call scan_lengths,$(SCAN_CHAINS))) \
 	    > $(ECO_CHECKS)/scan.log 2>&1 || { tail -20 $(ECO_CHECKS)/scan.log; exit 1; }
 	@grep "SCAN PASS" $(ECO_CHECKS)/scan.log
-	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$<,atl_scan_tb,$(call scan_lengths,$(BUILD)/reports/place.chains)) \
-	    > $(ECO_CHECKS)/scan_base_lengths.log 2>&1; then echo "scan check passed the ECO netlist with the base's chain lengths"; exit 1; fi
-	@grep -q "SCAN FAIL" $(ECO_CHECKS)/scan_base_lengths.log
-	@echo "scan check refused the base's chain lengths on the ECO netlist"
+	@if $(call SIMULATE_NETLIST,tests/scan/atl_scan.f,$<,atl_scan_tb,$(call scan_wrong,$(SCAN_CHAINS))) \
+	    > $(ECO_CHECKS)/scan_wrong.log 2>&1; then echo "scan check passed a wrong chain length on the ECO netlist"; exit 1; fi
+	@grep -q "chain 3 cycle" $(ECO_CHECKS)/scan_wrong.log
+	@echo "scan check refused a wrong chain length on the ECO netlist"
 
 # ------------------------------------------------------------------------------
 # Lane loops and TopMetal2
@@ -85,7 +84,8 @@ check-tm2-eco: $(ECO_BUILD)/final.gds
 # ------------------------------------------------------------------------------
 
 ECO_OWN_CHECKS := check-clock-eco test-clock-report-eco check-tm2-eco check-loop-delay-eco test-check-loop-delay-eco \
-                  xcheck-eco scan-check-eco equiv-eco test-equiv-eco
+                  xcheck-eco scan-check-eco equiv-eco test-equiv-eco test-eco-spare check-eco-route test-check-eco-route \
+                  test-eco-splice mask-diff test-mask-diff
 
 signoff-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	@status=0; \

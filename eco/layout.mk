@@ -14,18 +14,17 @@ include tools/eco.mk
 ECO_FLOW  := $(FLOW_LIB) flow/lib/timing.tcl $(SETUP) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/route.tcl $(SDC) $(LAYOUT_HOOKS) $(ECO_HOOKS)
 ECO_STAGE  = BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$(ECO_BUILD)/eco.patch
 
-# Each step of flow/atl/eco.tcl is stamped with the part of the script that
+# Each step of flow/atl/eco_metal.tcl is stamped with the part of the script that
 # it runs and the part that all steps share, so that a change reruns only
 # the steps from the one it touches.
-eco_part = $(shell awk -v step='$(1)' '/^if \{\$$step eq "/ { inside = 1; mine = index($$0, "\"" step "\"") > 0 } !inside || mine { print } inside && /^\}/ { inside = 0 }' flow/$(BLOCK)/eco.tcl | sha256sum | cut -c1-16)
+eco_part = $(shell awk -v step='$(1)' '/^if \{\$$step eq "/ { inside = 1; mine = index($$0, "\"" step "\"") > 0 } !inside || mine { print } inside && /^\}/ { inside = 0 }' flow/$(BLOCK)/eco_metal.tcl | sha256sum | cut -c1-16)
 
-.PHONY: eco eco-synth eco-patch eco-edit eco-route eco-final eco-gds
+.PHONY: eco eco-synth eco-patch eco-edit eco-final eco-gds
 
 eco:       $(ECO_BUILD)/final.gds
 eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/eco.patch
 eco-edit:  $(ECO_BUILD)/eco_edit.odb
-eco-route: $(ECO_BUILD)/eco_route.odb
 eco-final: $(ECO_BUILD)/final.def
 eco-gds:   $(ECO_BUILD)/final.gds
 
@@ -48,32 +47,75 @@ $(ECO_BUILD)/eco.patch: $(ECO_BUILD)/patch.stamp
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) --patch $@ --report $(ECO_BUILD)/reports/eco.cones
 
 # ------------------------------------------------------------------------------
+# Spare-only patch
+# ------------------------------------------------------------------------------
+
+# The patch's gates are synthesized again from the types that the spare
+# islands hold, and every rewired pin and register input of the result is
+# proven equal to the patch on all values of the inputs that it reads. The
+# registers stay, since the layout takes their scan twins, which are the
+# spare flops.
+ECO_SPARE       := $(ECO_BUILD)/spare
+ECO_SPARE_TYPES := $(shell printf '%s\n' 'source $(SETUP)' 'puts [join [concat $$spares(gates) $$spares(flop) [lindex $$kit(tie_low) 0] [lindex $$kit(tie_high) 0]]]' | tclsh 2>/dev/null)
+ECO_SPARE_CHECK  = python3 scripts/eco_spares.py check --patch $(ECO_BUILD)/eco.patch $(addprefix --liberty ,$(ECO_LIBERTY)) --spares "$(ECO_SPARE_TYPES)"
+
+.PHONY: eco-spare test-eco-spare
+
+eco-spare: $(ECO_BUILD)/eco_spare.patch
+
+$(ECO_BUILD)/spare.stamp: $(ECO_BUILD)/eco.patch FORCE
+	$(call stamp,$(ECO_BUILD)/eco.patch $(SETUP) scripts/eco_spares.py scripts/eco_cones.py $(SPARE_SYNTHESIS_SCRIPT) $(ECO_LIBERTY),$(SYNTHESIS_VERSION) $(SPARE_THREADS))
+
+$(ECO_BUILD)/eco_spare.patch: $(ECO_BUILD)/spare.stamp
+	@mkdir -p $(ECO_SPARE) $(ECO_LOGS) $(ECO_BUILD)/reports
+	@test -n "$(ECO_SPARE_TYPES)" || { echo "no spare types in $(SETUP)"; exit 1; }
+	python3 scripts/eco_spares.py cone --patch $(ECO_BUILD)/eco.patch $(addprefix --liberty ,$(ECO_LIBERTY)) --module $(ECO_SPARE)/cone.v
+	$(SPARE_SYNTHESIS_RUN) $(ECO_SPARE)/cone.v $(ECO_SPARE)/spare.v $(ECO_SPARE_TYPES) > $(ECO_LOGS)/spare_synth.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/spare_synth.log; exit 1; }
+	python3 scripts/eco_spares.py patch --patch $(ECO_BUILD)/eco.patch $(addprefix --liberty ,$(ECO_LIBERTY)) --netlist $(ECO_SPARE)/spare.v \
+	    --spares "$(ECO_SPARE_TYPES)" --out $@ --report $(ECO_BUILD)/reports/eco.spares
+
+# A copy of the spare patch with its first NAND made a NOR must be refused.
+test-eco-spare: $(ECO_BUILD)/eco_spare.patch
+	@mkdir -p $(ECO_SPARE)/changed
+	sed '0,/ sg13g2_nand2_1$$/s// sg13g2_nor2_1/' $< > $(ECO_SPARE)/changed/eco_spare.patch
+	@! cmp -s $< $(ECO_SPARE)/changed/eco_spare.patch || { echo "test-eco-spare: the patch has no NAND to change"; exit 1; }
+	@if $(ECO_SPARE_CHECK) --out $(ECO_SPARE)/changed/eco_spare.patch > $(ECO_SPARE)/changed/check.log 2>&1; then \
+	    echo "test-eco-spare: the changed patch was proven equal"; exit 1; fi
+	@grep -q "differs from the original patch" $(ECO_SPARE)/changed/check.log || { cat $(ECO_SPARE)/changed/check.log; exit 1; }
+	@$(ECO_SPARE_CHECK) --out $<
+	@echo "test-eco-spare: the changed patch was refused as not equal"
+
+# ------------------------------------------------------------------------------
 # Layout steps
 # ------------------------------------------------------------------------------
 
-$(ECO_BUILD)/edit.stamp: $(ECO_BUILD)/eco.patch $(BUILD)/final.odb FORCE
-	$(call stamp,$(ECO_BUILD)/eco.patch $(BUILD)/final.odb $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,edit))
+# The edit hands the spare patch to free spares of the routed base and
+# leaves the nets that it changed without wires. The held route of
+# route.mk routes those nets alone and compares every other net and every
+# cell with the base. The final step reads the result back, checks and
+# extracts it.
+$(ECO_BUILD)/edit.stamp: $(ECO_BUILD)/eco_spare.patch $(BUILD)/final.odb FORCE
+	$(call stamp,$(ECO_BUILD)/eco_spare.patch $(BUILD)/final.odb $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,edit))
 
-$(ECO_BUILD)/eco_edit.odb: $(ECO_BUILD)/edit.stamp
+$(ECO_BUILD)/eco_edit.odb $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_edit.nets $(ECO_BUILD)/eco_edit.renamed &: $(ECO_BUILD)/edit.stamp
 	@mkdir -p $(ECO_LOGS)
-	$(ECO_STAGE) ECO_STEP=edit $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_edit.log; exit 1; }
+	$(ECO_STAGE) ECO_PATCH=$(ECO_BUILD)/eco_spare.patch ECO_STEP=edit $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_edit.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco.edit
 
-$(ECO_BUILD)/route.stamp: $(ECO_BUILD)/eco_edit.odb FORCE
-	$(call stamp,$< $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,route))
+include eco/route.mk
 
-$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/route.stamp
-	$(ECO_STAGE) ECO_STEP=route $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco.tcl > $(ECO_LOGS)/eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_route.log; exit 1; }
-
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_route.odb FORCE
-	$(call stamp,$< $(ECO_FLOW) flow/lib/report.tcl scripts/scale_spef.py scripts/write_netlist.tcl,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))
+$(ECO_BUILD)/final.stamp: $(ECO_HELD)/final.def FORCE
+	$(call stamp,$(ECO_HELD)/final.def $(ECO_FLOW) flow/lib/report.tcl scripts/write_netlist.tcl,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))
 
 # The base's netlist writer and report session, on the ECO build folder.
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/final.stamp
-	$(ECO_STAGE) ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco.tcl > $(ECO_LOGS)/eco_final.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_final.log; exit 1; }
+	cp $(ECO_HELD)/final.def $(ECO_BUILD)/final.def
+	$(ECO_STAGE) ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_LOGS)/eco_final.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_final.log; exit 1; }
 	$(ECO_STAGE) STAGE=final $(ECO_LAYOUT_RUN) scripts/write_netlist.tcl > $(ECO_LOGS)/netlist_final.log 2>&1 || { tail -20 $(ECO_LOGS)/netlist_final.log; exit 1; }
 	$(ECO_STAGE) $(ECO_LAYOUT_RUN) flow/lib/report.tcl > $(ECO_LOGS)/report.log 2>&1 || { tail -20 $(ECO_LOGS)/report.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/final.results $(ECO_BUILD)/reports/final.timing
+	@cat $(ECO_BUILD)/reports/final.checks $(ECO_BUILD)/reports/final.results $(ECO_BUILD)/reports/final.timing
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --top $(BLOCK) --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \

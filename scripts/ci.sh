@@ -68,6 +68,12 @@ step layout signoff run signoff/atl.toml --only constrained,sdc,exceptions,macro
 # sign-off checks with the frozen base and the goals (the bench and the
 # placement give their figures), equivalence and the own checks
 step eco make eco
+step eco_route make check-eco-route
+step eco_route_faults make test-check-eco-route
+step eco_splice_faults make test-eco-splice
+step eco_spare_faults make test-eco-spare
+step masks make mask-diff
+step masks_faults make test-mask-diff
 step eco_layout signoff run signoff/atl_eco.toml --only bench,placement,constrained,sdc,exceptions,macros,grid,routing,slack,frozen,goals --out build/signoff-eco-layout
 step eco_equiv make equiv-eco
 step eco_equiv_faults make test-equiv-eco
@@ -94,6 +100,8 @@ step tm2 make check-tm2
 step tm2_faults make test-check-tm2
 step trees make check-trees
 step trees_faults make test-check-trees
+step spares make check-spares
+step spares_faults make test-check-spares
 step views make check-views-all
 step views_faults make test-check-views
 step manifest make check-manifest-all

@@ -27,14 +27,12 @@ sdc  = ["constraints/atl_shift.sdc"]
 # Frozen base
 # ------------------------------------------------------------
 
-# The change is placed and routed on the base's routed database, whose
-# clock tree and placement stay as they were. Cells are only added, and the
-# four new registers hang on leaves of the existing tree.
+# The change is made of spare cells that the base already holds: their pins
+# leave the tie nets for the patch's nets, and only those nets are routed
+# again. Every cell, place and front-end layer stays as in the base.
 [frozen]
 start  = "build/atl/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_line_ctrl.line_cull_en*", "u_ring.cfg_cull_en*", "u_ring.ctrl_cull_en*", "u_ring.cull_en*"]
-reason = "CULL_EN's ring register, its copy and the core's and line's copies are new flops on existing clock leaves"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[goal]]
 figure = "eco_cells_changed"

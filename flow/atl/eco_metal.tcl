@@ -1,0 +1,779 @@
+# ==============================================================================
+# eco_metal.tcl
+# Metal-only functional change on the base's spare cells
+# ==============================================================================
+
+# ECO_STEP names the step (edit or final), ECO_BASE the base build folder and
+# ECO_PATCH the spare-only patch. The edit takes spares for the patch's cells
+# and moves pins only; the held route between the two steps routes the nets
+# that the edit changed.
+
+source flow/lib/common.tcl
+source flow/lib/timing.tcl
+source flow/lib/scan.tcl
+source flow/lib/trees.tcl
+
+set step $::env(ECO_STEP)
+flow::begin eco_$step
+uplevel #0 [list source flow/$::flow::block/clock.tcl]
+uplevel #0 [list source flow/$::flow::block/route.tcl]
+namespace eval eco {}
+
+# A data net with room under the kit's fanout limit is taken before a nearer
+# one without. A spare farther than reach_um from its cell's place is listed.
+set eco(max_fanout) 8
+set eco(reach_um)   250.0
+set eco(drive_um)   150.0
+
+# ------------------------------------------------------------------------------
+# Names and nets
+# ------------------------------------------------------------------------------
+
+# The database escapes the brackets of names that synthesis wrote whole.
+proc eco::escaped {name} { string map {[ \\[ ] \\]} $name }
+
+proc eco::inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [escaped $name]] }
+    return $inst
+}
+
+proc eco::net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [escaped $name]] }
+    return $net
+}
+
+proc eco::center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc eco::driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+
+proc eco::sinks {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+# Where a net is reached from: its driver, or its port.
+proc eco::source_xy {net} {
+    set driver [driver $net]
+    if {$driver ne "NULL"} { return [center $driver] }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} { return [list $x $y] }
+    }
+    return {}
+}
+
+proc eco::distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc eco::touch {net} {
+    if {$net ne "NULL"} { dict set ::eco::touched [$net getName] 1 }
+}
+
+# The base keeps its reset and test-port trees from repair. A new load joins
+# such a net all the same, and the net stays kept.
+proc eco::connect {iterm net} {
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $kept
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+    touch $net
+    $inst setDoNotTouch $fixed
+    return $old
+}
+
+# A clock gate of the designed tree has a copy for each region (NAME_rBC)
+# with the same inputs, so a pin that the patch connects on the gate is
+# connected on every copy too. Returns the nets that the copies left.
+proc eco::connect_copies {iterm net} {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} { return {} }
+    set prefix "[$gate getName]_r"
+    set pin [[$iterm getMTerm] getName]
+    set old {}
+    foreach copy [[ord::get_db_block] getInsts] {
+        set name [$copy getName]
+        if {[string first $prefix $name] != 0 || ![string is digit -strict [string range $name [string length $prefix] end]]} continue
+        if {[$copy getMaster] ne [$gate getMaster]} continue
+        lappend old [connect [$copy findITerm $pin] $net]
+    }
+    return $old
+}
+
+# ------------------------------------------------------------------------------
+# Edit
+# ------------------------------------------------------------------------------
+
+# The patch's cells are made as stand-ins, connected and given the places
+# that their connections ask for, exactly as a placed change would have
+# them. Each then hands its connections to a free spare of its type near
+# that place and is deleted, so that no cell is added, moved or resized.
+if {$step eq "edit"} {
+    flow::read_kit {slow fast}
+    read_db $::env(ECO_BASE)/final.odb
+    set ::clock_tree_built 1
+    flow::read_constraints
+    set_propagated_clock [all_clocks]
+    flow::set_parasitics
+    flow::dont_use
+
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set eco::touched {}
+    set base_insts [$block getInsts]
+    set base_places {}
+    foreach inst $base_insts { dict set base_places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]] }
+
+    # --------------------------------------------------------------------------
+    # Cells of the patch
+    # --------------------------------------------------------------------------
+
+    set handle [open $::env(ECO_PATCH)]
+    set records [lmap line [split [read $handle] \n] { if {[string trim $line] eq ""} continue; set line }]
+    close $handle
+
+    set new_cells {}
+    set new_registers {}
+    foreach record $records {
+        lassign $record kind name master
+        if {$kind ni {register gate}} continue
+        if {$kind eq "register"} {
+            if {![dict exists $kit(scan_twin) $master]} { error "eco: no scan twin for $master of $name" }
+            set master [dict get $kit(scan_twin) $master]
+        }
+        if {[eco::inst $name] ne "NULL"} { error "eco: $name is already in the base database" }
+        if {$kind eq "gate" && $master ni [concat $spares(gates) $kit(tie_high) $kit(tie_low)]} { error "eco: $name is a $master, which no spare is" }
+        set cell [odb::dbInst_create $block [$db findMaster $master] [eco::escaped $name]]
+        if {$cell eq "NULL"} { error "eco: $name of $master not made" }
+        dict set new_cells [$cell getName] $cell
+        if {$kind eq "register"} { dict set new_registers [$cell getName] $cell }
+    }
+    puts "eco: [dict size $new_registers] registers and [expr {[dict size $new_cells] - [dict size $new_registers]}] gates made"
+
+    # --------------------------------------------------------------------------
+    # Connections that need no place
+    # --------------------------------------------------------------------------
+
+    proc eco::new_net {name} {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
+        return $net
+    }
+
+    proc eco::cell {name} {
+        if {[dict exists $::new_cells [escaped $name]]} { return [dict get $::new_cells [escaped $name]] }
+        set inst [inst $name]
+        if {$inst eq "NULL"} { error "eco: no cell $name in the database" }
+        return $inst
+    }
+
+    set deferred {}
+    set old_nets {}
+    set rewired 0
+    set gate_pins {}
+    foreach record $records {
+        lassign $record kind name pin ref_kind ref
+        if {$kind eq "reclock"} { error "eco: the clock of $name changes, which the frozen tree can't take" }
+        if {$kind ni {connect rewire clock}} continue
+        set iterm [[eco::cell $name] findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: no pin $pin on $name" }
+        switch $ref_kind {
+            net  { set net [eco::new_net $ref] }
+            q    {
+                set source [[eco::cell [lindex $record 4]] findITerm [lindex $record 5]]
+                set net [$source getNet]
+                if {$net eq "NULL"} {
+                    set net [odb::dbNet_create $block "eco_q_[incr ::eco::q_nets]"]
+                    $source connect $net
+                }
+            }
+            nets {
+                set nets [lmap candidate $ref { set found [eco::net $candidate]; if {$found eq "NULL"} continue; set found }]
+                if {![llength $nets]} { error "eco: no net of [lrange $ref 0 3] for $name/$pin in the database" }
+                if {[llength $nets] > 1 || $kind eq "clock"} {
+                    lappend deferred [list $kind $iterm $nets]
+                    continue
+                }
+                set net [lindex $nets 0]
+            }
+            default { error "eco: unread reference '$ref_kind' for $name/$pin" }
+        }
+        set old [eco::connect $iterm $net]
+        lappend gate_pins [list $kind $iterm $net]
+        if {$kind eq "rewire"} {
+            incr rewired
+            if {$old ne "NULL"} { lappend old_nets $old }
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Places of the new cells
+    # --------------------------------------------------------------------------
+
+    # Each new cell goes to the weighted mean of what it connects to,
+    # repeated so that cells between new cells settle. Each net weighs the
+    # same, shared among its other pins, so that a wide net does not pull a
+    # gate away from its narrow ones. Nets of many pins count by their
+    # driver alone, or by the pin that the new cell drives.
+    set places {}
+    set anchors_all {}
+    dict for {name cell} $new_cells {
+        set anchors {}
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set others [lmap other [$net getITerms] { if {[$other getInst] eq $cell || [$other getSigType] in {POWER GROUND}} continue; set other }]
+            if {[llength $others] > 10} { set others [lmap other $others { if {[$other isOutputSignal]} { set other } else continue }] }
+            set points [lmap other $others { $other getInst }]
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} { lappend points [list $x $y] }
+            }
+            foreach point $points { lappend anchors [list $point [expr {1.0 / [llength $points]}]] }
+        }
+        dict set anchors_all $name $anchors
+    }
+    proc eco::anchor_xy {anchor places} {
+        if {[llength $anchor] == 2} { return $anchor }
+        set name [$anchor getName]
+        if {[dict exists $places $name]} { return [dict get $places $name] }
+        if {[$anchor getPlacementStatus] in {NONE UNPLACED}} { return {} }
+        return [center $anchor]
+    }
+    proc eco::weighted_mean {anchors places} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum_weight 0.0
+        foreach item $anchors {
+            lassign $item anchor weight
+            set xy [anchor_xy $anchor $places]
+            if {![llength $xy]} continue
+            set sum_x [expr {$sum_x + $weight * [lindex $xy 0]}]
+            set sum_y [expr {$sum_y + $weight * [lindex $xy 1]}]
+            set sum_weight [expr {$sum_weight + $weight}]
+        }
+        if {$sum_weight == 0.0} { return {} }
+        list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]
+    }
+
+    # New cells start at the mean of the base pins that the patch touches.
+    set fixed {}
+    dict for {name anchors} $anchors_all {
+        foreach item $anchors {
+            set anchor [lindex $item 0]
+            if {[llength $anchor] == 2 || ![dict exists $new_cells [$anchor getName]]} {
+                lappend fixed [list $anchor 1.0]
+            }
+        }
+    }
+    set start [eco::weighted_mean $fixed {}]
+    if {![llength $start]} { error "eco: the patch touches nothing in the database" }
+    dict for {name cell} $new_cells { dict set places [$cell getName] $start }
+    for {set round 0} {$round < 100} {incr round} {
+        dict for {name cell} $new_cells {
+            set xy [eco::weighted_mean [dict get $anchors_all $name] $places]
+            if {[llength $xy]} { dict set places [$cell getName] $xy }
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Free spares
+    # --------------------------------------------------------------------------
+
+    # A spare gate is free while its output has no net, a spare flop or diode
+    # while its data pin is on its island's tie net.
+    proc eco::on_tie {iterm} {
+        set net [$iterm getNet]
+        expr {$net ne "NULL" && [string match spare_*_low_* [$net getName]]}
+    }
+    set free {}
+    foreach inst $base_insts {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {$master eq $spares(flop)} {
+            if {![eco::on_tie [$inst findITerm D]]} continue
+        } elseif {$master eq $route(diode)} {
+            if {![eco::on_tie [$inst findITerm A]]} continue
+        } elseif {$master in $spares(gates)} {
+            set busy 0
+            foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set busy 1 } }
+            if {$busy} continue
+        } else continue
+        dict lappend free $master $inst
+    }
+    dict for {master insts} $free { puts [format "eco: %-22s %4d free" $master [llength $insts]] }
+
+    # --------------------------------------------------------------------------
+    # Order of the patch's cells
+    # --------------------------------------------------------------------------
+
+    # Cells in the cones of the lane loop's registers take their spares
+    # first: the stepper's past-last flag and the list's credits.
+    proc eco::fanin_cells {net cells} {
+        set found {}
+        set stack [list $net]
+        set seen {}
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [driver $net]
+            if {$driver eq "NULL" || ![dict exists $cells [$driver getName]]} continue
+            dict set found [$driver getName] 1
+            foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { lappend stack [$iterm getNet] } }
+        }
+        dict keys $found
+    }
+    set loop_cells {}
+    foreach inst $base_insts {
+        if {![regexp {^u_lane_\d+\.u_(stepper\.s2_past_last|list\.credits)} [$inst getName]]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL"} continue
+        foreach name [eco::fanin_cells [$data getNet] $new_cells] { dict set loop_cells $name 1 }
+    }
+    puts "eco: [dict size $loop_cells] cells in the lane loops' cones"
+
+    # --------------------------------------------------------------------------
+    # Spares for the patch's cells
+    # --------------------------------------------------------------------------
+
+    # Loop cells first, then the rest. In each group the pair of cell and
+    # free spare with the least distance from the cell's place is taken,
+    # and the places of the cells still waiting are worked out again with
+    # the spares taken so far, so that each cone follows its first cells.
+    # A flop must be on its register's clock.
+    set register_clock {}
+    foreach item $deferred {
+        lassign $item kind iterm nets
+        if {$kind ne "clock"} continue
+        set register [[$iterm getInst] getName]
+        set roots {}
+        foreach net $nets {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} { lappend roots [scan::clock_root [$sink getInst]]; break }
+            }
+        }
+        dict set register_clock $register [lsort -unique $roots]
+    }
+    proc eco::candidates {cell free register_clock} {
+        set master [[$cell getMaster] getName]
+        if {![dict exists $free $master]} { return {} }
+        set spares [dict get $free $master]
+        if {[dict exists $register_clock [$cell getName]]} {
+            set roots [dict get $register_clock [$cell getName]]
+            set spares [lmap spare $spares { if {[scan::clock_root $spare] ni $roots} continue; set spare }]
+        }
+        return $spares
+    }
+    set taken {}
+    set far {}
+    foreach group [list loop rest] {
+        set waiting [dict keys $new_cells]
+        set waiting [lmap name $waiting {
+            set cell [dict get $new_cells $name]
+            set master [[$cell getMaster] getName]
+            if {$master in [list [lindex $kit(tie_high) 0] [lindex $kit(tie_low) 0]]} continue
+            if {($group eq "loop") != [dict exists $loop_cells $name]} continue
+            set name
+        }]
+        while {[llength $waiting]} {
+            foreach name $waiting {
+                set xy [eco::weighted_mean [dict get $anchors_all $name] $places]
+                if {[llength $xy]} { dict set places $name $xy }
+            }
+            set best ""
+            foreach name $waiting {
+                set cell [dict get $new_cells $name]
+                foreach spare [eco::candidates $cell $free $register_clock] {
+                    set distance [eco::distance [dict get $places $name] [eco::center $spare]]
+                    if {$best eq "" || $distance < [lindex $best 2]} { set best [list $name $spare $distance] }
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no free spare for [join [lmap name $waiting { list $name [[[dict get $new_cells $name] getMaster] getName] }] {, }]"
+            }
+            lassign $best name spare distance
+            set master [[$spare getMaster] getName]
+            dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+            dict set taken $name $spare
+            dict set places $name [eco::center $spare]
+            if {$distance > $eco(reach_um) * [$block getDefUnits]} { lappend far [list $name [$spare getName] [expr {$distance / 1000.0}]] }
+            set waiting [lsearch -all -inline -not -exact $waiting $name]
+        }
+    }
+    puts "eco: [dict size $taken] spares taken, [llength $far] beyond $eco(reach_um) um"
+
+    # --------------------------------------------------------------------------
+    # Constants
+    # --------------------------------------------------------------------------
+
+    # A tie cell of the patch gives way to the nearest tie net of the base
+    # with room, of the same level: the islands' own ones for low.
+    proc eco::nearest_tie {master xy limit} {
+        set best ""
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+            set net [$output getNet]
+            if {$net eq "NULL" || [sinks $net] >= $limit} continue
+            set distance [distance $xy [center $inst]]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        lindex $best 0
+    }
+    set ties {}
+    dict for {name cell} $new_cells {
+        set master [[$cell getMaster] getName]
+        if {$master ni [list [lindex $kit(tie_high) 0] [lindex $kit(tie_low) 0]]} continue
+        set output [lindex [lmap iterm [$cell getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set xy [flow::centre [lmap iterm $loads { set cell_of [$iterm getInst]; list $iterm {*}[expr {[dict exists $taken [$cell_of getName]] ? [eco::center [dict get $taken [$cell_of getName]]] : [eco::center $cell_of]}] }]]
+        set tie [eco::nearest_tie $master $xy [expr {$eco(max_fanout) - [llength $loads] + 1}]]
+        if {$tie eq ""} { error "eco: no tie net of $master with room for $name" }
+        foreach iterm $loads { eco::connect $iterm $tie }
+        lappend ties [list $name [$tie getName]]
+    }
+
+    # --------------------------------------------------------------------------
+    # Nets with several candidates
+    # --------------------------------------------------------------------------
+
+    # A data pin takes the nearest of the nets that carry its function,
+    # among those with room under the fanout limit if there are any. A
+    # spare flop keeps its clock and reset, which must be among the
+    # register's candidates.
+    foreach item $deferred {
+        lassign $item kind iterm nets
+        set cell [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $taken [$cell getName]] && [dict exists $new_registers [$cell getName]] && $pin in {CLK RESET_B}} {
+            set own [[[dict get $taken [$cell getName]] findITerm $pin] getNet]
+            if {$pin eq "RESET_B" && $own ni $nets} { error "eco: the reset of spare [[dict get $taken [$cell getName]] getName] is not that of [$cell getName]" }
+            continue
+        }
+        if {$kind eq "clock"} { error "eco: [$cell getName] asks for a clock leaf, which a metal-only change can't give" }
+        set xy [dict get $places [$cell getName]]
+        set best ""
+        foreach net $nets {
+            set from [eco::source_xy $net]
+            if {![llength $from]} continue
+            set full [expr {[eco::sinks $net] >= $eco(max_fanout)}]
+            set distance [eco::distance $xy $from]
+            if {$best eq "" || $full < [lindex $best 2] || ($full == [lindex $best 2] && $distance < [lindex $best 1])} {
+                set best [list $net $distance $full]
+            }
+        }
+        if {$best eq ""} { error "eco: no net for [$cell getName]/$pin" }
+        set net [lindex $best 0]
+        set old [eco::connect $iterm $net]
+        lappend gate_pins [list $kind $iterm $net]
+        if {$kind eq "rewire"} {
+            incr rewired
+            if {$old ne "NULL"} { lappend old_nets $old }
+        }
+    }
+
+    # The copies of a clock gate follow the pins that the patch connects on
+    # the gate.
+    foreach item $gate_pins {
+        lassign $item kind iterm net
+        foreach old [eco::connect_copies $iterm $net] {
+            if {$kind ne "rewire"} continue
+            incr rewired
+            if {$old ne "NULL"} { lappend old_nets $old }
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Hand-over to the spares
+    # --------------------------------------------------------------------------
+
+    # Each spare's pins leave the tie nets for the stand-in's nets. A flop's
+    # output keeps its scan net, which takes the register's loads and name.
+    # The stand-ins are deleted with their own nets.
+    set renamed {}
+    dict for {name spare} $taken {
+        set cell [dict get $new_cells $name]
+        set kept [$spare isDoNotTouch]
+        $spare setDoNotTouch 0
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            set target [$spare findITerm $pin]
+            if {$target eq "NULL"} { error "eco: no pin $pin on spare [$spare getName]" }
+            if {[dict exists $new_registers $name] && $pin in {CLK RESET_B SCE SCD}} {
+                if {$pin eq "RESET_B" && [set driver [eco::driver $net]] ne "NULL" && [[$driver getMaster] getName] eq [lindex $kit(tie_high) 0]} {
+                    eco::connect $target $net
+                }
+                $iterm disconnect
+                continue
+            }
+            if {[dict exists $new_registers $name] && $pin eq "Q"} {
+                set scan_net [$target getNet]
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm} { eco::connect $load $scan_net }
+                }
+                $iterm disconnect
+                set register [regsub {\$_.*$} $name {}]
+                set old_name [$scan_net getName]
+                $scan_net rename [string map {\\ {}} $register]
+                eco::touch $scan_net
+                lappend renamed [list [$spare getName] [$scan_net getName] $old_name]
+                continue
+            }
+            $iterm disconnect
+            eco::connect $target $net
+        }
+        $spare setDoNotTouch $kept
+        odb::dbInst_destroy $cell
+    }
+    dict for {name cell} $new_cells {
+        if {![dict exists $taken $name]} { odb::dbInst_destroy $cell }
+    }
+    foreach net [$block getNets] {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [dict exists $eco::touched [$net getName]]} {
+            dict unset eco::touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    # Clock gate copies
+    # --------------------------------------------------------------------------
+
+    # A copy of a clock gate (NAME_rBC) whose input net the change touched
+    # takes its original's net for that pin, also where the patch rewired a
+    # buffer ahead of the original rather than the original's own pin.
+    set copies_joined 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*)_r\d+$} [$inst getName] -> original_name] || [$inst findITerm GCLK] eq "NULL"} continue
+        set original [$block findInst $original_name]
+        if {$original eq "NULL" || [$original getMaster] ne [$inst getMaster]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+            set wanted [[$original findITerm [[$iterm getMTerm] getName]] getNet]
+            set own [$iterm getNet]
+            if {$wanted eq "NULL" || $own eq $wanted || $own eq "NULL" || ![dict exists $eco::touched [$own getName]]} continue
+            eco::connect $iterm $wanted
+            incr copies_joined
+        }
+    }
+    puts "eco: $copies_joined pins of clock gate copies joined their originals' nets"
+
+    # --------------------------------------------------------------------------
+    # Drivers
+    # --------------------------------------------------------------------------
+
+    # Spares are weak, and the cones spread over several islands, so a
+    # changed net whose new loads lie farther than drive_um from its driver
+    # gets a spare buffer beside the driver: a buf_8 within drive_um, else a
+    # buf_4 within it, else the nearest of either. Loads that the net had in
+    # the base stay on the driver.
+    proc eco::box_span {points} {
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+    }
+    proc eco::nearest_free {master xy} {
+        upvar #0 free free
+        if {![dict exists $free $master]} { return {} }
+        set best {}
+        foreach spare [dict get $free $master] {
+            set distance [distance $xy [center $spare]]
+            if {![llength $best] || $distance < [lindex $best 1]} { set best [list $spare $distance] }
+        }
+        return $best
+    }
+    set dbu_um [$block getDefUnits]
+    set buffered {}
+    set queue [lsort [dict keys $eco::touched]]
+    while {[llength $queue]} {
+        set name [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_low_* $name]} continue
+        set driver [eco::driver $net]
+        if {$driver eq "NULL"} continue
+        set output [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set spare_driven [string match spare_* [$driver getName]]
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {!$spare_driven && ![string match spare_* [[$iterm getInst] getName]]} continue
+            set iterm
+        }]
+        if {![llength $loads]} continue
+        set points [concat [list [eco::center $driver]] [lmap iterm $loads { eco::center [$iterm getInst] }]]
+        if {[eco::box_span $points] <= $eco(drive_um) * $dbu_um} continue
+        set strong [eco::nearest_free sg13g2_buf_8 [eco::center $driver]]
+        set weak   [eco::nearest_free sg13g2_buf_4 [eco::center $driver]]
+        set reach  [expr {$eco(drive_um) * $dbu_um}]
+        if {[llength $strong] && [lindex $strong 1] <= $reach} {
+            set pick $strong
+        } elseif {[llength $weak] && [lindex $weak 1] <= $reach} {
+            set pick $weak
+        } else {
+            set pick [lindex [lsort -real -index 1 [lsearch -all -inline -not [list $strong $weak] {}]] 0]
+        }
+        if {![llength $pick]} { error "eco: no free spare buffer for net $name" }
+        set buffer [lindex $pick 0]
+        set master [[$buffer getMaster] getName]
+        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $buffer]
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        set branch [odb::dbNet_create $block "${name}_spare_drive"]
+        if {$branch eq "NULL"} { error "eco: no net ${name}_spare_drive" }
+        foreach load $loads { eco::connect $load $branch }
+        eco::connect [$buffer findITerm A] $net
+        eco::connect [$buffer findITerm X] $branch
+        $buffer setDoNotTouch $kept
+        lappend buffered [list [$buffer getName] $name [llength $loads] [format %.0f [expr {[eco::box_span $points] / double($dbu_um)}]]]
+    }
+    puts "eco: [llength $buffered] spare buffers drive long changed nets"
+
+    # Every tie net of an island whose spares the change takes is routed
+    # again with the change, since its held wires would leave the used
+    # pins beside them no way in (runs eco-01).
+    set islands {}
+    dict for {name spare} $taken {
+        if {[regexp {^spare_(f\d+|lane\d+_[a-z0-9]+|[a-z]+)_} [$spare getName] -> island]} { dict set islands $island 1 }
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^spare_(f\d+|lane\d+_[a-z0-9]+|[a-z]+)_low_\d+$} [$net getName] -> island] && [dict exists $islands $island]} { eco::touch $net }
+    }
+
+    # --------------------------------------------------------------------------
+    # Frozen layers
+    # --------------------------------------------------------------------------
+
+    # Every base cell keeps its master, place and orientation, and no cell
+    # comes or goes. No clock net may change.
+    if {[llength [$block getInsts]] != [dict size $base_places]} { error "eco: [llength [$block getInsts]] cells against [dict size $base_places] in the base" }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $base_places $name]} { error "eco: $name is not in the base" }
+        if {[list [$inst getMaster] [$inst getLocation] [$inst getOrient]] ne [dict get $base_places $name]} { error "eco: $name changed its master or place" }
+    }
+    foreach name [dict keys $eco::touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { error "eco: clock net $name changed" }
+    }
+
+    # --------------------------------------------------------------------------
+    # Wires of the changed nets
+    # --------------------------------------------------------------------------
+
+    set destroyed 0
+    set changed [open $design(build)/eco_edit.nets w]
+    foreach name [lsort [dict keys $eco::touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
+        puts $changed $name
+    }
+    close $changed
+    set handle [open $design(build)/eco_edit.renamed w]
+    foreach item $renamed { puts $handle "[lindex $item 2] [lindex $item 1]" }
+    close $handle
+    puts "eco: [dict size $eco::touched] nets changed, $destroyed wires taken off"
+
+    # --------------------------------------------------------------------------
+    # Records
+    # --------------------------------------------------------------------------
+
+    set unloaded {}
+    foreach name [lsort -unique [lmap net $old_nets { $net getName }]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getBTerms] ne "" || [eco::sinks $net] > 0} continue
+        set driver [eco::driver $net]
+        if {$driver ne "NULL"} { lappend unloaded [$driver getName] }
+    }
+    set summary [open $design(build)/reports/eco.edit w]
+    puts $summary [format "%-16s %d" registers_mapped [dict size $new_registers]]
+    puts $summary [format "%-16s %d" gates_mapped     [expr {[dict size $taken] - [dict size $new_registers]}]]
+    puts $summary [format "%-16s %d" spares_far       [llength $far]]
+    puts $summary [format "%-16s %d" spare_buffers    [llength $buffered]]
+    puts $summary [format "%-16s %d" copy_pins        $copies_joined]
+    puts $summary [format "%-16s %d" cells_added      0]
+    puts $summary [format "%-16s %d" cells_moved      0]
+    puts $summary [format "%-16s %d" cells_unloaded   [llength $unloaded]]
+    puts $summary [format "%-16s %d" pins_rewired     $rewired]
+    puts $summary [format "%-16s %d" nets_changed     [dict size $eco::touched]]
+    close $summary
+    set listing [open $design(build)/reports/eco.cells w]
+    dict for {name spare} $taken {
+        lassign [eco::center $spare] x y
+        puts $listing [format "spare    %-48s %-32s %-18s %9.3f %9.3f%s" $name [$spare getName] [[$spare getMaster] getName] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[dict exists $loop_cells $name] ? "  loop" : ""}]]
+    }
+    foreach item $far     { puts $listing [format "far      %-48s %-32s %8.1f um" {*}$item] }
+    foreach item $renamed { puts $listing [format "net      %-48s %s (was %s)" {*}$item] }
+    foreach item $ties    { puts $listing [format "tie      %-48s %s" {*}$item] }
+    foreach item $buffered { puts $listing [format "buffer   %-32s %-48s %3d loads, %5s um" {*}$item] }
+    foreach name $unloaded { puts $listing "unloaded $name" }
+    close $listing
+    puts [exec cat $design(build)/reports/eco.edit]
+
+    write_db  $design(build)/eco_edit.odb
+    write_def $design(build)/eco_edit.def
+}
+
+# ------------------------------------------------------------------------------
+# Checks and parasitics of the routed change
+# ------------------------------------------------------------------------------
+
+# The held route's DEF is read back, checked, extracted and saved as the
+# final database.
+if {$step eq "final"} {
+    flow::read_kit {slow typ fast}
+    read_def $design(build)/final.def
+    set ::clock_tree_built 1
+    flow::read_constraints
+    set_propagated_clock [all_clocks]
+    flow::set_parasitics
+    flow::set_routing
+    set block [ord::get_db_block]
+
+    drt::check_drc -output_file $design(build)/reports/final.drc
+    set antennas [check_antennas -report_file $design(build)/reports/final.antenna]
+    write_db $design(build)/final.odb
+    flow::write_settings $design(build)/final.settings
+
+    extract_parasitics -ext_model_file $kit(rc_rules)
+    write_spef $design(build)/final.spef
+
+    set violations 0
+    set handle [open $design(build)/reports/final.drc]
+    foreach line [split [read $handle] \n] { if {[string match "*violation type*" $line]} { incr violations } }
+    close $handle
+    set checks [open $design(build)/reports/final.checks w]
+    puts $checks [format "%-16s %d" drc_violations $violations]
+    puts $checks [format "%-16s %d" antenna_nets   $antennas]
+    puts $checks [format "%-16s %d" cells_added    0]
+    close $checks
+    puts [exec cat $design(build)/reports/final.checks]
+}
