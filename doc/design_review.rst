@@ -129,3 +129,63 @@ Testbench runs are named by their ``+test`` plusarg.
      - minor
      - That ``line_start`` starts line 0 of the new frame.
      - Run ``early_frame``
+   * - DR-11
+     - Spares sized from the patch on an older base, with no island at
+       the span queues or the edge compares, and too few selects and
+       compares in a field island.
+     - serious
+     - The patch is synthesized again from the spare types and counted
+       by type and site; each site island holds twice that count, and
+       every field island one of each select and compare type
+       (specification, Spare cells).
+     - ``make eco-spare`` and its trial count; the metal-only ECO built
+       from the islands
+   * - DR-12
+     - The cull path across two memory rows has no budget with spares
+       at fixed places.
+     - serious
+     - An island at each lane's stage-1 compares and one beside
+       ``s2_past_last``, each with a ``buf_8``; the cells of the loop's
+       cones take their spares first.
+     - The trial metal-only ECO at the slow corner and the ECO's
+       sign-off slack
+   * - DR-13
+     - Islands beside word 0's pin row would overflow a row that uses
+       every track.
+     - serious
+     - Islands are fixed before global placement, outside the channel
+       mouths and 40 um from word 0's pin edge; the mouths at word 0
+       reach 60 um.
+     - Trial global route of the placement stage (overflow at word 0's
+       edge), global-route overflow, ``make check-spares``, router
+       violations at sign-off
+   * - DR-14
+     - The ECO configuration names registers that a metal-only change
+       cannot create.
+     - serious
+     - A used spare keeps its name, its output net takes the register's
+       name, and the exception list is dropped.
+     - The ECO's sign-off ``crossings``, ``equiv`` and ``frozen`` checks
+   * - DR-15
+     - Spare count and island grid disagreed.
+     - minor
+     - Field islands of 14 cells on a 232.5 um grid and eleven site
+       islands, 1,374 spares in all (2.4% of the placed instances).
+     - Population table of the specification; ``make check-spares``
+   * - DR-16
+     - The router moves unchanged wires, clock nets included.
+     - minor
+     - The changed nets are routed with every other net held as fixed
+       wiring, and the result is compared with the base, clock nets
+       first.
+     - The splice report of ``make eco``, ``make test-eco-splice``, and
+       hold at the fast corner at sign-off
+   * - DR-17
+     - A reset joined in the ECO loads a reset tree built for eight.
+     - minor
+     - Each spare flop's reset is on its own domain's reset tree in the
+       base, so the ECO joins no reset pin to a tree. A register without
+       a reset takes its spare's reset pin off the tree to a tie-high
+       net.
+     - ``make check-spares`` (reset on its domain's tree) and ``make
+       check-trees`` in both revisions

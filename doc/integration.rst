@@ -271,3 +271,30 @@ The ECO revision's views are made by the same targets with
 gives the same pins as the base's, while its netlists, models and
 extraction differ, so the chip must take the views of the revision that
 it builds with. Software tells the revisions apart by ``ID``.
+
+11 Mask ordering for the metal-only ECO
+=======================================
+
+From release 1.2 the ECO revision is built from the base's spare cells
+and changes only metal and via layers, so its masks can be ordered after
+the base's without new front-end masks. ``make mask-diff`` compares the
+two GDS files layer by layer and fails if any front-end layer differs.
+The trial ECO eco-05 (runs/eco_02.rst), on the base of run35, gives the
+split in the table below; the release build gives the list that is
+ordered.
+
+=============================================  ==============================
+Layers                                         ECO revision
+=============================================  ==============================
+Activ, GatPoly, Cont, pSD, NWell, SRAM,        the base's masks, unchanged
+DigiBnd and the other front-end layers
+Metal1 to Metal5, Via1 to Via4                 new masks
+TopVia1, TopMetal1                             the base's masks, unchanged
+TopMetal2                                      empty in both, left to the
+                                               chip
+=============================================  ==============================
+
+The base's full mask set is ordered first. The ECO revision then needs
+only its nine metal and via masks, ordered against the same front-end
+wafers, which can be held after Cont until the ECO is approved. Sections
+1 to 10 describe release 1.1 until the release 1.2 build renews them.

@@ -13,10 +13,10 @@ Onitsha-ATL release notes
 Contents
 --------
 
-Release 1.1 is commit a699065 (a699065e66867842b04efce7f7506e736191d2d0), tagged ``v1.1``.
-Later commits on the same line add only the run record, these notes, the
-README and the layout picture. Release 1.0 stays buildable from its tag
-``v1.0``. The revisions, their IDs and sources are those of release 1.0
+Release 1.1 is commit a699065 (a699065e66867842b04efce7f7506e736191d2d0)
+on main. Later commits on the same line add only the run record, these
+notes, the README and the layout picture. Release 1.0 stays buildable
+from its commit, 254fd02cb3275751810ce0b23cf65b78e5f4212e. The revisions, their IDs and sources are those of release 1.0
 (the table in section 1.0): the RTL, the ECO patches and the constraints
 are unchanged. What changed is the clock distribution and what follows
 from it:
@@ -161,7 +161,7 @@ tree, 14.7 mW of it in the clock; no power target is specified.
 Contents
 --------
 
-Release 1.0 is commit 254fd02 (254fd02cb3275751810ce0b23cf65b78e5f4212e), tagged ``v1.0``. Later commits
+Release 1.0 is commit 254fd02 (254fd02cb3275751810ce0b23cf65b78e5f4212e) on main. Later commits
 on the same line add only the run record, these notes and the README.
 The release holds two revisions of block ``atl``, built from the same
 commit by ``make signoff``. They are given in the table below.

@@ -826,3 +826,256 @@ count falls because the whole block is synthesized again, so it does not
 measure the change. The area added is that of four flops (196 um2) and
 about 46 logic cells of the base netlist's average size (9.2 um2), close
 to the 38 logic cells expected.
+
+13.7 Metal-only layout
+----------------------
+
+The ECO revision's layout is made from the base's spare cells (section
+14), so that it reuses every front-end mask of the base and changes only
+metal and via layers. No cell is added, removed, moved or resized, and
+fill stays in place. ``make eco`` runs the steps in the table below on
+the routed base.
+
+==================  ==========================================================
+Step                Action
+==================  ==========================================================
+Synthesis           The patched sources, guided by the base run's choices
+                    (``make eco-synth``)
+Patch               Cones that differ from the routed netlist, cut at routed
+                    nets of the same function (``scripts/eco_cones.py``)
+Spare patch         The patch's gates synthesized again from the spare types
+                    and proven equal to it (``make eco-spare``)
+Edit                Stand-ins placed where their connections ask, each handed
+                    to a free spare (``flow/atl/eco_metal.tcl``)
+Held route          The changed nets routed around the held wiring of every
+                    other net (``flow/lib/eco_route.tcl``)
+Splice              The routed nets put into the edited DEF, and every other
+                    net and every cell compared with the base
+                    (``scripts/eco_splice.py``)
+Final               Checks, extraction and the netlist of the result
+Mask change list    Both GDS files compared layer by layer
+                    (``make mask-diff``)
+==================  ==========================================================
+
+The edit makes each cell of the spare patch as a stand-in, connects it
+as the patch says and places it at the weighted mean of its connections.
+Cells in the cones of ``s2_past_last`` and of the credits, the lane
+loop's registers, take their spares first; in each group the pair of
+cell and free spare of its type with the least distance goes first, and
+the places of the cells still waiting are worked out again with the
+spares taken so far. A flop must lie on its register's clock, and its
+reset must be among the register's reset nets. A spare farther than
+250 um from its cell's place is taken all the same and listed as far; a
+type with no free spare stops the edit, and the spare patch is then made
+again without that type. Each spare's pins leave its island's tie net
+for the stand-in's nets, and the stand-in is deleted. A flop keeps its
+clock, reset and scan connections, and its scan output net takes the
+register's loads and name (``u_ring.cull_en``, for example), so that the
+crossings of the configuration need no new entries. A tie cell of the
+patch gives way to the nearest tie net of the base with room. A changed
+net whose new loads lie farther than 150 um from its driver gets a spare
+buffer beside the driver (a ``buf_8`` within 150 um, else a ``buf_4``,
+else the nearest of either), and the loads that the net had in the base
+stay on the driver. Where the patch rewires a buffer ahead of a clock
+gate, each copy of that gate (section 10.2) whose enable net the change
+touched joins its original's net, so that the copies keep the original's
+function.
+
+The nets that the edit changed lose their wires, and so do the tie nets
+of every island whose spares were taken. The held route reads the edited
+DEF in a session of its own, turns every other net into fixed special
+wiring of the same shapes (with the spacing of a non-default rule kept
+by extra boxes), and routes the changed nets on Metal1 to Metal5, curing
+antennas with metal only. Where a changed net cannot reach a pin past a
+held signal net, that net is released and routed with the change in the
+next round, at most four rounds; a clock net is never released. The
+splice then requires every other net, the clock nets first, and every
+component, pin and special net to equal the base's.
+
+14 Spare cells
+==============
+
+The base layout carries spare cells from placement on, so that a
+functional change after the base masks are cut can be made in metal and
+via layers alone. Spares stand in fixed islands: a site island where a
+known change meets the base, and field islands on a grid over the rest
+of the core. The cull of section 13 is the trial change, and its count
+sets the content of the site islands.
+
+14.1 Spare types
+----------------
+
+A metal-only change may use only the cell types in the table below. A
+register of a change takes a spare flop, and every constant comes from a
+tie cell of an island or of the base.
+
+=================================================  ==========================
+Types                                              Use
+=================================================  ==========================
+``nand2_1``, ``nor2_1``, ``inv_1``, ``a21oi_1``,   General logic
+``o21ai_1``
+``mux2_1``, ``xor2_1``, ``xnor2_1``, ``and2_1``,   Selects and compares
+``or2_1``
+``buf_4``, ``buf_8``, ``dlygate4sd3_1``            Drivers and delay
+``antennanp``                                      Antenna diode
+``sdfrbpq_1``                                      Scan flop with reset
+=================================================  ==========================
+
+Types are named without their ``sg13g2_`` prefix in this section.
+
+14.2 Trial count
+----------------
+
+The trial count is the cull's patch (section 13.7) on the release 1.1
+base, built again from the spare types alone (``make eco-spare``). Each rewired pin and register
+input of the result is proven equal to the original patch on every value
+of the inputs that it reads, at most 14 of them. The wider gates of the
+patch (``nor4``, ``nand4``, ``a22oi``, ``a221oi`` and others) become two
+or three spare gates each. The table below gives the gates and flops by
+type and site for the release 1.1 base, 140 gates and 4 flops in all.
+
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Type                 Ring    Line   L0 S1   L1 S1   L2 S1   L0 tl   L1 tl   L2 tl    L0 q    L1 q    L2 q     All
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+``nand2_1``             6       5       .       .       .       3       3       2       .       .       .      19
+``nor2_1``              8       4       2       2       2       6       6       6       1       3       1      41
+``inv_1``               3       2       1       1       1       1       1       1       1       2       3      17
+``a21oi_1``             4       .       1       1       1       2       2       2       2       3       3      21
+``o21ai_1``             2       .       .       .       .       .       .       .       .       1       1       4
+``mux2_1``              1       1       .       .       .       .       .       .       .       .       .       2
+``xor2_1``              .       .       .       .       .       3       3       1       .       .       .       7
+``xnor2_1``             2       .       .       .       .       .       .       4       .       .       .       6
+``and2_1``              2       2       .       .       .       .       .       .       4       3       4      15
+``or2_1``               .       .       1       1       1       1       1       .       .       1       1       7
+``tiehi``               1       .       .       .       .       .       .       .       .       .       .       1
+``sdfrbpq_1``           3       1       .       .       .       .       .       .       .       .       .       4
+``buf_4``               2       2     1.5     2.5       1       2       5       3       5     9.5     8.5      42
+``buf_8``               .       1     0.5       2       .       .       .       .       .       1     0.5       5
+``dlygate4sd3_1``       .       1       .       .       .       .       .       .       .       .       .       1
+=================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Sites are the ring node (Ring), line control (Line), and for each lane
+``k`` its stage-1 edge compares (Lk S1), the retire term beside
+``s2_past_last`` with the credits of its list manager (Lk tl) and its
+span queue (Lk q).
+
+The drivers come from the release 1.1 ECO's repair of the same change,
+which added 73 cells beside the patch. Each repair buffer counts as one
+driver and each repair inverter as half of one, since most came in
+pairs; drive 8 and above counts as ``buf_8`` and the rest as ``buf_4``,
+and its one hold cell as ``dlygate4sd3_1``. No antenna diode was needed.
+
+14.3 Sites and islands
+----------------------
+
+A gate belongs to the site of the registers that its outputs reach, and
+one that serves several sites to the site that most of its base inputs
+come from. Each site island holds twice the trial count of each type,
+at least one ``buf_8`` for the long wire, and one ``tiehi``, and stands
+at the free place nearest to its cones, as the next table gives. The
+stage-1 compares and the ``s2_gt`` registers lie in the south band, while
+``s2_past_last`` and the credits lie 600 to 1,200 um further north, so
+the S1 and tail islands of a lane stand apart.
+
+=================  ====================  ============  =======  =====  =====
+Island             Cones                 x, y (um)     Spares   Ties   Flops
+=================  ====================  ============  =======  =====  =====
+``ring``           Ring node             300, 1501     67       18     6
+``line``           Line control          1034, 1421    38       9      2
+``lane0_s1``       Lane 0 compares       830, 522      14       4      0
+``lane1_s1``       Lane 1 compares       1315, 321     19       5      0
+``lane2_s1``       Lane 2 compares       1940, 503     13       4      0
+``lane0_tail``     Lane 0 retire term    876, 1104     37       10     0
+``lane1_tail``     Lane 1 retire term    1300, 1421    43       11     0
+``lane2_tail``     Lane 2 retire term    1860, 1153    39       11     0
+``lane0_queue``    Lane 0 span queue     855, 253      27       7      0
+``lane1_queue``    Lane 1 span queue     1259, 253     47       11     0
+``lane2_queue``    Lane 2 span queue     1846, 253     44       10     0
+=================  ====================  ============  =======  =====  =====
+
+The places are the islands' lower left corners in die coordinates. The
+ring island's flops are four on ``ring_clk`` and two on ``clk`` (for the
+core's copy of a ring register), and the line island's two are on
+``clk``.
+
+Field islands stand on a grid of 232.5 um in x, in two rows over the
+south band, one over the stepper channel, two over the intake band, one
+row between the bucket memories, and four down each inner channel. A
+grid point within 80 um of a site island or on a keep-out is left out.
+Each field island holds the cells in the next table, with a flop in
+every other island.
+
+================================================  =====
+Type                                              Cells
+================================================  =====
+``nand2_1``                                       2
+``nor2_1``, ``inv_1``, ``a21oi_1``, ``o21ai_1``   1 each
+``mux2_1``, ``xor2_1``, ``xnor2_1``, ``and2_1``,  1 each
+``or2_1``
+``buf_4``, ``dlygate4sd3_1``                      1 each
+``antennanp``                                     1
+``sdfrbpq_1``                                     1 in every other island
+================================================  =====
+
+14.4 Rules
+----------
+
+- Islands are fixed cells, placed in the floorplan stage before global
+  placement, with one free site after each cell of a field island and two
+  after each cell of a site island, for pin access past held wires. They
+  keep out of the memories' halos, the soft blockages at the channel
+  mouths and a strip of 40 um on each side of word 0's pin edge, whose
+  row above lane 0 uses every track.
+- Every input of a spare gate, buffer, delay gate and diode is on a
+  ``tielo`` of its own island, at most eight pins to a tie cell, and every
+  output is open. These cells and the tie cells are under ``dont_touch``,
+  and the tie split of the placement stage leaves them.
+- A spare flop is not under ``dont_touch``, so that the tree builder can
+  take it. Its clock joins the root of its own clock (``clk``, or
+  ``ring_clk`` at the ring), so the tree puts it on a leaf whose loads are
+  all flops; its data input is on its island's ``tielo``, its reset on its
+  own domain's reset tree (``u_core_reset`` or ``u_ring_reset``), its scan
+  enable on ``scan_en``, and it is stitched into a chain of its own
+  domain. A metal-only change then reconnects only data and enable.
+
+``make check-spares`` reads the routed DEF and checks every rule above,
+and ``make test-check-spares`` shows it refusing a spare gate with a
+connected output, a flop with its data off its tie net, and a spare moved
+onto word 0's pin edge.
+
+14.5 Population
+---------------
+
+The routed base of run35 holds the spares in the table below, in 11
+site islands and 68 field islands (``make check-spares``). The 1,374
+spares are 2.36% of the 58,182 placed instances, fill left out. The tie
+cells that hold their inputs come on top.
+
+====================  =====
+Type                  Cells
+====================  =====
+``nand2_1``           174
+``nor2_1``            150
+``inv_1``             102
+``a21oi_1``           110
+``o21ai_1``           76
+``mux2_1``            72
+``xor2_1``            82
+``xnor2_1``           80
+``and2_1``            98
+``or2_1``             82
+``buf_4``             152
+``buf_8``             16
+``dlygate4sd3_1``     70
+``antennanp``         68
+``sdfrbpq_1``         42
+All spares            1,374
+``tielo``             361
+``tiehi``             11
+====================  =====
+
+The island map below is drawn by ``make doc-spares`` from the routed
+base (site islands orange, field islands blue).
+
+.. image:: images/atl_spares.png
+   :width: 100%
