@@ -18,7 +18,9 @@ area without the 14 memories (2.101 mm2). Hold, overflow and DRC count
 are given once the stage that measures them has run. Runs 17 to 22 are
 the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
-its changes, so release 1.0's flow does not contain them.
+its changes, so release 1.0's flow does not contain them. Runs 29 to 35
+and the trials eco-01 to eco-05 build the spare islands and the
+metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +305,33 @@ its changes, so release 1.0's flow does not contain them.
      - 0
      - 1.192 (base), 1.194 (ECO)
      - signoff_06.rst
+   * - run33
+     - f84a599 with one free site in the site islands (not committed)
+     - final; ECO eco-02
+     - +0.378 (flow), +0.359 (sign-off subset)
+     - 0
+     - +0.053 (flow, fast), +0.0507 (sign-off, fast)
+     - 0
+     - 0
+     - \-
+     - spares_01.rst
+   * - run35
+     - f84a599
+     - final, GDS, own checks, full sign-off so-base35 (30 passed, record failed)
+     - +0.340 (flow), +0.391 (sign-off)
+     - 0
+     - +0.050 (flow, fast), +0.0452 (sign-off, fast)
+     - 3
+     - 0
+     - 1.224
+     - spares_01.rst
+   * - eco-05
+     - b6fd5ca on run35
+     - metal-only ECO, own checks, sign-off so-eco05 (16 checks: 12 passed, routing, antenna, slack open, electrical failed)
+     - -9.435 (flow), -9.757 (sign-off)
+     - -184.4 (flow)
+     - +0.049 (flow, fast), +0.0447 (sign-off, fast)
+     - \-
+     - 7 (sign-off)
+     - 1.224
+     - eco_02.rst

@@ -17,16 +17,20 @@ byte: the 12 record memories in three lane columns with the two inner
 channels between them, the two bucket memories at the top, and the
 routing, mostly on Metal5 across the bands.
 
-**Status: release 1.1**, commit a699065 (tag `v1.1`;
-doc/release_notes.rst). Both revisions end in **SIGNOFF PASS**, with and
-without `--release`, on a clean-checkout build of that commit
-(signoff-06, runs/signoff_06.rst), and every own check passes; the
-pending list is empty. Release 1.1 replaces the clock tree of release
-1.0 by a designed distribution (runs/cts_04.rst to runs/cts_06.rst),
-which closes the clock skew over every sink: 0.532 / 0.563 ns (rise /
-fall) in the base and 0.531 / 0.559 ns in the ECO revision at the slow
-corner, against 0.6 ns (0.642 ns and 0.646 ns at release 1.0). Release
-1.0 (commit 254fd02, tag `v1.0`) stays buildable from its tag.
+**Status: release 1.1** is the signed-off release: commit a699065
+(a699065e66867842b04efce7f7506e736191d2d0) on main, whose figures fill the
+targets table below (signoff-06, runs/signoff_06.rst; release notes in
+doc/release_notes.rst). Release 1.0 is commit 254fd02
+(254fd02cb3275751810ce0b23cf65b78e5f4212e). Either release builds, with
+its own ECO revision, from a clone checked out at its commit (`git
+checkout a699065`, then `make signoff`); release 1.1's ECO revision is
+the placement ECO of that commit.
+
+**Work towards release 1.2 (not signed off)**: main now carries spare
+cells in the base and a metal-only ECO built from them (section
+"Release 1.2 work" below). Its figures come from the working build of
+commits f84a599 (base) and b6fd5ca (ECO) (runs/spares_01.rst and runs/eco_02.rst); its open items keep
+it from release.
 
 ## Revisions
 
@@ -99,6 +103,55 @@ about 95,000 placed instances: synthesis of the units gives 40,173 cells
 in all (39,688 flat), as the table of cells and area by unit in the
 specification (Onitsha-ATL specification, section 11) shows, and the
 planned size is set at 80,000 cells.
+
+## Release 1.2 work
+
+Release 1.2 ships the ECO revision as a metal-only change on a base that
+carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
+What has landed, with its figures from the working build of run35 and
+its ECO trial eco-05 (runs/spares_01.rst, runs/eco_02.rst):
+
+![Spare islands](doc/images/atl_spares.png)
+
+| Target | Specification | Base with spares (run35) | Metal-only ECO (eco-05) |
+|---|---|---|---|
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,374 in 11 site and 68 field islands, 2.36% of 58,182 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, 145 spare buffers |
+| Cells added or moved | none in the ECO | \- | 0 and 0 (edit check; the splice found every component equal) |
+| Unchanged nets | wiring equal to the base's | \- | 5,215 clock and 52,419 signal nets equal to the base's, 664 nets changed (splice) |
+| Front-end masks | equal to the base's | \- | front-end layers unchanged; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`) |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.391 ns (sign-off so-base35) | -9.757 ns (sign-off so-eco05) |
+| Hold, fast corner | +20 ps | +45.2 ps (sign-off so-base35) | +44.7 ps (sign-off so-eco05) |
+| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.564 / 0.557 ns rise / fall | 0.580 / 0.586 ns |
+| Clock insertion, slow corner | at most 3.0 ns | 2.985 / 3.007 ns: falling edge 7 ps over | 3.019 / 3.053 ns, over |
+| Global-route overflow | none | 3 tracks over at three channel corners (no edge over at word 0's pin row before the tree) | \- |
+| Router violations, antennas | 0 | 0, 0 (sign-off) | 7 Metal1 spacing violations, 49 antenna nets (sign-off so-eco05) |
+| Equivalence | proven | proven with the spares present | proven against the patched RTL; a changed gate refused |
+| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base35) | 16 checks run (so-eco05): 12 passed, `frozen` with `base_layers` and `goals` (0 cells added or moved) among them; routing, antenna and slack open, electrical failed |
+
+Open before release 1.2, each listed in signoff/pending where a check
+judges it:
+
+- The metal-only ECO misses setup by far: each cell of the patch takes
+  the free spare nearest to the mean of its connections, which spreads
+  the cones over the die, so weak spares drive long wires. A mapping that
+  keeps each cone in its site island is the next step; the three
+  attempts (siting, mapping, routing) that would allow a placement ECO
+  on the new base instead are not complete.
+- The held route leaves router violations at spare and base pins and
+  antenna nets on the rerouted nets; antenna repair with the islands'
+  diodes is not written yet.
+- The base's falling-edge insertion is 7 ps over 3.0 ns, and global route
+  leaves one to three tracks over at the channel corners of the
+  north-facing pin rows; every change of the placement moved the latest
+  clock subtree 0.12 to 0.19 ns later than in release 1.1.
+- runs/signoff.csv, the views and the manifests still hold release 1.1's
+  figures and files; they are renewed from the release build.
+- Three base mutants survive, each with its reason in the release notes;
+  a test added this release kills a related mutant (a frame-bit group of
+  a full lane).
+
+The placement ECO of release 1.1 (flow/atl/eco.tcl) stays in the tree
+for the fallback that the plan allows, but `make eco` no longer runs it.
 
 ## Closed and open
 
