@@ -225,7 +225,13 @@ both revisions (read-back, manifest, and the sign-off's rebuilt check),
 and ends with a line `ci: N passed, N failed, N listed misses`. An own
 check that signoff/pending lists as `own:NAME` still runs and prints,
 counts as a listed miss, and fails CI once it passes, so that its row is
-removed. A clean clone of commit a699065 with an empty HOME passed CI
+removed. A clean clone of commit df3f2a4 with an empty HOME gave "ci:
+41 passed, 1 failed, 3 listed misses" in 53 min on eleven cores; the
+failure, the manifests' source commit, is mended in ac35d83, on which the
+manifest check passes, and the misses are the clock checks of both
+revisions and the held route (signoff/pending). Both final.def files of
+that run equal the working build's (run35 and eco-05). A clean clone of
+commit a699065 with an empty HOME passed CI
 with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
 cores while a sign-off ran beside it. At release 1.0 (commit 254fd02)
 the same rehearsal gave "ci: 35 passed, 0 failed, 2 listed misses" (the
