@@ -384,6 +384,11 @@ if {$step eq "edit"} {
             set roots [dict get $register_clock [$cell getName]]
             set spares [lmap spare $spares { if {[scan::clock_root $spare] ni $roots} continue; set spare }]
         }
+        # Site islands were sized for the change's cones, so a cell takes
+        # a field island's spare only when no site island has its type
+        # free: nearest spares alone spread the cones over the die (eco-05).
+        set site [lmap spare $spares { if {[regexp {^spare_f\d+_} [$spare getName]]} continue; set spare }]
+        if {[llength $site]} { return $site }
         return $spares
     }
     set taken {}
