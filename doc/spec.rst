@@ -860,8 +860,10 @@ Mask change list    Both GDS files compared layer by layer
 The edit makes each cell of the spare patch as a stand-in, connects it
 as the patch says and places it at the weighted mean of its connections.
 Cells in the cones of ``s2_past_last`` and of the credits, the lane
-loop's registers, take their spares first; in each group the pair of
-cell and free spare of its type with the least distance goes first, and
+loop's registers, take their spares first. A cell takes a site island's
+spare, and a field island's only where no site island has its type free.
+In each group the pair of cell and free spare of its type with the least
+distance goes first, and
 the places of the cells still waiting are worked out again with the
 spares taken so far. A flop must lie on its register's clock, and its
 reset must be among the register's reset nets. A spare farther than

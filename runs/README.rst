@@ -19,7 +19,7 @@ are given once the stage that measures them has run. Runs 17 to 22 are
 the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
 its changes, so release 1.0's flow does not contain them. Runs 29 to 35
-and the trials eco-01 to eco-05 build the spare islands and the
+and the trials eco-01 to eco-06 build the spare islands and the
 metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
 
 .. list-table::
@@ -333,5 +333,15 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - +0.049 (flow, fast), +0.0447 (sign-off, fast)
      - \-
      - 7 (sign-off)
+     - 1.224
+     - eco_02.rst
+   * - eco-06
+     - f15a55b on run35
+     - metal-only ECO with site-island spares, own checks, sign-off so-eco07 (16 checks: 12 passed, routing, antenna, slack, electrical open)
+     - -2.907 (flow), -2.9985 (sign-off)
+     - -41.2 (flow)
+     - +0.050 (flow, fast), +0.0412 (sign-off, fast)
+     - \-
+     - 1 (sign-off)
      - 1.224
      - eco_02.rst

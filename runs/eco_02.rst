@@ -1,6 +1,6 @@
 .. ============================================================
 .. eco_02.rst
-.. Metal-only ECO on the spare islands, trials eco-01 to eco-05
+.. Metal-only ECO on the spare islands, trials eco-01 to eco-06
 .. ============================================================
 
 ===============================================
@@ -59,7 +59,16 @@ equal to the base's.
      - As eco-04, with a clock gate copy joining its original's net where
        the patch rewired a buffer ahead of the original
      - 3 violations after four rounds (4 nets released), 49 antenna nets; every unchanged net and cell equal to the base
-     - Setup -9.435 ns (flow), -9.757 ns at sign-off; hold +0.0447 ns; equivalence to the patched RTL proven; front-end masks unchanged (below)
+     - Setup -9.435 ns (flow), -9.757 ns at sign-off; hold +0.0447 ns; equivalence to the patched RTL proven; front-end masks unchanged
+   * - eco-06 (kept)
+     - As eco-05, each cell taking a site island's spare, a field
+       island's only where no site island has its type free: all 148
+       cells in the 11 site islands, 132 spare buffers
+     - 1 violation after four rounds (5 nets released), 41 antenna nets,
+       571 changed nets; every unchanged net and cell equal to the base
+     - Setup -2.907 ns (flow), -2.9985 ns at sign-off; typical corner
+       met (+1.481 ns); hold +0.0412 ns; equivalence proven; front-end
+       masks unchanged (below)
 
 3. Cause
 ========
@@ -83,16 +92,19 @@ means fall between islands, so the cone is spread over the die and a
 weak gate drives each hop; a buffer beside a field island's driver may be
 500 um away. The held route then has many long changed nets (664 in
 eco-04), which brings the antenna nets. The site islands were sized for
-the cones to stay in them, so the next step is a mapping that keeps each
-site's cone in its site island, with only its inputs and outputs crossing
-the die behind the island's ``buf_8``, and antenna repair with the
-islands' diodes. The metal-only revision's best figure so far is that of
-eco-05, and the three attempts that the requirements ask for (spare
-siting, mapping, routing) are not complete, so no placement ECO has been
-made on the new base.
+the cones to stay in them, and eco-06 keeps every cell there: the worst
+path is then lane 1's span queue, ``q_valid`` to ``spare_marker[2]``
+through the queue's island, 2.9985 ns short at sign-off, where the
+cone's inputs and outputs still cross the south band behind ``buf_4``
+spares and the base's own drivers (``q_valid``'s flop drives 318 fF).
+The next steps are drivers sized by load rather than distance (the
+islands' ``buf_8``), buffers on base nets that feed far spares, and
+antenna repair with the islands' diodes. The three attempts that the
+requirements ask for (spare siting, mapping, routing) are not complete,
+so no placement ECO has been made on the new base.
 
-4. Sign-off of eco-05
-=====================
+4. Sign-off of eco-05 and eco-06
+================================
 
 ``signoff run signoff/atl_eco.toml --only bench,placement,constrained,sdc,exceptions,macros,grid,routing,slack,frozen,goals,antenna,crossings,equiv,structure,electrical``
 on eco-05 (so-eco05, 7 min) passed 12 checks and left four open or
@@ -135,4 +147,23 @@ layer equal and nine metal and via layers changed:
     mask_diff: PASS front-end same on 8 layers, 9 back-end layers changed
 
 Via1 to Via4 differ as well; TopVia1 and TopMetal1 do not.
+
+The same sign-off checks on eco-06 (so-eco07, 7 min) passed 12 checks,
+``frozen``, ``goals``, ``equiv`` and ``crossings`` among them, and left
+four open:
+
+.. code-block:: text
+
+    OPEN  slack        38 of 39 items passed, 186 s
+            fail setup/func/slow_1p08V_125C: -2.9985 ns (at least 0), u_lane_1.u_span_queue.q_valid$_DFFE_PN0P_/Q to u_lane_1.u_span_queue.spare_marker[2]$_DFFE_PN0P_/D; 50 of 23320 endpoints miss
+    OPEN  routing      5 of 6 items passed, 397 s
+            fail rules/Metal_Spacing/Metal1: 1 in .../violations.txt: eco_s_net_56 and net6544 at 1884.713 259.140 um
+    OPEN  antenna      0 of 1 items passed, 168 s
+    OPEN  electrical   15 of 19 items passed, 186 s
+    figures: ... setup_slack_ns=-2.9985 hold_slack_ns=0.0412 ...
+
+Its mask change list again finds every front-end layer unchanged and
+nine metal and via layers changed (``make mask-diff``), the ECO's own
+clock check reads a falling insertion of 3.011 ns (skew 0.557 / 0.550
+ns), and its scan check shifts all 17 chains.
 

@@ -109,34 +109,35 @@ planned size is set at 80,000 cells.
 Release 1.2 ships the ECO revision as a metal-only change on a base that
 carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
 What has landed, with its figures from the working build of run35 and
-its ECO trial eco-05 (runs/spares_01.rst, runs/eco_02.rst):
+its ECO trial eco-06 (runs/spares_01.rst, runs/eco_02.rst):
 
 ![Spare islands](doc/images/atl_spares.png)
 
-| Target | Specification | Base with spares (run35) | Metal-only ECO (eco-05) |
+| Target | Specification | Base with spares (run35) | Metal-only ECO (eco-06) |
 |---|---|---|---|
-| Spares | twice the trial count at each site, about 2 to 2.5% | 1,374 in 11 site and 68 field islands, 2.36% of 58,182 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, 145 spare buffers |
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,374 in 11 site and 68 field islands, 2.36% of 58,182 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, all in the site islands, and 132 spare buffers |
 | Cells added or moved | none in the ECO | \- | 0 and 0 (edit check; the splice found every component equal) |
-| Unchanged nets | wiring equal to the base's | \- | 5,215 clock and 52,419 signal nets equal to the base's, 664 nets changed (splice) |
+| Unchanged nets | wiring equal to the base's | \- | 5,215 clock and 52,499 signal nets equal to the base's, 571 nets changed (splice) |
 | Front-end masks | equal to the base's | \- | front-end layers unchanged; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`) |
-| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.391 ns (sign-off so-base35) | -9.757 ns (sign-off so-eco05) |
-| Hold, fast corner | +20 ps | +45.2 ps (sign-off so-base35) | +44.7 ps (sign-off so-eco05) |
-| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.564 / 0.557 ns rise / fall | 0.580 / 0.586 ns |
-| Clock insertion, slow corner | at most 3.0 ns | 2.985 / 3.007 ns: falling edge 7 ps over | 3.019 / 3.053 ns, over |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.391 ns (sign-off so-base35) | -2.9985 ns (sign-off so-eco07) |
+| Hold, fast corner | +20 ps | +45.2 ps (sign-off so-base35) | +41.2 ps (sign-off so-eco07) |
+| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.564 / 0.557 ns rise / fall | 0.557 / 0.550 ns |
+| Clock insertion, slow corner | at most 3.0 ns | 2.985 / 3.007 ns: falling edge 7 ps over | 2.989 / 3.011 ns: falling edge 11 ps over |
 | Global-route overflow | none | 3 tracks over at three channel corners (no edge over at word 0's pin row before the tree) | \- |
-| Router violations, antennas | 0 | 0, 0 (sign-off) | 7 Metal1 spacing violations, 49 antenna nets (sign-off so-eco05) |
+| Router violations, antennas | 0 | 0, 0 (sign-off) | 1 Metal1 spacing violation, 41 antenna nets (sign-off so-eco07) |
 | Equivalence | proven | proven with the spares present | proven against the patched RTL; a changed gate refused |
-| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base35) | 16 checks run (so-eco05): 12 passed, `frozen` with `base_layers` and `goals` (0 cells added or moved) among them; routing, antenna and slack open, electrical failed |
+| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base35) | 16 checks run (so-eco07): 12 passed, `frozen` with `base_layers` and `goals` (0 cells added or moved) among them; routing, antenna, slack and electrical open |
 
 Open before release 1.2, each listed in signoff/pending where a check
 judges it:
 
-- The metal-only ECO misses setup by far: each cell of the patch takes
-  the free spare nearest to the mean of its connections, which spreads
-  the cones over the die, so weak spares drive long wires. A mapping that
-  keeps each cone in its site island is the next step; the three
-  attempts (siting, mapping, routing) that would allow a placement ECO
-  on the new base instead are not complete.
+- The metal-only ECO misses setup by 3.0 ns: with every cell in its
+  site island (eco-06; -9.8 ns when cells took the nearest spare of any
+  island), the cones' inputs and outputs still cross the die behind weak
+  spares and base drivers. Drivers sized by load and buffers on base nets
+  that feed far spares are the next step; the three attempts (siting,
+  mapping, routing) that would allow a placement ECO on the new base
+  instead are not complete.
 - The held route leaves router violations at spare and base pins and
   antenna nets on the rerouted nets; antenna repair with the islands'
   diodes is not written yet.
@@ -230,7 +231,10 @@ removed. A clean clone of commit df3f2a4 with an empty HOME gave "ci:
 failure, the manifests' source commit, is mended in ac35d83, on which the
 manifest check passes, and the misses are the clock checks of both
 revisions and the held route (signoff/pending). Both final.def files of
-that run equal the working build's (run35 and eco-05). A clean clone of
+that run equal the working build's (run35 and eco-05). The later
+mapping change (f15a55b, eco-06) was checked by the ECO's own checks and
+its sign-off checks on the working build, not by a second rehearsal. A
+clean clone of
 commit a699065 with an empty HOME passed CI
 with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
 cores while a sign-off ran beside it. At release 1.0 (commit 254fd02)
