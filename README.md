@@ -231,9 +231,10 @@ removed. A clean clone of commit df3f2a4 with an empty HOME gave "ci:
 failure, the manifests' source commit, is mended in ac35d83, on which the
 manifest check passes, and the misses are the clock checks of both
 revisions and the held route (signoff/pending). Both final.def files of
-that run equal the working build's (run35 and eco-05). The later
-mapping change (f15a55b, eco-06) was checked by the ECO's own checks and
-its sign-off checks on the working build, not by a second rehearsal. A
+that run equal the working build's (run35 and eco-05). A second
+rehearsal, on a clean clone of 0171660 after the mapping change
+(eco-06), gave "ci: 42 passed, 0 failed, 3 listed misses" in 41 min on
+eleven cores, its ECO final.def equal to the working build's. A
 clean clone of
 commit a699065 with an empty HOME passed CI
 with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
