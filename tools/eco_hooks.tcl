@@ -33,3 +33,10 @@ proc hooks::eco_settings {} {
 proc hooks::eco_route_options {} {
     return {-bridge_antennas -spread_off_track}
 }
+
+# Antennas that the held route leaves on its nets get metal jumpers alone,
+# with held wires and dont_touch nets left as they are; the router then
+# joins the jumpers in a second pass.
+proc hooks::eco_antenna_repair {diode} {
+    repair_antennas $diode -jumper_only -spare_given
+}
