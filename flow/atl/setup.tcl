@@ -95,11 +95,14 @@ set layers(track_y)   0.42
 # overflow left after the soft blockages at the channel mouths was
 # horizontal, where the pins of word 0 turn the corner into lane 0's inner
 # channel, so Metal3 keeps 65 % (0.50 left 28 tracks over in run06, 0.35
-# left 11). No cell has a pin on Metal4 or Metal5, so those keep 95 %
-# (9 tracks over at 0.15, 6 at 0.05, on run07's tree).
+# left 11), and 70 % since the spare islands (0.35 left one to three tracks
+# over at the corners where the north-facing pin rows of words 0 and 2 meet
+# the inner channels in runs 35 and 36, 0.30 none in run37). No cell has a
+# pin on Metal4 or Metal5, so those keep 95 % (9 tracks over at 0.15, 6 at
+# 0.05, on run07's tree).
 set layers(adjust) {
     Metal2 0.40
-    Metal3 0.35
+    Metal3 0.30
     Metal4 0.05
     Metal5 0.05
 }
@@ -218,10 +221,16 @@ set spares(channel_rows) {470.0 670.0 1060.0 1260.0}
 
 # Site islands hold twice the trial count of each type at their site (the
 # cull resynthesized from the spare types, with the drivers that its
-# repair needed), a buf_8 at least and a tie-high cell. Each stands at the
-# nearest free place to its cones: the stage-1 compares of lanes 0 and 2
-# in the inner channels and of lane 1 below its column, the retire terms
-# beside s2_past_last and the credits, the span queues in the south band.
+# repair needed), a buf_8 at least and a tie-high cell. Each stands beside
+# the base registers that its cones reach, where run35's placement put
+# them: the stage-1 compares of lanes 0 and 2 in the inner channels and of
+# lane 1 below its column; the span queues' control registers (q_valid,
+# the markers, write_sel) in the stepper channel and the inner channels,
+# not in the south band with their clock gates, since eco-06's cones in
+# the south band crossed 550 um to them and back (runs/eco_02.rst); the
+# retire terms beside s2_past_last, and a lane's credits in an island of
+# their own where they lie over 300 um from it (lane 0's in the intake
+# band, lane 1's s2_past_last in the stepper channel).
 set spares(sites) {
     ring         300.0 1500.0 {ring_clk 4 clk 2}
         {nand2_1 12 nor2_1 16 inv_1 6 a21oi_1 8 o21ai_1 4 mux2_1 2 xnor2_1 4 and2_1 4 buf_4 4 buf_8 1}
@@ -235,15 +244,19 @@ set spares(sites) {
         {nor2_1 4 inv_1 2 a21oi_1 2 or2_1 2 buf_4 2 buf_8 1}
     lane0_tail   876.0 1100.0 {}
         {nand2_1 6 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 6 or2_1 2 buf_4 4 buf_8 1}
+    lane0_credit 520.0 1440.0 {}
+        {nand2_1 2 nor2_1 2 inv_1 2 xor2_1 6 or2_1 2 buf_4 2 buf_8 1}
     lane1_tail  1300.0 1420.0 {}
         {nand2_1 6 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 6 or2_1 2 buf_4 10 buf_8 1}
+    lane1_past  1400.0  900.0 {}
+        {nand2_1 4 nor2_1 6 inv_1 2 a21oi_1 2 or2_1 2 buf_4 2 buf_8 1}
     lane2_tail  1860.0 1150.0 {}
         {nand2_1 4 nor2_1 12 inv_1 2 a21oi_1 4 xor2_1 2 xnor2_1 8 buf_4 6 buf_8 1}
-    lane0_queue  855.0  250.0 {}
+    lane0_queue  880.0  712.0 {}
         {nor2_1 2 inv_1 2 a21oi_1 4 and2_1 8 buf_4 10 buf_8 1}
-    lane1_queue 1259.0  250.0 {}
+    lane1_queue 1290.0  820.0 {}
         {nor2_1 6 inv_1 4 a21oi_1 6 o21ai_1 2 and2_1 6 or2_1 2 buf_4 19 buf_8 2}
-    lane2_queue 1846.0  250.0 {}
+    lane2_queue 1866.0  712.0 {}
         {nor2_1 2 inv_1 6 a21oi_1 6 o21ai_1 2 and2_1 8 or2_1 2 buf_4 17 buf_8 1}
 }
 set spares(site_width)   40.0
