@@ -201,6 +201,21 @@ set started [clock seconds]
 set seed [expr {[info exists ::env(ECO_ROUTE_SEED)] ? $::env(ECO_ROUTE_SEED) : 0}]
 detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
     -droute_time_limit $route(time_limit_s) -output_drc $prefix.drc -verbose 1 -or_seed $seed {*}[flow::hook eco_route_options]
+
+# Antennas that the route left get metal jumpers, no cell, and the router
+# joins them in a second pass, on the same seed.
+set jumper_rounds 0
+if {[info commands ::hooks::eco_antenna_repair] ne ""} {
+    set left 0
+    dict for {name net} $changed { incr left [check_antennas -net $name] }
+    if {$left > 0} {
+        puts "eco_route: $left changed nets with antennas after the route, jumpers next"
+        flow::hook eco_antenna_repair $route(diode)
+        detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+            -droute_time_limit $route(time_limit_s) -output_drc $prefix.drc -verbose 1 -or_seed $seed {*}[flow::hook eco_route_options]
+        incr jumper_rounds
+    }
+}
 set detailed_time [expr {[clock seconds] - $started}]
 
 if {[llength [$block getInsts]] != $cells} {
@@ -294,6 +309,7 @@ puts $report [format "%-22s %d" router_violations $violations]
 puts $report [format "%-22s %d" held_violations $fixed_only]
 puts $report [format "%-22s %d" antenna_nets   $antennas]
 puts $report [format "%-22s %d" antenna_nets_all $antennas_all]
+puts $report [format "%-22s %d" jumper_rounds  $jumper_rounds]
 puts $report [format "%-22s %d" global_overflow $overflow]
 puts $report [format "%-22s %d" hold_s         $hold_time]
 puts $report [format "%-22s %d" global_route_s $global_time]
