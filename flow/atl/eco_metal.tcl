@@ -23,6 +23,15 @@ namespace eval eco {}
 # one without. A spare farther than reach_um from its cell's place is listed.
 set eco(max_fanout) 8
 set eco(reach_um)   250.0
+set eco(pin_halo_um)  0.2
+# A spare buf_8 or buf_4 and its wire took 0.76 to 0.85 ns a millimetre on
+# eco-09's worst paths.
+set eco(wire_ns_per_um) 0.001
+set eco(end_levels)     2
+set eco(refine_um)       300.0
+set eco(refine_pins)     16
+set eco(refine_gain_um)  5.0
+set eco(refine_passes)   3
 set eco(drive_um)   150.0
 
 # ------------------------------------------------------------------------------
@@ -321,6 +330,69 @@ if {$step eq "edit"} {
         } else continue
         dict lappend free $master $inst
     }
+
+    # A spare with a clock net's wiring over one of its pins on Metal1 or
+    # Metal2 (a Via1 or Via2 included) is not taken: the held route keeps
+    # every clock wire, and could reach that pin only through it (a short
+    # at lane 2's queue island in the held routes of runs 36 and 37).
+    proc eco::clock_cover {layers bucket} {
+        set block [ord::get_db_block]
+        set cover {}
+        set shape [odb::dbShape]
+        set walker [odb::dbWireShapeItr]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            $walker begin $wire
+            while {[$walker next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $layers} continue
+                } elseif {[[$shape getTechLayer] getName] ni $layers} continue
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                for {set bx [expr {[$shape xMin] / $bucket}]} {$bx <= [$shape xMax] / $bucket} {incr bx} {
+                    for {set by [expr {[$shape yMin] / $bucket}]} {$by <= [$shape yMax] / $bucket} {incr by} {
+                        dict lappend cover $bx,$by $box
+                    }
+                }
+            }
+        }
+        return $cover
+    }
+    proc eco::covered {inst cover bucket halo} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {SIGNAL}} continue
+            set pin [$iterm getBBox]
+            set x0 [expr {[$pin xMin] - $halo}]
+            set y0 [expr {[$pin yMin] - $halo}]
+            set x1 [expr {[$pin xMax] + $halo}]
+            set y1 [expr {[$pin yMax] + $halo}]
+            for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                    if {![dict exists $cover $bx,$by]} continue
+                    foreach box [dict get $cover $bx,$by] {
+                        lassign $box a0 b0 a1 b1
+                        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+                    }
+                }
+            }
+        }
+        return 0
+    }
+    set bucket [expr {10 * [$block getDefUnits]}]
+    set cover [eco::clock_cover {Metal1 Metal2} $bucket]
+    set covered {}
+    dict for {master insts} $free {
+        dict set free $master [lmap inst $insts {
+            if {[eco::covered $inst $cover $bucket [expr {round($eco(pin_halo_um) * [$block getDefUnits])}]]} {
+                lappend covered [$inst getName]
+                continue
+            }
+            set inst
+        }]
+    }
+    puts "eco: [llength $covered] free spares under clock wiring, not taken"
     dict for {master insts} $free { puts [format "eco: %-22s %4d free" $master [llength $insts]] }
 
     # --------------------------------------------------------------------------
@@ -354,6 +426,33 @@ if {$step eq "edit"} {
     }
     puts "eco: [dict size $loop_cells] cells in the lane loops' cones"
 
+    # The cells that end a lane loop's cone, up to end_levels from its
+    # register, stand at the register, so that a cone whose inputs come from
+    # afar crosses once, behind a spare buffer, rather than twice behind
+    # weak gates: at the weighted mean, lane 1's cone from the stage-1
+    # compares to s2_past_last, 1,100 um apart, took two long hops and
+    # missed setup by 0.585 ns (eco-09).
+    set loop_ends 0
+    foreach inst $base_insts {
+        if {![regexp {^u_lane_\d+\.u_(stepper\.s2_past_last|list\.credits)} [$inst getName]]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL"} continue
+        set level_nets [list [$data getNet]]
+        for {set level 0} {$level < $eco(end_levels)} {incr level} {
+            set next {}
+            foreach net $level_nets {
+                if {$net eq "NULL"} continue
+                set driver [eco::driver $net]
+                if {$driver eq "NULL" || ![dict exists $new_cells [$driver getName]]} continue
+                dict set anchors_all [$driver getName] [list [list $inst 1.0]]
+                incr loop_ends
+                foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { lappend next [$iterm getNet] } }
+            }
+            set level_nets $next
+        }
+    }
+    puts "eco: $loop_ends cells stand at the end of their lane loop's cone"
+
     # --------------------------------------------------------------------------
     # Spares for the patch's cells
     # --------------------------------------------------------------------------
@@ -376,7 +475,7 @@ if {$step eq "edit"} {
         }
         dict set register_clock $register [lsort -unique $roots]
     }
-    proc eco::candidates {cell free register_clock} {
+    proc eco::candidates {cell xy free register_clock} {
         set master [[$cell getMaster] getName]
         if {![dict exists $free $master]} { return {} }
         set spares [dict get $free $master]
@@ -385,9 +484,15 @@ if {$step eq "edit"} {
             set spares [lmap spare $spares { if {[scan::clock_root $spare] ni $roots} continue; set spare }]
         }
         # Site islands were sized for the change's cones, so a cell takes
-        # a field island's spare only when no site island has its type
-        # free: nearest spares alone spread the cones over the die (eco-05).
-        set site [lmap spare $spares { if {[regexp {^spare_f\d+_} [$spare getName]]} continue; set spare }]
+        # a field island's spare only when no site island has its type free
+        # within reach_um of its place: nearest spares alone spread the
+        # cones over the die (eco-05), and site islands alone sent a type
+        # that its own island lacks to another lane's (eco-08).
+        set reach [expr {$::eco(reach_um) * [[ord::get_db_block] getDefUnits]}]
+        set site [lmap spare $spares {
+            if {[regexp {^spare_f\d+_} [$spare getName]] || [distance $xy [center $spare]] > $reach} continue
+            set spare
+        }]
         if {[llength $site]} { return $site }
         return $spares
     }
@@ -410,7 +515,7 @@ if {$step eq "edit"} {
             set best ""
             foreach name $waiting {
                 set cell [dict get $new_cells $name]
-                foreach spare [eco::candidates $cell $free $register_clock] {
+                foreach spare [eco::candidates $cell [dict get $places $name] $free $register_clock] {
                     set distance [eco::distance [dict get $places $name] [eco::center $spare]]
                     if {$best eq "" || $distance < [lindex $best 2]} { set best [list $name $spare $distance] }
                 }
@@ -426,6 +531,80 @@ if {$step eq "edit"} {
             if {$distance > $eco(reach_um) * [$block getDefUnits]} { lappend far [list $name [$spare getName] [expr {$distance / 1000.0}]] }
             set waiting [lsearch -all -inline -not -exact $waiting $name]
         }
+    }
+
+    # Least added wire: a taken gate spare gives way to a free spare of its
+    # type within refine_um whose place shortens the half perimeters of the
+    # cell's nets (of up to refine_pins pins) by more than refine_gain_um,
+    # in up to refine_passes passes. The greedy order above left cones
+    # alternating between islands 100 to 250 um apart, a spare buffer on
+    # each hop (lane 1's queue and s2_past_last islands, eco-11).
+    proc eco::pin_xy {iterm places} {
+        set inst [$iterm getInst]
+        if {[dict exists $places [$inst getName]]} { return [dict get $places [$inst getName]] }
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} { return {} }
+        return [center $inst]
+    }
+    proc eco::wire {cell xy places limit} {
+        set total 0
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set iterms [$net getITerms]
+            if {[llength $iterms] > $limit} continue
+            set xs [list [lindex $xy 0]]
+            set ys [list [lindex $xy 1]]
+            foreach other $iterms {
+                if {[$other getInst] eq $cell || [$other getSigType] in {POWER GROUND}} continue
+                set point [pin_xy $other $places]
+                if {![llength $point]} continue
+                lappend xs [lindex $point 0]
+                lappend ys [lindex $point 1]
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} { lappend xs $x; lappend ys $y }
+            }
+            if {[llength $xs] < 2} continue
+            set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        }
+        return $total
+    }
+    set reach [expr {$eco(refine_um) * [$block getDefUnits]}]
+    set gain  [expr {$eco(refine_gain_um) * [$block getDefUnits]}]
+    set moves 0
+    for {set pass 0} {$pass < $eco(refine_passes)} {incr pass} {
+        set moved 0
+        foreach name [lsort [dict keys $taken]] {
+            if {[dict exists $new_registers $name]} continue
+            set cell [dict get $new_cells $name]
+            set spare [dict get $taken $name]
+            set master [[$spare getMaster] getName]
+            set here [eco::center $spare]
+            set best [list $spare [eco::wire $cell $here $places $eco(refine_pins)]]
+            foreach other [dict get $free $master] {
+                set there [eco::center $other]
+                if {[eco::distance $here $there] > $reach} continue
+                set cost [eco::wire $cell $there $places $eco(refine_pins)]
+                if {$cost < [lindex $best 1] - $gain} { set best [list $other $cost] }
+            }
+            set choice [lindex $best 0]
+            if {$choice eq $spare} continue
+            dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $choice] [list $spare]]
+            dict set taken $name $choice
+            dict set places $name [eco::center $choice]
+            incr moved
+        }
+        incr moves $moved
+        if {!$moved} break
+    }
+    puts "eco: $moves spares given way for less wire"
+    set far {}
+    dict for {name spare} $taken {
+        set xy [eco::weighted_mean [dict get $anchors_all $name] $places]
+        if {![llength $xy]} continue
+        set distance [eco::distance $xy [eco::center $spare]]
+        if {$distance > $eco(reach_um) * [$block getDefUnits]} { lappend far [list $name [$spare getName] [expr {$distance / 1000.0}]] }
     }
     puts "eco: [dict size $taken] spares taken, [llength $far] beyond $eco(reach_um) um"
 
@@ -466,10 +645,28 @@ if {$step eq "edit"} {
     # Nets with several candidates
     # --------------------------------------------------------------------------
 
-    # A data pin takes the nearest of the nets that carry its function,
-    # among those with room under the fanout limit if there are any. A
-    # spare flop keeps its clock and reset, which must be among the
-    # register's candidates.
+    # A data pin takes, of the nets that carry its function, the one with
+    # the least late arrival at its driver plus wire_ns_per_um for each um
+    # from the driver to the pin's spare, among those with room under the
+    # fanout limit if there are any. The arrival is the base's own, without
+    # wires, which orders the copies of a signal along a buffer string: in
+    # eco-09 the nearest copy of lane 1's spare_count came 3.6 ns after the
+    # register, at the end of the base's repair buffers, and the cone on it
+    # missed setup by 0.872 ns. A spare flop keeps its clock and reset,
+    # which must be among the register's candidates.
+    proc eco::arrival {net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        }
+        if {$driver eq ""} { return 0.0 }
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin] != 1} { error "eco: no timing pin $driver for net [$net getName]" }
+        set arrival [get_property $pin arrival_max]
+        if {![string is double -strict $arrival]} { error "eco: no arrival at $driver" }
+        return $arrival
+    }
+    set dbu_um [$block getDefUnits]
     foreach item $deferred {
         lassign $item kind iterm nets
         set cell [$iterm getInst]
@@ -486,9 +683,9 @@ if {$step eq "edit"} {
             set from [eco::source_xy $net]
             if {![llength $from]} continue
             set full [expr {[eco::sinks $net] >= $eco(max_fanout)}]
-            set distance [eco::distance $xy $from]
-            if {$best eq "" || $full < [lindex $best 2] || ($full == [lindex $best 2] && $distance < [lindex $best 1])} {
-                set best [list $net $distance $full]
+            set cost [expr {[eco::arrival $net] + $eco(wire_ns_per_um) * [eco::distance $xy $from] / $dbu_um}]
+            if {$best eq "" || $full < [lindex $best 2] || ($full == [lindex $best 2] && $cost < [lindex $best 1])} {
+                set best [list $net $cost $full]
             }
         }
         if {$best eq ""} { error "eco: no net for [$cell getName]/$pin" }
@@ -721,6 +918,7 @@ if {$step eq "edit"} {
     puts $summary [format "%-16s %d" registers_mapped [dict size $new_registers]]
     puts $summary [format "%-16s %d" gates_mapped     [expr {[dict size $taken] - [dict size $new_registers]}]]
     puts $summary [format "%-16s %d" spares_far       [llength $far]]
+    puts $summary [format "%-16s %d" spares_covered   [llength $covered]]
     puts $summary [format "%-16s %d" spare_buffers    [llength $buffered]]
     puts $summary [format "%-16s %d" copy_pins        $copies_joined]
     puts $summary [format "%-16s %d" cells_added      0]
