@@ -614,17 +614,33 @@ if {$step eq "edit"} {
 
     # A tie cell of the patch gives way to the nearest tie net of the base
     # with room, of the same level: the islands' own ones for low.
+    # The patch's own tie cells are no candidates: their nets go with them
+    # (eco-09 to eco-12 tied a ring flop's reset to such a net, which the
+    # deletion of the stand-in left undriven). An island's tie-high cell
+    # with its output open is a candidate, and gets a net of its own.
     proc eco::nearest_tie {master xy limit} {
         set best ""
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] ne $master} continue
+            if {[[$inst getMaster] getName] ne $master || [dict exists $::new_cells [$inst getName]]} continue
             set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
             set net [$output getNet]
-            if {$net eq "NULL" || [sinks $net] >= $limit} continue
+            if {$net eq "NULL" && ![string match spare_* [$inst getName]]} continue
+            if {$net ne "NULL" && [sinks $net] >= $limit} continue
             set distance [distance $xy [center $inst]]
-            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $output $distance] }
         }
-        lindex $best 0
+        if {$best eq ""} { return "" }
+        set output [lindex $best 0]
+        if {[$output getNet] eq "NULL"} {
+            set inst [$output getInst]
+            set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_net"]
+            set fixed [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $output connect $net
+            $inst setDoNotTouch $fixed
+            touch $net
+        }
+        return [$output getNet]
     }
     set ties {}
     dict for {name cell} $new_cells {
@@ -679,6 +695,12 @@ if {$step eq "edit"} {
         if {$kind eq "clock"} { error "eco: [$cell getName] asks for a clock leaf, which a metal-only change can't give" }
         set xy [dict get $places [$cell getName]]
         set best ""
+        # A port's own net stays on the base's port buffer: a candidate
+        # that a port drives is taken only when it is the only one
+        # (eco-12 put a spare gate on ring_in_data[1] itself, which
+        # sign-off's port buffer check refused).
+        set inner [lmap net $nets { if {[llength [$net getBTerms]]} continue; set net }]
+        if {[llength $inner]} { set nets $inner }
         foreach net $nets {
             set from [eco::source_xy $net]
             if {![llength $from]} continue
