@@ -861,11 +861,19 @@ The edit makes each cell of the spare patch as a stand-in, connects it
 as the patch says and places it at the weighted mean of its connections.
 Cells in the cones of ``s2_past_last`` and of the credits, the lane
 loop's registers, take their spares first. A cell takes a site island's
-spare, and a field island's only where no site island has its type free.
-In each group the pair of cell and free spare of its type with the least
+spare, and a field island's only where no site island has its type free
+within 250 um of the cell's place. A spare with a clock net's wiring on
+Metal1 or Metal2 (a Via1 or Via2 included) over one of its pins is not
+taken, since the held route keeps every clock wire and could reach that
+pin only through it. The cells that end a loop register's cone, up to two
+levels from it, stand at the register, so that a cone whose inputs come
+from afar crosses once behind a spare buffer. In each group the pair of cell and free spare of its type with the least
 distance goes first, and
 the places of the cells still waiting are worked out again with the
-spares taken so far. A flop must lie on its register's clock, and its
+spares taken so far. A pass for the least added wire then lets each
+taken gate spare give way to a free spare of its type within 300 um
+that shortens the half perimeters of the cell's nets by more than 5 um,
+up to three passes. A flop must lie on its register's clock, and its
 reset must be among the register's reset nets. A spare farther than
 250 um from its cell's place is taken all the same and listed as far; a
 type with no free spare stops the edit, and the spare patch is then made
@@ -874,7 +882,13 @@ for the stand-in's nets, and the stand-in is deleted. A flop keeps its
 clock, reset and scan connections, and its scan output net takes the
 register's loads and name (``u_ring.cull_en``, for example), so that the
 crossings of the configuration need no new entries. A tie cell of the
-patch gives way to the nearest tie net of the base with room. A changed
+patch gives way to the nearest tie net of the base with room, or to an
+island's tie-high cell, never to a net of another cell of the patch. Where the
+patch names several base nets of one function (a signal and its copies
+along the base's buffers), a pin takes the one with the least late
+arrival at its driver plus 1 ns for each millimetre from the driver to
+its spare, among those with room under the fanout limit; a net that a
+port drives is taken only where no buffered copy carries the function. A changed
 net whose new loads lie farther than 150 um from its driver gets a spare
 buffer beside the driver (a ``buf_8`` within 150 um, else a ``buf_4``,
 else the nearest of either), and the loads that the net had in the base
@@ -974,10 +988,21 @@ A gate belongs to the site of the registers that its outputs reach, and
 one that serves several sites to the site that most of its base inputs
 come from. Each site island holds twice the trial count of each type,
 at least one ``buf_8`` for the long wire, and one ``tiehi``, and stands
-at the free place nearest to its cones, as the next table gives. The
-stage-1 compares and the ``s2_gt`` registers lie in the south band, while
-``s2_past_last`` and the credits lie 600 to 1,200 um further north, so
-the S1 and tail islands of a lane stand apart.
+at the free place nearest to the base registers that its cones reach,
+where the base's own placement puts them. The stage-1 compares and the
+``s2_gt`` registers lie in the south band. Each span queue's control
+registers (``q_valid``, ``q_marker``, ``spare_marker``, ``write_sel``)
+lie in the stepper channel above lane 1 and in the inner channels beside
+lanes 0 and 2, while the queue's clock gates stay in the south band, so
+the queue islands stand at the control registers: in the south band,
+the queue cones of the metal-only ECO crossed 550 um to them and back
+(eco-06). ``s2_past_last`` and the credits lie 400 to 600 um apart in
+lanes 0 and 1, so lane 0's credits (beside the ring) and lane 1's
+``s2_past_last`` (in the stepper channel) have islands of their own.
+``lane0_credit`` holds twice the credit cone's ``xor2_1`` and ``or2_1``
+with a few gates and drivers; ``lane1_past`` holds a general set of the
+size of lane 1's retire term, whose trial count is not split between the
+two registers, and ``lane1_tail`` keeps its full count.
 
 =================  ====================  ============  =======  =====  =====
 Island             Cones                 x, y (um)     Spares   Ties   Flops
@@ -988,11 +1013,13 @@ Island             Cones                 x, y (um)     Spares   Ties   Flops
 ``lane1_s1``       Lane 1 compares       1315, 321     19       5      0
 ``lane2_s1``       Lane 2 compares       1940, 503     13       4      0
 ``lane0_tail``     Lane 0 retire term    876, 1104     37       10     0
-``lane1_tail``     Lane 1 retire term    1300, 1421    43       11     0
+``lane0_credit``   Lane 0 credits        520, 1440     17       5      0
+``lane1_tail``     Lane 1 credits        1300, 1421    43       11     0
+``lane1_past``     Lane 1 retire term    1400, 903     19       6      0
 ``lane2_tail``     Lane 2 retire term    1860, 1153    39       11     0
-``lane0_queue``    Lane 0 span queue     855, 253      27       7      0
-``lane1_queue``    Lane 1 span queue     1259, 253     47       11     0
-``lane2_queue``    Lane 2 span queue     1846, 253     44       10     0
+``lane0_queue``    Lane 0 span queue     880, 714      27       7      0
+``lane1_queue``    Lane 1 span queue     1290, 820     47       11     0
+``lane2_queue``    Lane 2 span queue     1866, 714     44       10     0
 =================  ====================  ============  =======  =====  =====
 
 The places are the islands' lower left corners in die coordinates. The
@@ -1048,32 +1075,32 @@ onto word 0's pin edge.
 14.5 Population
 ---------------
 
-The routed base of run35 holds the spares in the table below, in 11
-site islands and 68 field islands (``make check-spares``). The 1,374
-spares are 2.36% of the 58,182 placed instances, fill left out. The tie
+The routed base of run37 holds the spares in the table below, in 13
+site islands and 67 field islands (``make check-spares``). The 1,395
+spares are 2.42% of the 57,545 placed instances, fill left out. The tie
 cells that hold their inputs come on top.
 
 ====================  =====
 Type                  Cells
 ====================  =====
-``nand2_1``           174
-``nor2_1``            150
-``inv_1``             102
-``a21oi_1``           110
-``o21ai_1``           76
-``mux2_1``            72
-``xor2_1``            82
-``xnor2_1``           80
-``and2_1``            98
-``or2_1``             82
-``buf_4``             152
-``buf_8``             16
-``dlygate4sd3_1``     70
-``antennanp``         68
-``sdfrbpq_1``         42
-All spares            1,374
-``tielo``             361
-``tiehi``             11
+``nand2_1``           178
+``nor2_1``            157
+``inv_1``             105
+``a21oi_1``           111
+``o21ai_1``           75
+``mux2_1``            71
+``xor2_1``            87
+``xnor2_1``           79
+``and2_1``            97
+``or2_1``             85
+``buf_4``             155
+``buf_8``             18
+``dlygate4sd3_1``     69
+``antennanp``         67
+``sdfrbpq_1``         41
+All spares            1,395
+``tielo``             366
+``tiehi``             13
 ====================  =====
 
 The island map below is drawn by ``make doc-spares`` from the routed

@@ -345,3 +345,63 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - 1 (sign-off)
      - 1.224
      - eco_02.rst
+   * - run36
+     - working copy of fcda1ef with Metal3 at 0.35
+     - final, GDS, own checks
+     - +0.254 (flow)
+     - 0
+     - +0.043 (flow, fast)
+     - 1
+     - 0
+     - \-
+     - spares_01.rst
+   * - run37
+     - fcda1ef
+     - final, GDS, own checks, full sign-off so-base37 (30 passed, record failed)
+     - +0.316 (flow), +0.368 (sign-off)
+     - 0
+     - +0.070 (flow, fast), +0.0625 (sign-off, fast)
+     - 0
+     - 0
+     - 1.216
+     - spares_01.rst
+   * - eco-09
+     - working copy on run37
+     - metal-only ECO, spares under clock wiring left, field spares beyond reach
+     - -0.872 (flow)
+     - \-
+     - +0.070 (flow, fast)
+     - \-
+     - 2 (flow)
+     - \-
+     - eco_02.rst
+   * - eco-11
+     - working copy on run37
+     - as eco-10 (jumpers), base copies of a signal chosen by arrival
+     - -0.564 (flow)
+     - -1.683 (flow)
+     - +0.070 (flow, fast)
+     - \-
+     - 3 (flow)
+     - \-
+     - eco_02.rst
+   * - eco-12
+     - 8b2f6aa on run37
+     - as eco-11, loop cones' ends at their register, pass for least wire; own checks, sign-off subset so-eco12 (10 passed; equiv, structure failed on an undriven reset)
+     - -0.587 (flow), -0.56 (sign-off)
+     - -1.425 (flow)
+     - +0.066 (flow, fast)
+     - \-
+     - 2 (flow)
+     - \-
+     - eco_02.rst
+   * - eco-14
+     - 4484ddb on run37
+     - metal-only ECO, own checks, sign-off so-eco14 (16 checks: 12 passed, routing and slack open, antenna and electrical failed only on their stale pending rows)
+     - -0.642 (flow), -0.6154 (sign-off)
+     - -1.468 (flow)
+     - +0.066 (flow, fast), +0.0600 (sign-off, fast)
+     - \-
+     - 2 (sign-off)
+     - 1.216
+     - eco_02.rst

@@ -1,6 +1,6 @@
 .. ============================================================
 .. eco_02.rst
-.. Metal-only ECO on the spare islands, trials eco-01 to eco-06
+.. Metal-only ECO on the spare islands, trials eco-01 to eco-10
 .. ============================================================
 
 ===============================================
@@ -69,6 +69,73 @@ equal to the base's.
      - Setup -2.907 ns (flow), -2.9985 ns at sign-off; typical corner
        met (+1.481 ns); hold +0.0412 ns; equivalence proven; front-end
        masks unchanged (below)
+   * - eco-07
+     - run36 (site islands at the registers that their cones reach,
+       runs/spares_01.rst); mapping as eco-06: 30 cells beyond 250 um,
+       112 spare buffers
+     - 2 violations after four rounds, 33 antenna nets; one violation a
+       Metal2 short between a changed net and a held clock wire over a
+       spare's pin in lane 2's queue island
+     - Stopped: extraction refused the short
+   * - eco-08
+     - run37 (Metal3 adjusted by 0.30); mapping as eco-06: 27 cells
+       beyond 250 um, 117 spare buffers
+     - 2 violations after four rounds, 24 antenna nets; the same short
+     - Stopped: extraction refused the short
+   * - eco-09
+     - run37; a spare under a clock net's Metal1 or Metal2 wiring is not
+       taken (73 of the free spares); a field island's spare where no
+       site island has the type free within 250 um: 11 cells beyond
+       250 um, 121 spare buffers, 607 changed nets
+     - 2 violations after four rounds (Metal1 spacing at base pins of
+       lane 1's and lane 2's credits), 21 antenna nets; no short
+     - Setup -0.872 ns at the slow corner (flow), 8 endpoints; hold
+       +0.070 ns at the fast corner
+   * - eco-10
+     - As eco-09; antennas left by each round's route get metal jumpers
+       (``repair_antennas -jumper_only``, held wires left alone) and a
+       second route
+     - 1 violation after four rounds (Metal1 spacing at lane 2's credits,
+       between a rewired pin and the open output pin of the abutting base
+       gate), 0 antenna nets
+     - Setup -0.893 ns (flow), hold +0.070 ns
+   * - eco-11
+     - As eco-10; of the base nets that carry one function (a signal and
+       its copies along the base's repair buffers), a pin takes the one
+       with the least late arrival plus 1 ns a millimetre from its driver,
+       in place of the nearest
+     - 3 violations after four rounds, 0 antenna nets
+     - Setup -0.564 ns (flow), 6 endpoints; hold +0.070 ns
+   * - eco-12
+     - As eco-11; the cells ending a loop register's cone (two levels)
+       stand at the register; a pass for the least added wire lets 41
+       taken spares give way to free ones nearer their nets
+     - 2 violations after four rounds, 0 antenna nets
+     - Setup -0.587 ns (flow): lane 1's queue gates -0.559 to -0.194 ns,
+       but lane 0's ``s2_past_last`` -0.530 ns, behind a spare buffer
+       that the driver rule took 310 um the wrong way
+   * - eco-13
+     - From a working copy (not kept): a spare buffer only where one
+       adds less than 150 um of detour on the way to its loads (14 long
+       nets left unbuffered), and a loop cone's end cells kept out of the
+       pass for least wire
+     - 1 violation after four rounds, 0 antenna nets
+     - Setup -1.787 ns (flow): a base buffer drove a far spare gate
+       unbuffered (1.3 ns) and the pass for least wire moved lane 1's
+       queue cone into the stage-1 island; eco-12 (kept) built again from
+       its code with every stage up to date
+   * - eco-14 (kept)
+     - eco-12's code, with two faults that eco-12's sign-off subset
+       (so-eco12) found mended: a tie of the patch took its own
+       stand-in's net, which left a ring flop's reset undriven from eco-09
+       on (equivalence, scan and structure failed), and a spare gate took
+       the port net ``ring_in_data[1]`` (no port buffer)
+     - 2 violations after four rounds (Metal1 spacing at lane 2's and
+       lane 1's credits), 0 antenna nets, 605 changed nets; every
+       unchanged net and cell equal to the base
+     - Setup -0.642 ns (flow), -0.6154 ns at sign-off, 4 endpoints; hold
+       +0.066 ns (flow), +0.0600 ns (sign-off); equivalence proven;
+       front-end masks unchanged
 
 3. Cause
 ========
@@ -102,6 +169,55 @@ islands' ``buf_8``), buffers on base nets that feed far spares, and
 antenna repair with the islands' diodes. The three attempts that the
 requirements ask for (spare siting, mapping, routing) are not complete,
 so no placement ECO has been made on the new base.
+
+On run37 (eco-09) the cones sit in their islands and the worst slack at
+the slow corner is -0.872 ns, on eight endpoints:
+
+.. code-block:: text
+
+    -0.872 u_lane_1.u_span_queue.g_spare[0].u_gate.u_cell/GATE     <- u_lane_1.u_span_queue.spare_count[0]
+    -0.717 u_lane_1.u_span_queue.g_spare[0].u_gate.u_cell_r11/GATE <- u_lane_1.u_span_queue.spare_count[0]
+    -0.585 u_lane_1.u_stepper.s2_past_last/D                        <- u_lane_1.u_stepper.s1_xl[1][4]
+    -0.454 u_lane_1.u_span_queue.g_spare[1].u_gate.u_cell_r11/GATE <- u_lane_1.u_span_queue.spare_count[0]
+    -0.216 ... -0.108  three more enables of lane 1's queue gates
+    -0.130 u_lane_2.u_stepper.s2_past_last/D                        <- u_lane_2.u_stepper.s1_xl[3][1]
+
+The queue gates' paths leave ``spare_count[0]`` through 4.7 ns of the
+base's own logic (a string of ``rebuffer`` cells from its repair), take a
+spare ``a21oi`` in ``lane1_past``, an inverter of field island f29 and
+three spares of ``lane1_queue``, and end 600 um south at a clock gate's
+enable, whose check is against the gate's early clock (1.165 ns of
+insertion against about 2.7 ns at the registers). Lane 1's
+``s2_past_last`` path leaves the stage-1 compares at 8.28 ns, after 18
+base stages in the south band, and crosses from ``lane1_s1`` to
+``lane1_past`` (580 um) and on to the register, which run37 placed at
+1462, 1444 in the intake band, 540 um north of where run35 had it: the
+islands were sited from run35's placement, and a register whose loads
+pull both ways moved with the islands themselves.
+
+eco-12 misses setup at the slow corner by 0.587 ns on four endpoints
+(flow figures), and eco-14, its code with the two faults mended, by
+0.642 ns (flow) and 0.6154 ns (sign-off) on the same four:
+
+.. code-block:: text
+
+    -0.587 u_lane_1.u_stepper.s2_past_last/D                        <- u_lane_1.u_stepper.s1_xl[1][4]
+    -0.530 u_lane_0.u_stepper.s2_past_last/D                        <- u_lane_0.u_stepper.s1_xl[3][4]
+    -0.194 u_lane_1.u_span_queue.g_spare[0].u_gate.u_cell_r11/GATE <- u_lane_1.u_stepper.s2_record
+    -0.113 u_lane_2.u_stepper.s2_past_last/D                        <- u_lane_2.u_stepper.s1_xl[3][1]
+
+All three ``s2_past_last`` paths leave the stage-1 compares after a
+string of 18 base gates in the south band (8.24 to 8.29 ns at the cone's
+input, against a required time of about 10.0 ns) and cross 700 to
+1,100 um to the register. Lane 1's takes ``f17`` and ``lane1_s1`` in the
+south, a ``buf_8`` for 500 um to ``lane1_queue`` and a ``buf_4`` for
+600 um to ``lane1_tail`` beside the register; lane 0's takes a spare
+buffer 310 um west of its driver (the nearest free one) before it turns
+north through ``lane0_s1``, field island ``f27`` and ``lane0_queue``.
+Each hop of 500 um and more behind a spare costs 0.35 to 0.45 ns, and a
+path of two or three such hops does not fit in the 1.7 ns that the base
+leaves. A placement ECO would place these cells on the straight line and
+size the base's drivers, which a metal-only change cannot.
 
 4. Sign-off of eco-05 and eco-06
 ================================
@@ -167,3 +283,34 @@ nine metal and via layers changed (``make mask-diff``), the ECO's own
 clock check reads a falling insertion of 3.011 ns (skew 0.557 / 0.550
 ns), and its scan check shifts all 17 chains.
 
+
+5. Sign-off of eco-14
+=====================
+
+The same 16 sign-off checks on eco-14 (so-eco14, 7 min) passed 12,
+``frozen`` (``base_layers`` kept, no exception), ``goals``, ``equiv``,
+``crossings`` and ``structure`` among them, and left two open:
+
+.. code-block:: text
+
+    OPEN  slack        38 of 39 items passed, 85 s
+            fail setup/func/slow_1p08V_125C: -0.6154 ns (at least 0), u_lane_1.u_stepper.s1_xl[1][4]$_DFF_P_/Q to u_lane_1.u_stepper.s2_past_last$_DFF_P_/D; 4 of 23312 endpoints miss, by 1.442 ns in all
+    OPEN  routing      5 of 6 items passed, 375 s
+            fail rules/Metal_Spacing/Metal1: 2 in .../violations.txt: _18184_ and eco_s_net_57 at 1847.247 1260.420 um, _18192_ and eco_s_net_138_spare_drive at 1205.967 1400.700 um
+    FAIL  antenna      1 of 2 items passed, 54 s
+            fail pending/*: nothing fails under the pending row atl_eco:antenna: remove the row
+    FAIL  electrical   19 of 20 items passed, 84 s
+            fail pending/*: nothing fails under the pending row atl_eco:electrical: remove the row
+    figures: ... setup_slack_ns=-0.6154 hold_slack_ns=0.060014 timed_endpoints=51018 ... eco_cells_changed=1
+
+Antenna and electrical now pass, and their pending rows are removed. The
+goal's count of one cell added is the ring island's tie-high cell: its
+output had no net in the base, and it now holds the reset of the spare
+flop that took ``u_ring.cfg_cull_en``; the DEF's components and the
+front-end masks are equal to the base's. The ECO's own checks pass but
+the held route's (clock skew 0.600 / 0.567 ns and insertion 2.850 /
+2.859 ns at the slow corner, the base's tree; loop delay; TopMetal2;
+four-state; scan over 17 chains; equivalence proven and a changed gate
+refused; the spare patch's refusal of a changed gate; the splice's
+refusal of six bad copies; ``make mask-diff``: front-end same on 8
+layers, 9 back-end layers changed, and a moved cell refused).

@@ -1,6 +1,6 @@
 .. ============================================================
 .. spares_01.rst
-.. Spare islands in the base, runs 29 to 35
+.. Spare islands in the base, runs 29 to 37
 .. ============================================================
 
 ==============================================
@@ -54,20 +54,41 @@ figures are the flow's own unless a row says sign-off.
      - Setup +0.378 ns, hold +0.053 ns at final; sign-off slack +0.359 ns
        (slow) and +0.0507 ns (fast hold); own clock check over its limits
        (below); ECO held route 1 violation after six rounds (eco-02)
-   * - run35 (kept)
+   * - run35
      - Two free sites in the site islands, one in the field islands
      - 3 tracks over (word 2 corners of lanes 0 and 1, word 0 corner of
        lane 0)
      - Setup +0.340 ns, hold +0.050 ns at final; skew 0.564 / 0.557 ns,
        insertion 2.985 / 3.007 ns at the slow corner; full sign-off
        (so-base35) 30 checks passed and ``record`` failed (below)
+   * - run36
+     - Site islands where run35 placed the registers that their cones
+       reach (section 5): the span queues' islands moved from the south
+       band to their control registers, and two new islands for lane 0's
+       credits and lane 1's ``s2_past_last``
+     - 1 track over (lane 1's word 2 corner, inside the mouth's soft
+       blockage)
+     - Setup +0.254 ns, hold +0.043 ns at final; skew 0.594 / 0.552 ns,
+       insertion 2.869 / 2.874 ns; own checks all pass
+   * - run37 (kept)
+     - As run36, Metal3 adjusted by 0.30 in place of 0.35
+     - 0
+     - Setup +0.316 ns, hold +0.070 ns at final, 0 router violations;
+       skew 0.596 / 0.568 ns, insertion 2.844 / 2.858 ns at the slow
+       corner; own checks all pass, the clock check included
 
 A trial global route at the end of the placement stage, before the clock
 tree, found no edge over at word 0's pin edge in any of these runs
 (``reports/place.congestion``). The edges over after the tree stage's
 repairs lie at the corners where the north-facing pin rows (words 0
 and 2) turn into the inner channels, one to three tracks, and move from
-corner to corner with any change of the placement.
+corner to corner with any change of the placement. Each is a global
+cell that the memory's corner partly covers (capacity 7 to 27 tracks),
+on the row above a north-facing pin edge. Metal3 adjusted by 0.30 in
+place of 0.35 gives those rows 8% more horizontal tracks. Run37, whose
+placement differs from run36's in 65 cells (the placement stage's repair
+reads the adjustment), routed globally with none over and in detail with
+no violation.
 
 3. Sign-off of run35
 ====================
@@ -130,3 +151,92 @@ the routed balance, which aims one step (0.10 ns) above the latest
 subtree, leaves the falling insertion 7 ps over 3.0 ns. The tree design of
 release 1.1 was tuned on one placement, and its margin against such moves
 is the open work.
+
+On run36 and run37 the clock check passes: the latest subtree and the
+routed balance left the falling insertion at 2.874 and 2.858 ns, and the
+rising skew at 0.594 and 0.596 ns, inside 0.6 ns but above the 0.55 ns
+aimed for.
+
+5. Siting
+=========
+
+The site islands of runs 31 to 35 stood where the release 1.1 ECO had
+placed its cells on the release 1.1 base. The metal-only ECO on run35
+(eco-06) kept every cell in them and still missed setup by 3.0 ns: the
+span queues' islands stood in the south band, beside the queues' clock
+gates, while run35 had placed each queue's control registers
+(``q_valid``, ``q_marker``, ``spare_marker``, ``write_sel``) 480 to 570 um
+further north, at y = 718 to 828 um (lane 1 in the stepper channel, lanes
+0 and 2 in the inner channels). Lane 1's worst path crossed that distance
+four times. The stand-ins of the ECO's edit (each cell at the weighted
+mean of its connections, before it takes a spare) were written out for
+run35 and grouped by the island that each cell took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island (run35)
+     - Stand-ins
+     - Where the stand-ins lie
+   * - ``lane1_queue`` at 1259, 250
+     - 18
+     - 14 at y = 600 to 810 over lane 1's column, one at 1225, 1355
+   * - ``lane0_queue`` at 855, 250
+     - 4
+     - 830 to 862, 545 to 779
+   * - ``lane2_queue`` at 1846, 250
+     - 8
+     - 1758 to 1968, 238 to 714
+   * - ``lane0_tail`` at 876, 1100
+     - 10
+     - six at 690 to 875, 660 to 1180 (``s2_past_last`` at 828, 1036) and
+       four at 510 to 526, 1461 to 1483 (the credits at 484 to 501, 1501)
+   * - ``lane1_tail`` at 1300, 1420
+     - 15
+     - ten at 1217 to 1236, 1251 to 1390 (the credits), five at 1246 to
+       1315, 579 to 1147 (``s2_past_last`` at 1425, 937)
+
+Run36 moves each queue island to its control registers (880, 712;
+1290, 820; 1866, 712) and adds ``lane0_credit`` at 520, 1440 and
+``lane1_past`` at 1400, 900; the other islands stay. The spares grow from
+1,374 to 1,395 (2.42% of the placed instances of run37).
+
+On run37 the queue islands stand 60 to 82 um from the medians of their
+control registers, the tail and credit islands 91 to 146 um from theirs,
+but lane 1's ``s2_past_last`` came to 1462, 1444 in the intake band,
+589 um from ``lane1_past``: the register moved again.
+
+A probe (run38, from a working copy; the code is not kept) sited the
+islands with registers from a trial global placement of the same
+floorplan in a session of its own, run as the placement stage runs it
+(the trial's timing repair adds about 10,000 cells, so it cannot run in
+the floorplan session itself). Its islands stood 26 to 99 um from their
+registers, but lane 1's ``s2_past_last`` again ended 613 um from its
+island (the trial put it at 1414, 914, the placement stage at 1481,
+1448), and global route left one track over at lane 1's word 2 corner.
+Run37 stays the base.
+
+6. Sign-off of run37
+====================
+
+``signoff run signoff/atl.toml`` on run37 (so-base37, 47 min, DRC
+2,603 s) passed 30 checks and failed only ``record``, whose figures are
+still release 1.1's:
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed, 127 s
+    PASS  routing      6 of 6 items passed, 532 s
+    PASS  lvs          10 of 10 items passed, 773 s
+    PASS  drc          3 of 3 items passed, 2603 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 4182, recorded as 4100 (within 0.02)
+            fail setup_slack_ns: 0.36842, recorded as 0.18767 (within 0.16)
+    figures: ... cell_area_um2=1.2158e+06 ... power_mw=53.235 period_ns=8 setup_slack_ns=0.36842 hold_slack_ns=0.062518 timed_endpoints=51012
+    SIGNOFF FAIL atl (not signed off): 30 passed; failed: record
+
+Its own checks all pass: floorplan, clock (skew 0.596 / 0.568 ns,
+insertion 2.844 / 2.858 ns at the slow corner), TopMetal2, loop delay (0
+hold delays in the three loops), trees (worst 0.466 ns, scan_en), four-state,
+scan (17 chains, 4,475 bits), equivalence with the spares present, and
+spares (1,395, 2.42%).

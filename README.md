@@ -29,124 +29,57 @@ the placement ECO of that commit.
 **Work towards release 1.2 (not signed off)**: main now carries spare
 cells in the base and a metal-only ECO built from them (section
 "Release 1.2 work" below). Its figures come from the working build of
-commits f84a599 (base) and b6fd5ca (ECO) (runs/spares_01.rst and runs/eco_02.rst); its open items keep
-it from release.
-
-## Revisions
-
-| Revision | Sources | Layout | ID |
-|---|---|---|---|
-| Base | rtl/, model/, tb/ | `make gds` into build/atl | 0xA1 |
-| ECO | the base with eco/rtl.patch, eco/model.patch and eco/tb.patch applied in build/eco/src | `make eco` on a copy of the base's routed database, into build/atl_eco | 0xA2 |
-
-The ECO revision culls a triangle on a line where its stepped right edge
-lies at or left of its left edge on all four sub-rows, when `CULL_EN`
-(bit 1 of `CTRL`) is set (Onitsha-ATL interface, section 8; Onitsha-ATL
-specification, section 13). The base revision's RTL, scripts and database
-stay as they are.
-
-## RTL freeze
-
-The RTL was frozen at commit 9a21c0e, the last commit that changed a file
-under `rtl/`. From there on every RTL change needs a reason from a report,
-a review or a failing test, given in its commit. The outline is derived
-from the placed area at 60% utilization and a 3:2 aspect (1.018 mm2 of
-cells and 2.101 mm2 of memories at placement) and is fixed with the
-freeze:
-
-| Figure | Value |
-|---|---|
-| Core | 2,790.2 x 1,863.5 um (5.200 mm2) |
-| Die | 2,810.4 x 1,886.2 um (5.301 mm2) |
-| Utilization at placement / after routing | 60.3% / 63.3% (signoff-06) |
-
-## Targets and results
-
-Every figure below is from signoff-06: `make signoff` in a clean clone
-of commit a699065, which built both revisions (final.def of each equal
-to run28's and its ECO's), ran the own checks of each, and ran the
-sign-off of each (runs/signoff_06.rst). "Sign-off" marks the sign-off
-command's figures; the others come from the own checks and the flow's
-reports of that build. Flow timing reads the extraction scaled to
-each corner's wire load, as sign-off does, with 5% derates; it is the
-func mode unless the row says otherwise.
-
-| Target | Specification | Base revision | ECO revision |
-|---|---|---|---|
-| Full line, 1,536 triangles active | at most 1,600 cycles | 1,554 cycles (sign-off bench) | 1,554 cycles with `CULL_EN` clear, 1,363 with it set (sign-off bench) |
-| First span after `line_start` | at most 40 cycles | 18 cycles worst (sign-off bench, workload) | 18 cycles worst, with `CULL_EN` clear and set (sign-off bench, workload) |
-| Setup WNS, func, slow / typical / fast | 0 or better (+0.10 ns kept at slow for the base) | +0.1877 / +1.7710 / +2.3070 ns (sign-off) | +0.0050 / +1.7700 / +2.3069 ns (sign-off) |
-| Setup WNS, shift, slow / typical / fast | 0 or better | +2.4800 / +4.4873 / +5.6108 ns (sign-off) | +2.4731 / +4.4834 / +5.6094 ns (sign-off) |
-| Hold WNS, slow / typical / fast (both modes) | +20 ps or better | +0.1511 / +0.0895 / +0.0437 ns (sign-off) | +0.1572 / +0.0933 / +0.0455 ns (sign-off) |
-| Clock insertion delay, every sink (rise / fall) | at most 3.0 ns (2.0 ns aimed for at slow) | 2.733 / 2.760 ns slow, 1.760 / 1.791 ns typical, 1.230 / 1.245 ns fast | 2.736 / 2.760 ns slow, 1.760 / 1.794 ns typical, 1.229 / 1.240 ns fast |
-| Clock skew, every sink (rise / fall) | at most 0.6 ns (0.55 ns aimed for at slow) | 0.532 / 0.563 ns slow, 0.359 / 0.380 ns typical, 0.271 / 0.279 ns fast | 0.531 / 0.559 ns slow, 0.357 / 0.380 ns typical, 0.270 / 0.277 ns fast |
-| Loop memory lead over its lane's loop registers | 0.12 to 0.30 ns slow, 0.07 to 0.15 ns fast | 0.148 to 0.222 ns slow, 0.090 to 0.121 ns fast (balance stage, after the last trim) | the base's tree, frozen |
-| Hold delay inside a lane loop | none | none | none |
-| Global route overflow | none before detailed routing | none | \- (incremental route of the ECO's nets) |
-| Reset, `scan_en` and `test_mode` slew | at most 0.5 ns, slow corner | 0.470 ns worst (`scan_en`) | the base's trees, 4 loads added |
-| Electrical (slew, capacitance, fanout) | library limits | 19 of 19 items pass (sign-off) | 19 of 19 items pass (sign-off) |
-| Router violations, antenna nets | 0 | 0, 0 (sign-off) | 0, 0 (sign-off) |
-| DRC, LVS | clean | DRC 0 (862 rules), LVS clean (sign-off; density not judged, no metal fill, memories as black boxes in LVS) | DRC 0 (862 rules), LVS clean (sign-off) |
-| Static IR drop | at most 3% per rail | 0.104% (1.25 mV) on VDD, ideal supplies on the TopMetal1 pins (sign-off) | 0.104% (1.25 mV) on VDD (sign-off) |
-| Power, workload | not specified | 52.2 mW, 14.7 mW of it in the clock and 16.8 mW in the memories (sign-off) | 52.3 mW (sign-off) |
-| Die area | at most 5,302,000 um2 (goal) | 5,301,000 um2 (sign-off) | the same |
-| Cells | 80,000 planned | 39,688 synthesized, 55,636 placed, fill aside (sign-off) | 39,649 synthesized, 55,825 placed; 189 added, 0 moved, at most 300 (sign-off goals) |
-| Scan | 16 chains on `clk` within 5%, one on `ring_clk` | 16 of 669 to 670 flops, one of 70; all 17 shift | 16 of 669 to 671, one of 72; all 17 shift |
-| TopMetal2 | empty | empty, no TM2.bR pair | empty, no TM2.bR pair |
-| Equivalence, routed netlist against the RTL | proven | proven (72 clock gate copies merged into their originals first); a changed gate refused | proven against the patched RTL; a changed gate refused |
-| Coverage, lines and branches | 90% | 99.7%, 98.4% (sign-off) | 99.7%, 98.4% (sign-off) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (sign-off) | 28 of 30, 19 of 20 (sign-off); 21 of 24 aimed at the ECO logic (`make eco-mutants`, eco-01) |
-| Hand-off views | committed views equal to the rebuilt ones | LEF, 3 Liberty, 2 SDC equal (sign-off rebuilt); manifest reproduced | LEF, 3 Liberty, 2 SDC equal (sign-off rebuilt); manifest reproduced |
-
-The measured cell count lies well below the requirement's estimate of
-about 95,000 placed instances: synthesis of the units gives 40,173 cells
-in all (39,688 flat), as the table of cells and area by unit in the
-specification (Onitsha-ATL specification, section 11) shows, and the
-planned size is set at 80,000 cells.
+commit fcda1ef (base run37) and commit 4484ddb (ECO trial eco-14)
+(runs/spares_01.rst and runs/eco_02.rst); its open items keep it from
+release.
 
 ## Release 1.2 work
 
 Release 1.2 ships the ECO revision as a metal-only change on a base that
 carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
-What has landed, with its figures from the working build of run35 and
-its ECO trial eco-06 (runs/spares_01.rst, runs/eco_02.rst):
+What has landed, with its figures from the working build of run37 and
+its ECO trial eco-14 (runs/spares_01.rst, runs/eco_02.rst):
 
 ![Spare islands](doc/images/atl_spares.png)
 
-| Target | Specification | Base with spares (run35) | Metal-only ECO (eco-06) |
+| Target | Specification | Base with spares (run37) | Metal-only ECO (eco-14) |
 |---|---|---|---|
-| Spares | twice the trial count at each site, about 2 to 2.5% | 1,374 in 11 site and 68 field islands, 2.36% of 58,182 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, all in the site islands, and 132 spare buffers |
-| Cells added or moved | none in the ECO | \- | 0 and 0 (edit check; the splice found every component equal) |
-| Unchanged nets | wiring equal to the base's | \- | 5,215 clock and 52,499 signal nets equal to the base's, 571 nets changed (splice) |
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.42% of 57,545 placed instances; every rule held (`make check-spares`) | 4 flops and 146 gates taken, all but 13 within 250 um of their cells' places, and 112 spare buffers; 73 free spares under clock wiring left alone |
+| Cells added or moved | none in the ECO | \- | 0 and 0 in the DEF (the splice found every component equal); sign-off's count reads 1 added (so-eco14): the ring island's tie-high cell, whose output had no net in the base, now holds a spare flop's reset |
+| Unchanged nets | wiring equal to the base's | \- | 5,107 clock and 51,895 signal nets equal to the base's, 605 nets changed (splice) |
 | Front-end masks | equal to the base's | \- | front-end layers unchanged; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`) |
-| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.391 ns (sign-off so-base35) | -2.9985 ns (sign-off so-eco07) |
-| Hold, fast corner | +20 ps | +45.2 ps (sign-off so-base35) | +41.2 ps (sign-off so-eco07) |
-| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.564 / 0.557 ns rise / fall | 0.557 / 0.550 ns |
-| Clock insertion, slow corner | at most 3.0 ns | 2.985 / 3.007 ns: falling edge 7 ps over | 2.989 / 3.011 ns: falling edge 11 ps over |
-| Global-route overflow | none | 3 tracks over at three channel corners (no edge over at word 0's pin row before the tree) | \- |
-| Router violations, antennas | 0 | 0, 0 (sign-off) | 1 Metal1 spacing violation, 41 antenna nets (sign-off so-eco07) |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.368 ns (sign-off so-base37) | -0.6154 ns (sign-off so-eco14), 4 endpoints |
+| Hold, fast corner | +20 ps | +62.5 ps (sign-off so-base37) | +60.0 ps (sign-off so-eco14) |
+| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.596 / 0.568 ns rise / fall | 0.600 / 0.567 ns (the base's frozen tree) |
+| Clock insertion, slow corner | at most 3.0 ns | 2.844 / 2.858 ns | 2.850 / 2.859 ns |
+| Global-route overflow | none | 0 | \- |
+| Router violations, antennas | 0 | 0, 0 (sign-off) | 2 Metal1 spacing violations, 0 antenna nets (sign-off so-eco14) |
 | Equivalence | proven | proven with the spares present | proven against the patched RTL; a changed gate refused |
-| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base35) | 16 checks run (so-eco07): 12 passed, `frozen` with `base_layers` and `goals` (0 cells added or moved) among them; routing, antenna, slack and electrical open |
+| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base37) | 16 checks run (so-eco14): 12 passed, `frozen` with `base_layers`, `goals`, `equiv`, `crossings` and `structure` among them; routing and slack open; antenna and electrical pass and so failed only on their pending rows, since removed |
 
 Open before release 1.2, each listed in signoff/pending where a check
 judges it:
 
-- The metal-only ECO misses setup by 3.0 ns: with every cell in its
-  site island (eco-06; -9.8 ns when cells took the nearest spare of any
-  island), the cones' inputs and outputs still cross the die behind weak
-  spares and base drivers. Drivers sized by load and buffers on base nets
-  that feed far spares are the next step; the three attempts (siting,
-  mapping, routing) that would allow a placement ECO on the new base
-  instead are not complete.
-- The held route leaves router violations at spare and base pins and
-  antenna nets on the rerouted nets; antenna repair with the islands'
-  diodes is not written yet.
-- The base's falling-edge insertion is 7 ps over 3.0 ns, and global route
-  leaves one to three tracks over at the channel corners of the
-  north-facing pin rows; every change of the placement moved the latest
-  clock subtree 0.12 to 0.19 ns later than in release 1.1.
-- runs/signoff.csv, the views and the manifests still hold release 1.1's
-  figures and files; they are renewed from the release build.
+- The metal-only ECO misses setup by 0.615 ns at sign-off (eco-14, 4
+  endpoints), after three attempts: siting (islands moved to the
+  registers that their cones reach, run36 and run37: -3.0 to -0.87 ns),
+  mapping (spares under clock wiring left, field spares beyond reach,
+  the earliest base copy of a signal, loop cones' ends at their
+  register, a pass for least wire: -0.56 to -0.64 ns), and routing
+  (released neighbours, seeds, metal jumpers: 0 antenna nets). The
+  misses are the `s2_past_last` cones of lanes 1, 0 and 2, which cross
+  700 to 1,100 um from the stage-1 compares after 18 base stages, and
+  one enable of lane 1's queue gates. By the plan, the next step is the
+  placement ECO on run37 as the ECO revision, with this figure listed.
+- The held route leaves 2 Metal1 spacing violations at base pins beside
+  lane 1's and lane 2's credits, where a rewired pin abuts the open
+  output pin of the next base gate.
+- Sign-off counts one cell added in the ECO (the tie-high cell above);
+  taking a base tie net with room first, as eco-06 did, would remove
+  it, and is not yet built.
+- runs/signoff.csv still holds release 1.1's figures; the base's
+  `record` check fails on setup (+0.368 against +0.188 recorded) and
+  excepted endpoints until it is renewed from the release build.
 - Three base mutants survive, each with its reason in the release notes;
   a test added this release kills a related mutant (a frame-bit group of
   a full lane).
