@@ -169,8 +169,9 @@ Testbench runs are named by their ``+test`` plusarg.
    * - DR-15
      - Spare count and island grid disagreed.
      - minor
-     - Field islands of 14 cells on a 232.5 um grid and eleven site
-       islands, 1,374 spares in all (2.4% of the placed instances).
+     - Field islands of 14 cells on a 232.5 um grid and thirteen site
+       islands, 1,395 spares in all (2.42% of the placed instances of
+       run37).
      - Population table of the specification; ``make check-spares``
    * - DR-16
      - The router moves unchanged wires, clock nets included.
@@ -186,6 +187,9 @@ Testbench runs are named by their ``+test`` plusarg.
      - Each spare flop's reset is on its own domain's reset tree in the
        base, so the ECO joins no reset pin to a tree. A register without
        a reset takes its spare's reset pin off the tree to a tie-high
-       net.
-     - ``make check-spares`` (reset on its domain's tree) and ``make
-       check-trees`` in both revisions
+       net of the base or an island's tie-high cell, never to a net of
+       the patch's own cells.
+     - ``make check-spares`` (reset on its domain's tree), ``make
+       check-trees`` in both revisions, and the ECO's sign-off
+       ``structure`` and ``equiv`` checks (which found such a reset
+       undriven in eco-12, runs/eco_02.rst)

@@ -279,9 +279,9 @@ From release 1.2 the ECO revision is built from the base's spare cells
 and changes only metal and via layers, so its masks can be ordered after
 the base's without new front-end masks. ``make mask-diff`` compares the
 two GDS files layer by layer and fails if any front-end layer differs.
-The trial ECO eco-05 (runs/eco_02.rst), on the base of run35, gives the
-split in the table below; the release build gives the list that is
-ordered.
+The trial ECOs eco-05 on the base of run35 and eco-14 on the base of
+run37 (runs/eco_02.rst) give the split in the table below; the release
+build gives the list that is ordered.
 
 =============================================  ==============================
 Layers                                         ECO revision
