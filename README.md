@@ -167,7 +167,10 @@ revisions and the held route (signoff/pending). Both final.def files of
 that run equal the working build's (run35 and eco-05). A second
 rehearsal, on a clean clone of 0171660 after the mapping change
 (eco-06), gave "ci: 42 passed, 0 failed, 3 listed misses" in 41 min on
-eleven cores, its ECO final.def equal to the working build's. A
+eleven cores, its ECO final.def equal to the working build's. A clean clone of f2566bc (run37 and eco-14) gave "ci: 44 passed,
+0 failed, 1 listed misses" in 63 min on eleven cores (the held route's
+check, own:eco_route; the ECO's four route rounds take 35 min), both
+final.def files equal to the working build's. A
 clean clone of
 commit a699065 with an empty HOME passed CI
 with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
