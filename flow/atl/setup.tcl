@@ -91,18 +91,22 @@ set layers(pins_v)    Metal4
 set layers(track_x)   0.48
 set layers(track_y)   0.42
 
-# Metal2 keeps 60 % of its tracks for the channels' vertical traffic. The
+# Metal2 keeps 70 % of its tracks for the channels' vertical traffic (60 %
+# left one track over at lane 1's word 2 corner in run43, 65 % one at
+# lane 0's word 0 corner in run46). The
 # overflow left after the soft blockages at the channel mouths was
 # horizontal, where the pins of word 0 turn the corner into lane 0's inner
 # channel, so Metal3 keeps 65 % (0.50 left 28 tracks over in run06, 0.35
 # left 11), and 70 % since the spare islands (0.35 left one to three tracks
 # over at the corners where the north-facing pin rows of words 0 and 2 meet
-# the inner channels in runs 35 and 36, 0.30 none in run37). No cell has a
+# the inner channels in runs 35 and 36, 0.30 none in run37), and 75 %
+# since the s2_gt taps' margin (0.30 left one track over beside lane 2's
+# stepper channel in run45). No cell has a
 # pin on Metal4 or Metal5, so those keep 95 % (9 tracks over at 0.15, 6 at
 # 0.05, on run07's tree).
 set layers(adjust) {
-    Metal2 0.40
-    Metal3 0.30
+    Metal2 0.30
+    Metal3 0.25
     Metal4 0.05
     Metal5 0.05
 }
@@ -260,6 +264,30 @@ set spares(sites) {
         {nor2_1 2 inv_1 6 a21oi_1 6 o21ai_1 2 and2_1 8 or2_1 2 buf_4 17 buf_8 1}
 }
 set spares(site_width)   40.0
+
+# Registers that the change feeds from far logic stand at fixed places
+# before global placement, between the stage-1 compares that the change
+# adds to their input and their own loads. In the base the s2_past_last
+# flags take s1_past_last alone and go with their loads: lane 1's to the
+# intake band, 1,250 um from its compares (run37), where the metal-only
+# ECO missed setup by 0.24 ns after every spare trade (eco-15). Fixed
+# beside its compares it met setup with 0.45 ns to spare (eco-19 on
+# run42), but it drew lane 1's list logic 500 um south, and a kept net of
+# the lane loop, to word 0's read enable, broke its slew limit. Beside the
+# lane 1 span queue's island it stands 600 um from each.
+# The change's retire term reads the stage-1 compares' results, which the
+# base takes into the s2_gt registers with 0.9 to 2.9 ns of setup slack,
+# so the base's repair left weak gates driving far at the compares' head
+# and the results arrive 8.3 to 9.5 ns into the period (runs 37 to 44):
+# the metal-only ECO's cone behind them missed setup by 0.32 ns on run44.
+# The layout stages that repair timing hold these registers to a setup
+# uncertainty of this many ns, 1.3 ns over the constraints' own, which
+# sign-off does not read.
+set spares(tap_margin) {u_lane_*.u_stepper.s2_gt* 1.55}
+
+set spares(registers) {
+    u_lane_1.u_stepper.s2_past_last 1240.0 800.0
+}
 
 # Site islands give most of a change's spares, so their cells stand two
 # sites apart: at one, a tie net that stayed on an unused spare beside a

@@ -200,6 +200,26 @@ foreach {name x y flops content} $spares(sites) {
 }
 
 # ------------------------------------------------------------------------------
+# Registers at fixed places
+# ------------------------------------------------------------------------------
+
+foreach {name x y} $spares(registers) {
+    set found [lmap inst [$block getInsts] { if {![string match "${name}\$*" [$inst getName]] && [$inst getName] ne $name} continue; set inst }]
+    if {[llength $found] != 1} { error "spares: [llength $found] registers named $name" }
+    set inst [lindex $found 0]
+    set row [spares::row_at [spares::dbu $x] [spares::dbu $y]]
+    if {![llength $row]} { error "spares: no row for register $name at $x $y" }
+    set left [expr {[lindex $row 1] + (([spares::dbu $x] - [lindex $row 1]) / $site_width) * $site_width}]
+    set box [list $left [lindex $row 0] [expr {$left + [[$inst getMaster] getWidth]}] [expr {[lindex $row 0] + $row_height}]]
+    if {[spares::overlaps $box $keepouts] || [spares::overlaps $box $placed]} { error "spares: register $name at $x $y meets a keep-out or an island" }
+    lappend placed $box
+    $inst setOrient [lindex $row 3]
+    $inst setLocation $left [lindex $row 0]
+    $inst setPlacementStatus FIRM
+    puts "spares: register [$inst getName] fixed at $x $y"
+}
+
+# ------------------------------------------------------------------------------
 # Field islands
 # ------------------------------------------------------------------------------
 

@@ -52,6 +52,20 @@ proc flow::read_constraints {{parasitics 0}} {
     }
 }
 
+# The setup uncertainty that the layout's repairs hold the registers of the
+# spare islands' taps to, on top of the constraints (setup.tcl,
+# spares(tap_margin)); reports read the constraints alone.
+proc flow::tap_margins {} {
+    global spares
+    if {![info exists spares(tap_margin)]} return
+    foreach {pattern uncertainty} $spares(tap_margin) {
+        set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == CLK"]
+        if {![llength $pins]} { error "tap_margins: no clock pin of $pattern" }
+        set_clock_uncertainty -setup $uncertainty $pins
+        puts "tap_margins: [llength $pins] clock pins of $pattern at $uncertainty ns"
+    }
+}
+
 proc flow::set_parasitics {} {
     global kit
     foreach {layer resistance capacitance} $kit(layer_rc) {

@@ -12,6 +12,7 @@ uplevel #0 [list source flow/$::flow::block/clock.tcl]
 flow::read_kit {slow fast}
 flow::load place
 flow::read_constraints
+flow::tap_margins
 flow::set_parasitics
 flow::set_routing
 flow::dont_use
@@ -123,6 +124,7 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 flow::read_constraints
+flow::tap_margins
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -13,6 +13,7 @@ flow::read_kit {slow fast}
 flow::load cts
 set ::clock_tree_built 1
 flow::read_constraints
+flow::tap_margins
 set_propagated_clock [all_clocks]
 flow::set_parasitics
 flow::set_routing

@@ -11,6 +11,7 @@ flow::begin place
 flow::read_kit slow
 flow::load floorplan
 flow::read_constraints
+flow::tap_margins
 flow::set_parasitics
 flow::set_routing
 flow::dont_use
@@ -28,8 +29,20 @@ global_placement -timing_driven -routability_driven -density $place(density) -ra
 scan::stitch $kit(scan_twin) $scan(core_clock) $scan(core_chains) $scan(other_clocks) $scan(port_buffer) \
     $design(build)/reports/place.chains
 
-# Every switching port gets its own buffer.
+# Every switching port gets its own buffer, which no repair may take away:
+# in run42, setup repair left tri_data[118] on a register's pin directly,
+# which sign-off refuses.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_buf_4" && [regexp {^(input|output)\d+$} [$inst getName]]} { $inst setDoNotTouch 1; incr port_buffers }
+    }
+}
+puts "place: $port_buffers port buffers kept from repair"
 
 # ------------------------------------------------------------------------------
 # Constants and reset trees
