@@ -19,12 +19,14 @@ ECO_STAGE  = BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD) ECO_PATCH=$
 # the steps from the one it touches.
 eco_part = $(shell awk -v step='$(1)' '/^if \{\$$step eq "/ { inside = 1; mine = index($$0, "\"" step "\"") > 0 } !inside || mine { print } inside && /^\}/ { inside = 0 }' flow/$(BLOCK)/eco_metal.tcl | sha256sum | cut -c1-16)
 
-.PHONY: eco eco-synth eco-patch eco-edit eco-final eco-gds
+.PHONY: eco eco-synth eco-patch eco-edit eco-first eco-fix eco-final eco-gds
 
 eco:       $(ECO_BUILD)/final.gds
 eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/eco.patch
 eco-edit:  $(ECO_BUILD)/eco_edit.odb
+eco-first: $(ECO_BUILD)/first/final.odb
+eco-fix:   $(ECO_BUILD)/fix/final.def
 eco-final: $(ECO_BUILD)/final.def
 eco-gds:   $(ECO_BUILD)/final.gds
 
@@ -98,7 +100,7 @@ test-eco-spare: $(ECO_BUILD)/eco_spare.patch
 $(ECO_BUILD)/edit.stamp: $(ECO_BUILD)/eco_spare.patch $(BUILD)/final.odb FORCE
 	$(call stamp,$(ECO_BUILD)/eco_spare.patch $(BUILD)/final.odb $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,edit))
 
-$(ECO_BUILD)/eco_edit.odb $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_edit.nets $(ECO_BUILD)/eco_edit.renamed &: $(ECO_BUILD)/edit.stamp
+$(ECO_BUILD)/eco_edit.odb $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_edit.nets $(ECO_BUILD)/eco_edit.renamed $(ECO_BUILD)/eco_edit.ties &: $(ECO_BUILD)/edit.stamp
 	@mkdir -p $(ECO_LOGS)
 	$(ECO_STAGE) ECO_PATCH=$(ECO_BUILD)/eco_spare.patch ECO_STEP=edit $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_LOGS)/eco_edit.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_edit.log; exit 1; }
@@ -106,12 +108,62 @@ $(ECO_BUILD)/eco_edit.odb $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_edit.nets $
 
 include eco/route.mk
 
-$(ECO_BUILD)/final.stamp: $(ECO_HELD)/final.def FORCE
-	$(call stamp,$(ECO_HELD)/final.def $(ECO_FLOW) flow/lib/report.tcl scripts/write_netlist.tcl,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))
+# The held route's result is read back, checked and extracted as the first
+# pass. The fix then mends, on those extracted wires, every setup path
+# short of its target by the edit's timing steps on spares that the change
+# left free, and the nets that it changed are routed again around the
+# held wiring of all others, the first pass's included. Every net that
+# neither pass changed, and every cell, must still equal the base's.
+# The fix's route runs the held route's rules again in a make of its own,
+# with ECO_HELD and its inputs pointing at the fix's folder, so the first
+# pass names its held route by ECO_BUILD alone.
+ECO_FIRST      := $(ECO_BUILD)/first
+ECO_FIRST_HELD := $(ECO_BUILD)/held_route
+ECO_FIX        := $(ECO_BUILD)/fix
+ECO_FIX_HELD   := $(ECO_FIX)/held_route
+
+$(ECO_FIRST)/final.stamp: $(ECO_FIRST_HELD)/final.def FORCE
+	$(call stamp,$(ECO_FIRST_HELD)/final.def $(ECO_FLOW) flow/lib/report.tcl scripts/scale_spef.py,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))
+
+$(ECO_FIRST)/final.odb $(ECO_FIRST)/final.slow.spef &: $(ECO_FIRST)/final.stamp
+	@mkdir -p $(ECO_FIRST)/logs
+	cp $(ECO_FIRST_HELD)/final.def $(ECO_FIRST)/final.def
+	$(ECO_STAGE) BUILD_DIR=$(ECO_FIRST) ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_FIRST)/logs/eco_final.log 2>&1 \
+	    || { tail -20 $(ECO_FIRST)/logs/eco_final.log; exit 1; }
+	$(ECO_STAGE) BUILD_DIR=$(ECO_FIRST) $(ECO_LAYOUT_RUN) flow/lib/report.tcl > $(ECO_FIRST)/logs/report.log 2>&1 || { tail -20 $(ECO_FIRST)/logs/report.log; exit 1; }
+	@cat $(ECO_FIRST)/reports/final.checks $(ECO_FIRST)/reports/final.timing
+
+$(ECO_FIX)/fix.stamp: $(ECO_FIRST)/final.odb FORCE
+	$(call stamp,$(ECO_FIRST)/final.odb $(ECO_FIRST)/final.slow.spef $(ECO_BUILD)/eco_edit.ties scripts/spef_keep.py $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,fix))
+
+$(ECO_FIX)/eco_fix.def $(ECO_FIX)/eco_fix.nets &: $(ECO_FIX)/fix.stamp
+	@mkdir -p $(ECO_FIX)/logs
+	$(ECO_STAGE) BUILD_DIR=$(ECO_FIX) ECO_FIX_FROM=$(ECO_FIRST) ECO_FIX_TIES=$(ECO_BUILD)/eco_edit.ties ECO_STEP=fix \
+	    $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_FIX)/logs/eco_fix.log 2>&1 || { tail -20 $(ECO_FIX)/logs/eco_fix.log; exit 1; }
+
+# With no net to change, the first pass stands.
+$(ECO_FIX)/final.def: $(ECO_FIX)/eco_fix.def $(ECO_FIX)/eco_fix.nets $(ECO_FIRST_HELD)/final.def scripts/eco_splice.py
+	@rm -f $@ $(ECO_FIX)/changed.nets
+	@if [ ! -s $(ECO_FIX)/eco_fix.nets ]; then \
+	    echo "fix: no net changed, the first pass stands"; cp $(ECO_FIRST)/final.def $@.new; \
+	else \
+	    : > $(ECO_FIX)/none.renamed; \
+	    $(MAKE) --no-print-directory $(ECO_FIX_HELD)/final.def ECO_HELD=$(ECO_FIX_HELD) ECO_HELD_PATCHED=$(ECO_FIX)/eco_fix.def \
+	        ECO_HELD_NETS=$(ECO_FIX)/eco_fix.nets ECO_HELD_BASE=$(ECO_FIRST)/final.def ECO_HELD_RENAMED=$(ECO_FIX)/none.renamed || exit 1; \
+	    sort -u $(ECO_FIRST_HELD)/changed.nets $(ECO_FIX_HELD)/changed.nets > $(ECO_FIX)/changed.nets; \
+	    python3 scripts/eco_splice.py --base $(BUILD)/final.def --nets $(ECO_FIX)/changed.nets --renamed $(ECO_BUILD)/eco_edit.renamed \
+	        --patched $(ECO_FIX_HELD)/final.def --routed $(ECO_FIX_HELD)/final.def --final $@.new > $(ECO_FIX)/reports/eco_splice.report 2>&1 \
+	        || { cat $(ECO_FIX)/reports/eco_splice.report; rm -f $@.new; exit 1; }; \
+	    tail -4 $(ECO_FIX)/reports/eco_splice.report; \
+	fi
+	@mv $@.new $@
+
+$(ECO_BUILD)/final.stamp: $(ECO_FIX)/final.def FORCE
+	$(call stamp,$(ECO_FIX)/final.def $(ECO_FLOW) flow/lib/report.tcl scripts/write_netlist.tcl,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))
 
 # The base's netlist writer and report session, on the ECO build folder.
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/final.stamp
-	cp $(ECO_HELD)/final.def $(ECO_BUILD)/final.def
+	cp $(ECO_FIX)/final.def $(ECO_BUILD)/final.def
 	$(ECO_STAGE) ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_LOGS)/eco_final.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_final.log; exit 1; }
 	$(ECO_STAGE) STAGE=final $(ECO_LAYOUT_RUN) scripts/write_netlist.tcl > $(ECO_LOGS)/netlist_final.log 2>&1 || { tail -20 $(ECO_LOGS)/netlist_final.log; exit 1; }
 	$(ECO_STAGE) $(ECO_LAYOUT_RUN) flow/lib/report.tcl > $(ECO_LOGS)/report.log 2>&1 || { tail -20 $(ECO_LOGS)/report.log; exit 1; }

@@ -60,9 +60,13 @@ $(ECO_HELD)/routed.def $(ECO_HELD)/changed.nets &: $(ECO_HELD)/route.stamp
 	cat $(ECO_HELD_NETS) $(ECO_HELD)/best/released.nets > $(ECO_HELD)/changed.nets; \
 	echo "held route: $$(cat $(ECO_HELD)/best/violations) router violations left after $(ECO_HELD_ROUNDS) rounds, for check-eco-route"
 
-# The held route's report: no router violation, no held net moved.
+# The held route's report: no router violation, no held net moved; and the
+# fix's route, where the fix changed a net.
 check-eco-route: $(ECO_HELD)/routed.def
 	python3 scripts/check_eco_route.py $(ECO_HELD)/reports/eco_route.report
+	@if [ -s $(ECO_BUILD)/fix/eco_fix.nets ]; then python3 scripts/check_eco_route.py $(ECO_BUILD)/fix/held_route/reports/eco_route.report; \
+	elif [ -f $(ECO_BUILD)/fix/eco_fix.nets ]; then echo "check_eco_route: the fix changed no net"; \
+	else echo "check_eco_route: no fix step in $(ECO_BUILD)"; exit 1; fi
 
 # A copy of the report with one violation must fail, as one without its
 # figures.

@@ -44,6 +44,8 @@ foreach name $names {
 # pin, lose their wires here and are routed with the change. A clock net is
 # never released.
 set released {}
+set eco_route(release_halo_um) 1.0
+set eco_route(release_layers)  {Metal1 Metal2}
 if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
     set handle [open $::env(ECO_RELEASE)]
     foreach name [lsort -unique [lmap line [split [read $handle] \n] { if {[string trim $line] eq ""} continue; string trim $line }]] {
@@ -259,9 +261,44 @@ foreach line [split [read $handle] \n] {
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} { dict set blockers $name 1 }
         }
+        set pending 1
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] && [info exists pending]} {
+        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * [$block getDefUnits])} }]
+        unset pending
     }
 }
 close $handle
+
+# A violation at a rewired pin may stand between two pin shapes, which no
+# round can move, where held wires over the pin keep the router from its
+# way in: eco-09 to eco-14 kept one or two Metal1 spacing violations
+# between a rewired nor3's pin and the abutting gate's output through four
+# rounds, with both named nets released. Held signal nets with wiring on
+# the lower layers within release_halo_um of such a violation are
+# released to the next round too.
+set halo [expr {round($eco_route(release_halo_um) * [$block getDefUnits])}]
+if {[info exists boxes]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    set layer [$via getBottomLayer]
+                } else {
+                    set layer [$sbox getTechLayer]
+                }
+                if {[$layer getName] ni $eco_route(release_layers)} continue
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$sbox xMax] < $x0 - $halo || [$sbox xMin] > $x1 + $halo || [$sbox yMax] < $y0 - $halo || [$sbox yMin] > $y1 + $halo} continue
+                    dict set blockers [$net getName] 1
+                }
+            }
+        }
+    }
+}
 
 # Held signal nets beside the violations, for the next round to release.
 set handle [open $prefix.blockers w]
