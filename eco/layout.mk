@@ -136,27 +136,39 @@ $(ECO_FIRST)/final.odb $(ECO_FIRST)/final.slow.spef &: $(ECO_FIRST)/final.stamp
 $(ECO_FIX)/fix.stamp: $(ECO_FIRST)/final.odb FORCE
 	$(call stamp,$(ECO_FIRST)/final.odb $(ECO_FIRST)/final.slow.spef $(ECO_BUILD)/eco_edit.ties scripts/spef_keep.py $(ECO_FLOW),$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,fix))
 
-$(ECO_FIX)/eco_fix.def $(ECO_FIX)/eco_fix.nets &: $(ECO_FIX)/fix.stamp
-	@mkdir -p $(ECO_FIX)/logs
-	$(ECO_STAGE) BUILD_DIR=$(ECO_FIX) ECO_FIX_FROM=$(ECO_FIRST) ECO_FIX_TIES=$(ECO_BUILD)/eco_edit.ties ECO_STEP=fix \
-	    $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $(ECO_FIX)/logs/eco_fix.log 2>&1 || { tail -20 $(ECO_FIX)/logs/eco_fix.log; exit 1; }
+# Each pass of the fix reads the last routed result (the first pass, then
+# the pass before), mends what is short on its extraction, routes the nets
+# that it changed around the held wiring of every other net, compares
+# every net that no pass changed and every cell with the base, and is read
+# back and extracted for the next. A pass that changes no net ends them.
+# One pass is run: on run47 a single pass left a queue gate's enable
+# 0.022 ns short that its estimate had put 0.15 ns over, and a second and
+# third made it 0.064 and 0.086 ns short (eco-24), since a trial that
+# touches a routed net trades its routed detour for an estimate.
+ECO_FIX_PASSES := 1
 
-# With no net to change, the first pass stands.
-$(ECO_FIX)/final.def: $(ECO_FIX)/eco_fix.def $(ECO_FIX)/eco_fix.nets $(ECO_FIRST_HELD)/final.def scripts/eco_splice.py
-	@rm -f $@ $(ECO_FIX)/changed.nets
-	@if [ ! -s $(ECO_FIX)/eco_fix.nets ]; then \
-	    echo "fix: no net changed, the first pass stands"; cp $(ECO_FIRST)/final.def $@.new; \
-	else \
-	    : > $(ECO_FIX)/none.renamed; \
-	    $(MAKE) --no-print-directory $(ECO_FIX_HELD)/final.def ECO_HELD=$(ECO_FIX_HELD) ECO_HELD_PATCHED=$(ECO_FIX)/eco_fix.def \
-	        ECO_HELD_NETS=$(ECO_FIX)/eco_fix.nets ECO_HELD_BASE=$(ECO_FIRST)/final.def ECO_HELD_RENAMED=$(ECO_FIX)/none.renamed || exit 1; \
-	    sort -u $(ECO_FIRST_HELD)/changed.nets $(ECO_FIX_HELD)/changed.nets > $(ECO_FIX)/changed.nets; \
+$(ECO_FIX)/final.def: $(ECO_FIX)/fix.stamp $(ECO_FIRST_HELD)/final.def scripts/eco_splice.py
+	@rm -rf $(ECO_FIX)/pass* $@
+	@from=$(ECO_FIRST); sort -u $(ECO_FIRST_HELD)/changed.nets > $(ECO_FIX)/changed.nets; \
+	for pass in $$(seq 1 $(ECO_FIX_PASSES)); do \
+	    dir=$(ECO_FIX)/pass$$pass; mkdir -p $$dir/logs; \
+	    $(ECO_STAGE) BUILD_DIR=$$dir ECO_FIX_FROM=$$from ECO_FIX_TIES=$(ECO_BUILD)/eco_edit.ties ECO_STEP=fix \
+	        $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $$dir/logs/eco_fix.log 2>&1 || { tail -20 $$dir/logs/eco_fix.log; exit 1; }; \
+	    if [ ! -s $$dir/eco_fix.nets ]; then echo "fix: pass $$pass changed no net"; break; fi; \
+	    : > $$dir/none.renamed; \
+	    $(MAKE) --no-print-directory $$dir/held_route/final.def ECO_HELD=$$dir/held_route ECO_HELD_PATCHED=$$dir/eco_fix.def \
+	        ECO_HELD_NETS=$$dir/eco_fix.nets ECO_HELD_BASE=$$from/final.def ECO_HELD_RENAMED=$$dir/none.renamed || exit 1; \
+	    sort -u $(ECO_FIX)/changed.nets $$dir/held_route/changed.nets > $$dir/changed.nets; cp $$dir/changed.nets $(ECO_FIX)/changed.nets; \
 	    python3 scripts/eco_splice.py --base $(BUILD)/final.def --nets $(ECO_FIX)/changed.nets --renamed $(ECO_BUILD)/eco_edit.renamed \
-	        --patched $(ECO_FIX_HELD)/final.def --routed $(ECO_FIX_HELD)/final.def --final $@.new > $(ECO_FIX)/reports/eco_splice.report 2>&1 \
-	        || { cat $(ECO_FIX)/reports/eco_splice.report; rm -f $@.new; exit 1; }; \
-	    tail -4 $(ECO_FIX)/reports/eco_splice.report; \
-	fi
-	@mv $@.new $@
+	        --patched $$dir/held_route/final.def --routed $$dir/held_route/final.def --final $$dir/final.def > $$dir/reports/eco_splice.report 2>&1 \
+	        || { cat $$dir/reports/eco_splice.report; exit 1; }; \
+	    $(ECO_STAGE) BUILD_DIR=$$dir ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $$dir/logs/eco_final.log 2>&1 \
+	        || { tail -20 $$dir/logs/eco_final.log; exit 1; }; \
+	    $(ECO_STAGE) BUILD_DIR=$$dir $(ECO_LAYOUT_RUN) flow/lib/report.tcl > $$dir/logs/report.log 2>&1 || { tail -20 $$dir/logs/report.log; exit 1; }; \
+	    echo "fix: pass $$pass changed $$(wc -l < $$dir/eco_fix.nets) nets; $$(sed -n 2p $$dir/reports/final.timing)"; \
+	    from=$$dir; \
+	done; \
+	cp $$from/final.def $@
 
 $(ECO_BUILD)/final.stamp: $(ECO_FIX)/final.def FORCE
 	$(call stamp,$(ECO_FIX)/final.def $(ECO_FLOW) flow/lib/report.tcl scripts/write_netlist.tcl,$(LAYOUT_VERSION) $(ECO_THREADS) $(call eco_part,final))

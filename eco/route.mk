@@ -64,9 +64,10 @@ $(ECO_HELD)/routed.def $(ECO_HELD)/changed.nets &: $(ECO_HELD)/route.stamp
 # fix's route, where the fix changed a net.
 check-eco-route: $(ECO_HELD)/routed.def
 	python3 scripts/check_eco_route.py $(ECO_HELD)/reports/eco_route.report
-	@if [ -s $(ECO_BUILD)/fix/eco_fix.nets ]; then python3 scripts/check_eco_route.py $(ECO_BUILD)/fix/held_route/reports/eco_route.report; \
-	elif [ -f $(ECO_BUILD)/fix/eco_fix.nets ]; then echo "check_eco_route: the fix changed no net"; \
-	else echo "check_eco_route: no fix step in $(ECO_BUILD)"; exit 1; fi
+	@ls -d $(ECO_BUILD)/fix/pass1 > /dev/null 2>&1 || { echo "check_eco_route: no fix pass in $(ECO_BUILD)"; exit 1; }
+	@for dir in $(ECO_BUILD)/fix/pass*; do \
+	    if [ -s $$dir/eco_fix.nets ]; then python3 scripts/check_eco_route.py $$dir/held_route/reports/eco_route.report || exit 1; \
+	    else echo "check_eco_route: $$(basename $$dir) of the fix changed no net"; fi; done
 
 # A copy of the report with one violation must fail, as one without its
 # figures.

@@ -587,11 +587,14 @@ proc eco::timing_pass {target limit} {
             # buffer's input instead, passing it by: the patch rewires a
             # base buffer ahead of a clock gate's copies, which may stand
             # far off the change's way (250 um west of lane 1's queue
-            # island, eco-18).
+            # island, eco-18). The buffer's input takes one more load, so a
+            # net at the fanout limit is passed over (eco-24 gave lane 2's
+            # s2_record nine).
             set sources [list [list $net $from]]
             if {[string match sg13g2_buf_* [[$drive_inst getMaster] getName]]} {
                 set input [[$drive_inst findITerm A] getNet]
-                if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && ![$input isDoNotTouch] && ![llength [$input getBTerms]] && [llength [eco::source_xy $input]]} {
+                if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && ![$input isDoNotTouch] && ![llength [$input getBTerms]]
+                    && [eco::sinks $input] < $eco(max_fanout) && [llength [eco::source_xy $input]]} {
                     lappend sources [list $input [eco::source_xy $input]]
                 }
             }
@@ -1283,8 +1286,10 @@ if {$step eq "edit"} {
     # for the driver and for each buffer type, is least; a net that is
     # quicker without one keeps its driver. The nearest buffer alone was
     # taken 310 um away from lane 0's loads, and lane 2's twice 150 to
-    # 235 um east of its path (eco-14). Loads that the net had in the base
-    # stay on the driver.
+    # 235 um east of its path (eco-14). A net that the change's loads take
+    # over the fanout limit gets one whatever its length (eco-24 gave lane
+    # 2's s2_record nine loads). Loads that the net had in the base stay on
+    # the driver.
 
     set dbu_um [$block getDefUnits]
     set buffered {}
@@ -1306,9 +1311,10 @@ if {$step eq "edit"} {
         }]
         if {![llength $loads]} continue
         set points [concat [list [eco::center $driver]] [lmap iterm $loads { eco::center [$iterm getInst] }]]
-        if {[eco::box_span $points] <= $eco(drive_um) * $dbu_um} continue
+        set over [expr {[eco::sinks $net] > $eco(max_fanout)}]
+        if {!$over && [eco::box_span $points] <= $eco(drive_um) * $dbu_um} continue
         set drive [eco::drive_rate [[$driver getMaster] getName]]
-        set pick [list {} [expr {$drive * [eco::box_span $points] / $dbu_um}]]
+        set pick [list {} [expr {$over ? 1e9 : $drive * [eco::box_span $points] / $dbu_um}]]
         set sinks [lrange $points 1 end]
         foreach master $eco(drive_masters) {
             if {![dict exists $free $master]} continue
