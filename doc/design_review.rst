@@ -146,9 +146,14 @@ Testbench runs are named by their ``+test`` plusarg.
      - serious
      - An island at each lane's stage-1 compares and one beside
        ``s2_past_last``, each with a ``buf_8``; the cells of the loop's
-       cones take their spares first.
+       cones take their spares first. The base keeps room for the
+       change: its repairs hold the ``s2_gt`` registers, which take the
+       compares' results, to 1.3 ns of extra setup uncertainty, and lane
+       1's ``s2_past_last`` is fixed between its compares and its loads.
+       The ECO's timing steps trade spares along failing paths, and a
+       fix on the routed change's extraction mends what remains.
      - The trial metal-only ECO at the slow corner and the ECO's
-       sign-off slack
+       sign-off slack (runs eco-15 to eco-25)
    * - DR-13
      - Islands beside word 0's pin row would overflow a row that uses
        every track.
@@ -170,8 +175,8 @@ Testbench runs are named by their ``+test`` plusarg.
      - Spare count and island grid disagreed.
      - minor
      - Field islands of 14 cells on a 232.5 um grid and thirteen site
-       islands, 1,395 spares in all (2.42% of the placed instances of
-       run37).
+       islands, 1,395 spares in all (2.43% of the placed instances of
+       run47).
      - Population table of the specification; ``make check-spares``
    * - DR-16
      - The router moves unchanged wires, clock nets included.
@@ -179,16 +184,18 @@ Testbench runs are named by their ``+test`` plusarg.
      - The changed nets are routed with every other net held as fixed
        wiring, and the result is compared with the base, clock nets
        first.
-     - The splice report of ``make eco``, ``make test-eco-splice``, and
-       hold at the fast corner at sign-off
+     - The splice report of ``make eco`` (after the held route and
+       again after the fix's route), ``make test-eco-splice``, and hold
+       at the fast corner at sign-off
    * - DR-17
      - A reset joined in the ECO loads a reset tree built for eight.
      - minor
      - Each spare flop's reset is on its own domain's reset tree in the
        base, so the ECO joins no reset pin to a tree. A register without
        a reset takes its spare's reset pin off the tree to a tie-high
-       net of the base or an island's tie-high cell, never to a net of
-       the patch's own cells.
+       net of the base with room, else to a free spare inverter on its
+       island's tie-low (an island's unconnected tie-high would count as
+       an added cell), never to a net of the patch's own cells.
      - ``make check-spares`` (reset on its domain's tree), ``make
        check-trees`` in both revisions, and the ECO's sign-off
        ``structure`` and ``equiv`` checks (which found such a reset

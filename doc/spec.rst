@@ -852,6 +852,11 @@ Held route          The changed nets routed around the held wiring of every
 Splice              The routed nets put into the edited DEF, and every other
                     net and every cell compared with the base
                     (``scripts/eco_splice.py``)
+First pass          Checks and extraction of the spliced result
+                    (``make eco-first``)
+Fix                 Timing steps on the extracted first pass, a held route
+                    of the nets that they change, and the comparison with
+                    the base again (``make eco-fix``)
 Final               Checks, extraction and the netlist of the result
 Mask change list    Both GDS files compared layer by layer
                     (``make mask-diff``)
@@ -882,20 +887,42 @@ for the stand-in's nets, and the stand-in is deleted. A flop keeps its
 clock, reset and scan connections, and its scan output net takes the
 register's loads and name (``u_ring.cull_en``, for example), so that the
 crossings of the configuration need no new entries. A tie cell of the
-patch gives way to the nearest tie net of the base with room, or to an
-island's tie-high cell, never to a net of another cell of the patch. Where the
+patch gives way to the nearest tie net of the base with room; a high
+level where none has room to the output of a free spare inverter, whose
+input stays on its island's tie-low; and only where neither is to be had
+to an island's unconnected tie-high cell, since sign-off counts a cell
+without connections in the base as added. It never takes a net of
+another cell of the patch. Where the
 patch names several base nets of one function (a signal and its copies
 along the base's buffers), a pin takes the one with the least late
 arrival at its driver plus 1 ns for each millimetre from the driver to
 its spare, among those with room under the fanout limit; a net that a
 port drives is taken only where no buffered copy carries the function. A changed
-net whose new loads lie farther than 150 um from its driver gets a spare
-buffer beside the driver (a ``buf_8`` within 150 um, else a ``buf_4``,
-else the nearest of either), and the loads that the net had in the base
+net whose new loads lie farther than 150 um from its driver gets the
+free spare ``buf_4`` for which the wire's delay, rated at 1.5 ns a
+millimetre for a gate, 0.75 for a ``buf_4`` and 0.55 for a ``buf_8`` with
+0.12 ns for the buffer, is least, and none where the net is quicker
+without one; the islands' ``buf_8`` spares, one in each site island, are
+kept for the timing steps below. The loads that the net had in the base
 stay on the driver. Where the patch rewires a buffer ahead of a clock
 gate, each copy of that gate (section 10.2) whose enable net the change
 touched joins its original's net, so that the copies keep the original's
 function.
+
+Timing steps then mend every setup endpoint short of 0.40 ns at the slow
+corner, worst first, on placement parasitics with the wire 1.1 times as
+long, for the held route's way round the held wires. Along the
+endpoint's worst path, a
+spare of the change trades places with a free spare of its type (a
+``buf_4`` or ``buf_8`` for a buffer) near the mean of its connections,
+its inputs' drivers or its loads, a gate taking its output's spare buffer
+along; a spare buffer may go; and a hop over 100 um may take a free spare
+buffer for its load alone, a sixth or half of the way along, fed from
+the hop's net or, where the hop's driver is a buffer, from that buffer's
+input. A step stays only where it lowers the sum of the endpoints'
+shortfalls, at most 600 steps are tried, and an endpoint that no step
+helps is passed over. A buffer taken this way may sit on a base net where
+the base left a weak gate driving far.
 
 The nets that the edit changed lose their wires, and so do the tie nets
 of every island whose spares were taken. The held route reads the edited
@@ -904,9 +931,26 @@ wiring of the same shapes (with the spacing of a non-default rule kept
 by extra boxes), and routes the changed nets on Metal1 to Metal5, curing
 antennas with metal only. Where a changed net cannot reach a pin past a
 held signal net, that net is released and routed with the change in the
-next round, at most four rounds; a clock net is never released. The
+next round, at most four rounds; so is every held signal net with wiring
+on Metal1 or Metal2 within 1 um of a violation on a changed net, since a
+violation between two pin shapes is left where the held wires over the
+pin keep the router from its way in. A clock net is never released. The
 splice then requires every other net, the clock nets first, and every
 component, pin and special net to equal the base's.
+
+The fix reads the first pass back with its own extraction at the slow
+corner and runs the timing steps again, on the spares that the change
+left free, for every endpoint short of 0.15 ns (fixes judged +0.05 ns
+routed at +0.019 and -0.022 ns in runs eco-22 and eco-23); the estimate of the edit
+may miss the routed delay of a path by 0.4 ns either way (runs eco-15
+and eco-18). The nets that a trial changes are estimated again before it
+is judged, and after its undo the parasitics are made afresh, since the
+timer does not estimate again a net that has extracted parasitics; after
+each step that stays, the extraction is cut again without the nets that
+the steps have changed. The nets that the fix changes are routed again around the
+held wiring of every other net, the first pass's included, and every net
+that neither pass changed and every cell must still equal the base's.
+With no endpoint short, the first pass stands.
 
 14 Spare cells
 ==============
@@ -1027,6 +1071,25 @@ ring island's flops are four on ``ring_clk`` and two on ``clk`` (for the
 core's copy of a ring register), and the line island's two are on
 ``clk``.
 
+The change makes ``s2_past_last`` depend on the stage-1 compares' results,
+which the base takes into the ``s2_gt`` registers with 0.9 to 2.9 ns of
+setup slack. The base's repair therefore left weak gates driving far at
+the compares' head, and the results arrived 8.3 to 9.5 ns into the
+period at the slow corner (runs 37 to 44), leaving the change's cone too
+little of the 10 ns window. Two rules of the base keep room for it:
+
+- The layout stages that repair timing (placement, tree, global route and
+  the final repair) hold the ``s2_gt`` registers to a setup uncertainty of
+  1.55 ns, 1.3 ns over the constraints' own. Sign-off and the stage
+  reports read the constraints alone.
+- Lane 1's ``s2_past_last`` is fixed before global placement at 1240, 800,
+  beside the lane 1 span queue's island, about 600 um from both its
+  compares and its loads. Left free it followed its loads to the intake
+  band, 1,250 um from its compares (run37); fixed beside the compares it
+  drew lane 1's list logic south and broke the slew limit of word 0's read
+  enable (run42). Its loads kept 1.4 ns of setup slack in run37. The flags
+  of lanes 0 and 2 are left to the placer.
+
 Field islands stand on a grid of 232.5 um in x, in two rows over the
 south band, one over the stepper channel, two over the intake band, one
 row between the bucket memories, and four down each inner channel. A
@@ -1049,6 +1112,8 @@ Type                                              Cells
 14.4 Rules
 ----------
 
+- Lane 1's ``s2_past_last`` is fixed at its site (section 14.3) in the
+  floorplan stage, clear of every island and keep-out.
 - Islands are fixed cells, placed in the floorplan stage before global
   placement, with one free site after each cell of a field island and two
   after each cell of a site island, for pin access past held wires. They
@@ -1075,9 +1140,9 @@ onto word 0's pin edge.
 14.5 Population
 ---------------
 
-The routed base of run37 holds the spares in the table below, in 13
+The routed base of run47 holds the spares in the table below, in 13
 site islands and 67 field islands (``make check-spares``). The 1,395
-spares are 2.42% of the 57,545 placed instances, fill left out. The tie
+spares are 2.43% of the 57,506 placed instances, fill left out. The tie
 cells that hold their inputs come on top.
 
 ====================  =====

@@ -18,8 +18,8 @@ area without the 14 memories (2.101 mm2). Hold, overflow and DRC count
 are given once the stage that measures them has run. Runs 17 to 22 are
 the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
-its changes, so release 1.0's flow does not contain them. Runs 29 to 35
-and the trials eco-01 to eco-06 build the spare islands and the
+its changes, so release 1.0's flow does not contain them. Runs 29 to 47
+and the trials eco-01 to eco-26 build the spare islands and the
 metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
 
 .. list-table::
@@ -404,4 +404,94 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - \-
      - 2 (sign-off)
      - 1.216
+     - eco_02.rst
+   * - eco-15
+     - working copy on run37
+     - metal-only ECO with timing steps, held nets near a violation released
+     - -0.240 (flow)
+     - \-
+     - \-
+     - \-
+     - 0 (flow)
+     - \-
+     - eco_02.rst
+   * - run39
+     - working copy of dec9931, lane 1's s2_past_last fixed at 1350, 900
+     - final, GDS, sign-off slack alone
+     - +0.087 (flow), +0.0989 (sign-off)
+     - 0
+     - +0.060 (flow, fast), +0.0579 (sign-off, fast)
+     - 0
+     - 0
+     - \-
+     - spares_01.rst
+   * - run42
+     - working copy, lanes 0 and 1 fixed beside their compares
+     - final, GDS, ECO eco-19, sign-off without DRC (electrical failed)
+     - +0.477 (flow)
+     - 0
+     - +0.062 (flow, fast)
+     - 0
+     - 0
+     - \-
+     - spares_01.rst
+   * - run44
+     - working copy, lane 1 at 1240, 800, port buffers kept, Metal2 at 0.35
+     - final, GDS, full sign-off so-base44 (30 passed, record failed)
+     - +0.198 (flow), +0.2157 (sign-off)
+     - 0
+     - +0.046 (flow, fast), +0.0439 (sign-off, fast)
+     - 0
+     - 0
+     - 1.225
+     - spares_01.rst
+   * - run45
+     - as run44, s2_gt tap margin
+     - final, GDS, ECO eco-22
+     - +0.414 (flow)
+     - 0
+     - +0.056 (flow, fast)
+     - 1
+     - 0
+     - \-
+     - spares_01.rst
+   * - run47
+     - f759398
+     - final, GDS, own checks (clock and trees fail), full sign-off so-base47 (30 passed, record failed)
+     - +0.351 (flow), +0.4103 (sign-off)
+     - 0
+     - +0.041 (flow, fast), +0.0333 (sign-off, fast)
+     - 0
+     - 0
+     - 1.222
+     - spares_01.rst
+   * - eco-22
+     - working copy of b2ffd7a on run45
+     - metal-only ECO, first pass and one fix step
+     - +0.019 (flow)
+     - 0
+     - +0.056 (flow, fast)
+     - \-
+     - 0 (flow)
+     - \-
+     - eco_02.rst
+   * - eco-24
+     - working copy on run47
+     - metal-only ECO, fix in one pass; own checks, sign-off subset so-eco24
+     - -0.022 (flow), -0.0317 (sign-off)
+     - -0.022 (flow)
+     - +0.040 (flow, fast), +0.0336 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.222
+     - eco_02.rst
+   * - eco-26
+     - 158815a on run47
+     - metal-only ECO, fix in one pass, fanout kept; own checks (clock fails on the base's tree), sign-off subset so-eco26 (14 passed, slack open)
+     - -0.022 (flow), -0.0317 (sign-off)
+     - -0.022 (flow)
+     - +0.040 (flow, fast), +0.0336 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.222
      - eco_02.rst

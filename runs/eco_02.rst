@@ -124,7 +124,7 @@ equal to the base's.
        unbuffered (1.3 ns) and the pass for least wire moved lane 1's
        queue cone into the stage-1 island; eco-12 (kept) built again from
        its code with every stage up to date
-   * - eco-14 (kept)
+   * - eco-14
      - eco-12's code, with two faults that eco-12's sign-off subset
        (so-eco12) found mended: a tie of the patch took its own
        stand-in's net, which left a ring flop's reset undriven from eco-09
@@ -136,6 +136,70 @@ equal to the base's.
      - Setup -0.642 ns (flow), -0.6154 ns at sign-off, 4 endpoints; hold
        +0.066 ns (flow), +0.0600 ns (sign-off); equivalence proven;
        front-end masks unchanged
+   * - eco-15
+     - run37; spare buffers chosen by a delay model (none where the net
+       is quicker without); timing steps after the mapping (spare trades,
+       a gate with its output's buffer, a buffer taken away), judged on
+       placement parasitics; the held route also releases held nets with
+       Metal1 or Metal2 wiring within 1 um of a violation
+     - 0 violations after two rounds (5 nets released), 0 antenna nets;
+       every unchanged net and cell equal to the base
+     - Setup -0.240 ns (flow, lane 1's ``s2_past_last``) and -0.20 ns
+       (a queue gate's enable that the edit had read +0.21 ns); lanes 0
+       and 2 +0.34 and +0.40 ns
+   * - eco-16, eco-17
+     - Edits alone on run39 and run41 (spares_01.rst, section 7)
+     - Not routed
+     - Lane 1 0.16 to 0.28 ns short (run39); lane 1 +0.28 ns but lane 0
+       0.69 ns short (run41)
+   * - eco-18
+     - run42; a hop over 100 um on a failing path may take a free spare
+       buffer for its load alone, on a base net too
+     - 0 violations after two rounds (17 nets released)
+     - Setup -0.063 ns at a queue gate's enable (the edit read +0.37 ns)
+   * - eco-19
+     - As eco-18, aiming 0.40 ns above zero; a hop whose driver is a
+       base buffer may take the new buffer from the buffer's input
+     - 0 violations after two rounds
+     - Setup +0.447 ns, hold +0.050 ns (flow); sign-off subset so-eco19:
+       slack and routing passed (section 6), but the base failed
+       electrical (run42)
+   * - eco-20
+     - Edit alone on run43
+     - Not routed
+     - +0.103 ns by the edit's own reading, on figures that the timer had
+       left stale (section 6)
+   * - eco-21
+     - run44; the edit times all nets on placement parasitics; the
+       routed change is read back as a first pass, and a fix step on its
+       extraction mends what is short of 0.05 ns and routes its nets
+       again (section 6)
+     - 0 violations in both routes (16 nets released in the first)
+     - First pass -0.318 ns on lane 1's ``s2_past_last``; six fix steps
+       (12 nets) brought the final to -0.160 ns
+   * - eco-22
+     - run45 (the ``s2_gt`` tap margin)
+     - 0 violations in both routes (12 and 0 nets released)
+     - First pass -0.133 ns on seven enables of lane 2's queue gates; one
+       fix step (4 nets) brought the final to +0.019 ns, hold +0.056 ns
+   * - eco-23
+     - run47 (kept base, spares_01.rst section 7)
+     - 0 violations in both routes
+     - First pass -0.171 ns (eleven enables and ``s2_past_last`` short of
+       the fix's target); one fix step brought the final to -0.022 ns,
+       hold +0.040 ns
+   * - eco-24
+     - As eco-23, the fix aiming 0.15 ns above zero, in up to three
+       passes; then in one
+     - 0 violations in every route
+     - One pass: -0.022 ns (flow), -0.0317 ns at sign-off (so-eco24,
+       section 7); a second and third pass made it -0.064 and -0.086 ns
+   * - eco-26 (kept)
+     - 158815a on run47: as eco-24, with a net that the change's loads
+       take over the fanout limit given a spare buffer
+     - 0 violations in both routes (10 nets released in the first)
+     - First pass -0.171 ns, final -0.022 ns (flow); -0.0317 ns at
+       sign-off (so-eco26, section 7), one endpoint; hold +0.0336 ns
 
 3. Cause
 ========
@@ -314,3 +378,109 @@ four-state; scan over 17 chains; equivalence proven and a changed gate
 refused; the spare patch's refusal of a changed gate; the splice's
 refusal of six bad copies; ``make mask-diff``: front-end same on 8
 layers, 9 back-end layers changed, and a moved cell refused).
+
+6. Timing steps and the fix (eco-15 to eco-23)
+==============================================
+
+The mapping places each cell at the weighted mean of its connections and
+takes the nearest free spare, so a cone between registers 1 mm apart
+crossed the die twice, and the rule for drivers took the nearest free
+buffer even where it lay off the way (lane 0's 310 um west, lane 2's
+twice 150 to 235 um east, eco-14). From eco-15 on, the edit chooses a
+driver by a delay model, keeps the islands' 17 ``buf_8`` for the timing
+steps, and then mends each endpoint short of its target along its worst
+path (specification, Metal-only layout). From eco-18 on, a hop may take a
+spare buffer on a base net as well: run42's lane 0 compares drove the
+change's cone through an ``a221oi_1`` on 79 fF (1.6 ns), which two spare
+buffers brought to +0.096 ns.
+
+The estimate of the edit misses the routed delay by up to 0.44 ns: a
+queue gate's enable read +0.21 ns and routed at -0.20 ns (eco-15), another
+read +0.37 ns and routed at -0.063 ns (eco-18), the held route's wires
+running longer than their estimate around the held wiring (a changed
+net's capacitance 20 to 40 % over the estimate). So the change is read
+back after its route as a first pass, and the fix mends what is short of
+0.05 ns on that pass's own extraction (from eco-21 on).
+
+The timer does not estimate again a net whose parasitics came from a
+SPEF file when a trial changes its connections. An edit that timed the
+unchanged nets on the base's extraction judged its steps against such
+stale figures: at the end of its pass lane 1's ``s2_past_last`` read
+0.129 ns short, and 1.255 ns short with parasitics made afresh (a probe of
+the edit on run44). With every net on placement parasitics the timer's
+own estimates follow each change (the pass's last figure and one made
+afresh agree), so the edit now times that way, and the fix estimates a
+trial's nets again before judging it and makes the parasitics afresh
+after its undo.
+
+The held route's last violations were Metal1 spacing between a rewired
+pin and the abutting gate's output pin (eco-09 to eco-14). Releasing,
+with the nets that a violation names, every held signal net with Metal1
+or Metal2 wiring within 1 um of it lets the router reach the pin: every
+route from eco-15 on ends without a violation, in two rounds.
+
+The goal's count of one added cell (eco-14, eco-19) is an island's
+tie-high, which had no connection in the base and took a spare flop's
+reset: run42's 1,157 base tie-high nets each held eight pins, none with
+room. Such a constant now comes from a free spare inverter on its
+island's tie-low.
+
+Sign-off's subset on eco-19 (so-eco19, 5 min) passed ``slack`` (setup
++0.4433 ns, hold +0.0536 ns) and ``routing`` and asked for their pending
+rows to go; ``frozen`` passed with ``base_layers`` kept; ``electrical``
+failed on the base's own two faults (spares_01.rst, run42).
+
+7. Sign-off of eco-26
+=====================
+
+The 16 sign-off checks of the trials on eco-26 (so-eco26, 7 min) passed
+14, ``frozen`` with ``base_layers`` kept, ``goals`` (0 cells changed),
+``equiv``, ``crossings`` and ``electrical`` among them. ``routing``
+failed only on its pending row, since removed, and ``slack`` stays open
+by 0.0317 ns on one endpoint:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 81 s
+    OPEN  slack        38 of 39 items passed, 82 s
+            fail setup/func/slow_1p08V_125C: -0.031737 ns (at least 0), u_merge.abort_q$_DFF_PN0_/Q to u_lane_2.u_span_queue.u_gate_head.u_cell_r02/GATE; 1 of 23317 endpoints miss, by 0.03174 ns in all
+    PASS  frozen       7 of 7 items passed, 85 s
+    FAIL  routing      6 of 7 items passed, 368 s
+            fail pending/*: nothing fails under the pending row atl_eco:routing: remove the row
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... setup_slack_ns=-0.031737 hold_slack_ns=0.033596 timed_endpoints=51028 ... eco_cells_changed=0
+    SIGNOFF FAIL atl_eco (not signed off): 14 passed; failed: routing; open: slack
+
+The endpoint is a copy of lane 2's span queue head gate, whose enable
+the patch changes; the fix added a spare ``buf_4`` of lane 2's queue
+island for it, which its estimate judged 0.15 ns over and the route
+left 0.022 ns short (flow). eco-24's sign-off subset (so-eco24) read the
+same slack and failed ``electrical`` on lane 2's ``s2_record``, which
+the change's loads had taken to nine; eco-26 buffers them.
+
+The ECO's own checks (``make -k``, working build of eco-26) pass but the
+clock check: clock 0.655 / 0.601 ns rise / fall at the slow corner (the
+base's tree, own:clock_eco), TopMetal2, loop delay, four-state, scan over
+17 chains, equivalence to the patched RTL (a changed gate refused), the
+spare patch's refusal of a changed gate, both held routes
+(``check-eco-route``: 555 and 4 changed nets, no violation, no held net
+moved, no antenna) and their bad reports, the splice's refusal of six
+bad copies, and the mask change list:
+
+.. code-block:: text
+
+    mask_diff: top atl, changed areas, 4 threads, 200 um tiles, 30 s
+    1/0     Activ.drawing        front-end      7887553          7887553        0.0000             0          0  same
+    5/0     GatPoly.drawing      front-end      6170579          6170579        0.0000             0          0  same
+    6/0     Cont.drawing         front-end     14727601         14727601        0.0000             0          0  same
+    8/0     Metal1.drawing       metal         13036205         13036395       91.5881          1043          0  differs
+    10/0    Metal2.drawing       metal          5986180          5987982     2694.4213          2503          0  differs
+    mask_diff: PASS front-end same on 8 layers, 9 back-end layers changed
+
+The three attempts that the plan names (siting, mapping, routing) and
+the base's room for the change (spares_01.rst, section 7) took the
+metal-only ECO from -0.6154 ns (eco-14) to -0.0317 ns at sign-off. By
+the plan, a placement ECO on the new base would ship as the ECO revision
+if the metal-only change cannot close; with 32 ps left and every other
+sign-off check of the subset passing, the metal-only change is kept as
+the ECO revision under work.

@@ -240,3 +240,141 @@ insertion 2.844 / 2.858 ns at the slow corner), TopMetal2, loop delay (0
 hold delays in the three loops), trees (worst 0.466 ns, scan_en), four-state,
 scan (17 chains, 4,475 bits), equivalence with the spares present, and
 spares (1,395, 2.42%).
+
+7. Room for the change: runs 39 to 47
+=====================================
+
+The metal-only ECO on run37 missed setup on lane 1's ``s2_past_last``
+by 0.24 ns after every spare trade that its timing steps could find
+(eco-15, runs/eco_02.rst): the register stood 1,250 um from the stage-1
+compares that the change adds to its input. Runs 39 to 47 give the
+change room in the base itself. Every run is the flow of its working
+copy at 8 threads; the figures are the flow's final report (slow corner
+setup, fast corner hold) unless a sign-off run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Result
+   * - run39
+     - Lane 1's ``s2_past_last`` fixed at 1350, 900 before global
+       placement, beside the ``lane1_past`` island
+     - 0
+     - Setup +0.087 ns, hold +0.060 ns; sign-off slack alone
+       (``--only slack``): +0.0989 ns, short of the +0.10 ns aim. The
+       compares' results now arrived 0.7 ns later, and the edit still
+       read lane 1 0.16 to 0.28 ns short (eco-16)
+   * - run40
+     - As run39, the final repair aiming 0.15 ns above zero
+     - 0
+     - The repair resized one cell and ended at +0.087 ns; not kept
+   * - run41
+     - Lane 1's register fixed beside its compares (1270, 320)
+     - 1 track over, lane 0's word 0 corner
+     - Setup +0.253 ns; the edit read lane 1 +0.28 ns but lane 0 0.69 ns
+       short, its compares' results 1.3 ns later than in run37 (eco-17)
+   * - run42
+     - Lanes 0 and 1 fixed beside their compares (720, 340 and
+       1270, 320)
+     - 0
+     - Setup +0.477 ns, hold +0.062 ns; the ECO met setup (eco-19,
+       +0.447 ns), but sign-off's electrical check failed on the base
+       itself: word 0's read enable in lane 1, a kept net of the lane
+       loop, drawn 570 um long when lane 1's list logic followed the
+       register south (slew 1.82 ns against 0.595), and ``tri_data[118]``
+       on a register without its port buffer, which the placement
+       stage's setup repair had taken out
+   * - run43
+     - Lane 1's register alone, at 1240, 800 beside the lane 1 span
+       queue's island; the port buffers kept from repair
+     - 1 track over, lane 1's word 2 corner
+     - Setup +0.121 ns, hold +0.043 ns, no slew or load over its limit
+   * - run44
+     - Metal2 adjusted by 0.35 in place of 0.40
+     - 0
+     - Setup +0.198 ns, hold +0.046 ns; full sign-off so-base44: 30
+       checks passed, only ``record`` failed (setup +0.2157 ns, hold
+       +0.0439 ns). Its ECO missed setup by 0.318 ns on lane 1 (eco-21):
+       the compares' head had weak base gates driving far (an
+       ``inv_1`` on 153 fF, an ``a221oi_1`` on 44 fF, 2.8 ns for three
+       stages), since their own registers, the ``s2_gt``, had 0.9 ns and
+       more of slack
+   * - run45
+     - The layout's repairs hold the four ``s2_gt`` registers of each
+       lane to a setup uncertainty of 1.55 ns (1.3 ns over the
+       constraints'); sign-off reads the constraints alone
+     - 1 track over, lane 1's word 2 corner
+     - Setup +0.414 ns, hold +0.056 ns; the ECO met setup by +0.019 ns
+       after one fix step (eco-22)
+   * - run46
+     - As run45, Metal3 adjusted by 0.25
+     - 1 track over, lane 0's word 0 corner
+     - Not kept
+   * - run47 (kept)
+     - As run45, Metal2 by 0.30 and Metal3 by 0.25
+     - 0
+     - Setup +0.351 ns, hold +0.041 ns, no router violation, no slew
+       or load over its limit
+
+The edges over move from corner to corner with each placement, as in
+section 2: one track at lane 0's word 0 corner (runs 41 and 46) or at
+lane 1's word 2 corner, where the stepper channel meets the inner
+channel (runs 43 and 45). Each lies inside its mouth's soft blockage,
+so the wires turning the corner, not cells, fill it; 30 % of Metal2's
+and 25 % of Metal3's tracks held back in place of 40 % and 30 % left
+none in run47, whose detailed route has no violation.
+
+Runs 39 to 42 show that the register alone does not decide the change's
+slack: with every move of the placement the compares' results arrive
+0.7 to 1.3 ns earlier or later, since the base times them only into the
+``s2_gt`` registers, with a nanosecond and more to spare. The tap margin
+of run45 makes the base's repair size the compares' head for the change
+as well.
+
+8. Sign-off of run47
+====================
+
+``signoff run signoff/atl.toml`` on run47 (so-base47, 43 min, DRC
+2,551 s) passed 30 checks and failed only ``record``, whose figures are
+still release 1.1's:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 106 s
+    PASS  slack        39 of 39 items passed, 110 s
+    PASS  lvs          10 of 10 items passed, 683 s
+    PASS  drc          3 of 3 items passed, 2551 s
+    FAIL  record       11 of 16 items passed, 0 s
+            fail cell_area_um2: 1.2222e+06, recorded as 1.192e+06 (within 2.38e+04)
+            fail excepted_endpoints: 4182, recorded as 4100 (within 0.02)
+            fail power_mw: 53.441, recorded as 52.206 (within 1.04)
+            fail setup_slack_ns: 0.41029, recorded as 0.18767 (within 0.16)
+            fail wire_length_um: 4.9675e+06, recorded as 4.8553e+06 (within 9.71e+04)
+    figures: ... cell_area_um2=1.2222e+06 ... power_mw=53.441 period_ns=8 setup_slack_ns=0.41029 hold_slack_ns=0.033297 timed_endpoints=51022
+    SIGNOFF FAIL atl (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+Its own checks (``make -k`` on the working build of run47) pass but two:
+floorplan, TopMetal2, loop delay (0 hold delays in the three loops),
+four-state, scan (17 chains, 4,475 bits), equivalence with the spares
+present (a changed gate refused), and spares (1,395, 2.43% of 57,506
+placed instances, every rule kept). The two misses:
+
+.. code-block:: text
+
+    scene        clock      edge           early_ns   late_ns   skew_ns
+    FAIL func_slow clk rise -> rise: skew 0.648 ns over 0.6 ns
+    FAIL func_slow clk fall -> fall: skew 0.604 ns over 0.6 ns
+    FAIL u_status_reset.u_bypass: slew 0.506 ns at u_status_reset_u_bypass_tree_0_3/A over 0.5 ns
+
+The early end is lane 0's loop memory (2.179 ns), whose lead the balance
+stage trims to the least that its windows and hold allow, and the late
+end a register of lane 1's span queue (2.827 ns); run37 read 0.596 /
+0.568 ns on the same tree design. The status reset tree's slew is 6 ps
+over its limit at the input of one of its six buffers. Both stay open
+(signoff/pending, ``own:clock`` and ``own:trees``).
+
+``make gds`` from the committed flow (f759398) rebuilt run47's final.def
+byte for byte.

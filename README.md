@@ -29,60 +29,67 @@ the placement ECO of that commit.
 **Work towards release 1.2 (not signed off)**: main now carries spare
 cells in the base and a metal-only ECO built from them (section
 "Release 1.2 work" below). Its figures come from the working build of
-commit fcda1ef (base run37) and commit 4484ddb (ECO trial eco-14)
-(runs/spares_01.rst and runs/eco_02.rst); its open items keep it from
-release.
+commit f759398 (base run47) and the ECO trial eco-26 of commit
+158815a (runs/spares_01.rst sections 7 and 8, runs/eco_02.rst sections 6
+and 7); its open items keep it from release.
 
 ## Release 1.2 work
 
 Release 1.2 ships the ECO revision as a metal-only change on a base that
 carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
-What has landed, with its figures from the working build of run37 and
-its ECO trial eco-14 (runs/spares_01.rst, runs/eco_02.rst):
+What has landed, with its figures from the working build of run47 and
+its ECO trial eco-26:
 
 ![Spare islands](doc/images/atl_spares.png)
 
-| Target | Specification | Base with spares (run37) | Metal-only ECO (eco-14) |
+| Target | Specification | Base with spares (run47) | Metal-only ECO (eco-26) |
 |---|---|---|---|
-| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.42% of 57,545 placed instances; every rule held (`make check-spares`) | 4 flops and 146 gates taken, all but 13 within 250 um of their cells' places, and 112 spare buffers; 73 free spares under clock wiring left alone |
-| Cells added or moved | none in the ECO | \- | 0 and 0 in the DEF (the splice found every component equal); sign-off's count reads 1 added (so-eco14): the ring island's tie-high cell, whose output had no net in the base, now holds a spare flop's reset |
-| Unchanged nets | wiring equal to the base's | \- | 5,107 clock and 51,895 signal nets equal to the base's, 605 nets changed (splice) |
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.43% of 57,506 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, all but 13 within 250 um of their cells' places; 68 spare buffers from the mapping and its 18 timing steps, one more from the fix; 59 free spares under clock wiring left alone |
+| Cells added or moved | none in the ECO | \- | 0 and 0 (sign-off's goal reads 0, so-eco26; the splice found every component equal) |
+| Unchanged nets | wiring equal to the base's | \- | 5,124 clock and 51,846 signal nets equal to the base's after both routes; 555 nets changed by the held route (10 of them released neighbours) and 4 by the fix |
 | Front-end masks | equal to the base's | \- | front-end layers unchanged; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`) |
-| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.368 ns (sign-off so-base37) | -0.6154 ns (sign-off so-eco14), 4 endpoints |
-| Hold, fast corner | +20 ps | +62.5 ps (sign-off so-base37) | +60.0 ps (sign-off so-eco14) |
-| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.596 / 0.568 ns rise / fall | 0.600 / 0.567 ns (the base's frozen tree) |
-| Clock insertion, slow corner | at most 3.0 ns | 2.844 / 2.858 ns | 2.850 / 2.859 ns |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.4103 ns (sign-off so-base47) | -0.0317 ns (sign-off so-eco26), one endpoint |
+| Hold, fast corner | +20 ps | +33.3 ps (sign-off so-base47) | +33.6 ps (sign-off so-eco26) |
+| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.648 / 0.604 ns rise / fall (over) | 0.655 / 0.601 ns (the base's frozen tree, over) |
+| Clock insertion, slow corner | at most 3.0 ns | 2.827 / 2.835 ns | the base's tree |
+| Reset and test trees | slew within 0.5 ns | 0.506 ns on the status reset tree (over); the rest within | \- |
 | Global-route overflow | none | 0 | \- |
-| Router violations, antennas | 0 | 0, 0 (sign-off) | 2 Metal1 spacing violations, 0 antenna nets (sign-off so-eco14) |
+| Router violations, antennas | 0 | 0, 0 (sign-off) | 0, 0 (sign-off so-eco26; both held routes clean) |
 | Equivalence | proven | proven with the spares present | proven against the patched RTL; a changed gate refused |
-| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base37) | 16 checks run (so-eco14): 12 passed, `frozen` with `base_layers`, `goals`, `equiv`, `crossings` and `structure` among them; routing and slack open; antenna and electrical pass and so failed only on their pending rows, since removed |
+| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base47) | 16 checks run (so-eco26): 14 passed, `frozen` with `base_layers`, `goals` (0 cells changed), `equiv`, `crossings` and `electrical` among them; slack open; routing failed only on its stale pending row, since removed |
 
 Open before release 1.2, each listed in signoff/pending where a check
 judges it:
 
-- The metal-only ECO misses setup by 0.615 ns at sign-off (eco-14, 4
-  endpoints), after three attempts: siting (islands moved to the
-  registers that their cones reach, run36 and run37: -3.0 to -0.87 ns),
-  mapping (spares under clock wiring left, field spares beyond reach,
-  the earliest base copy of a signal, loop cones' ends at their
-  register, a pass for least wire: -0.56 to -0.64 ns), and routing
-  (released neighbours, seeds, metal jumpers: 0 antenna nets). The
-  misses are the `s2_past_last` cones of lanes 1, 0 and 2, which cross
-  700 to 1,100 um from the stage-1 compares after 18 base stages, and
-  one enable of lane 1's queue gates. By the plan, the next step is the
-  placement ECO on run37 as the ECO revision, with this figure listed.
-- The held route leaves 2 Metal1 spacing violations at base pins beside
-  lane 1's and lane 2's credits, where a rewired pin abuts the open
-  output pin of the next base gate.
-- Sign-off counts one cell added in the ECO (the tie-high cell above);
-  taking a base tie net with room first, as eco-06 did, would remove
-  it, and is not yet built.
+- The metal-only ECO misses setup by 0.0317 ns at sign-off on one endpoint (eco-26, `atl_eco:slack`): the enable of a copy of lane 2's span queue head gate. The fix's estimate had put it 0.15 ns over, and a second and third fix pass made it worse (eco-24).
+- The base's clock skew at the slow corner is 0.648 / 0.604 ns, over
+  the 0.6 ns limit by 48 and 4 ps: the early end is lane 0's loop
+  memory, whose lead the balance stage trims to the least its windows
+  and hold allow, the late end a register of lane 1's span queue
+  (`own:clock`, `own:clock_eco`). Run37, before the base changes of
+  runs 39 to 47, read 0.596 / 0.568 ns.
+- The status reset tree's slew is 0.506 ns at one buffer's input, 6 ps
+  over its limit (`own:trees`).
 - runs/signoff.csv still holds release 1.1's figures; the base's
-  `record` check fails on setup (+0.368 against +0.188 recorded) and
-  excepted endpoints until it is renewed from the release build.
+  `record` check fails on setup, area, wire length, power and excepted
+  endpoints until it is renewed from the release build.
 - Three base mutants survive, each with its reason in the release notes;
   a test added this release kills a related mutant (a frame-bit group of
   a full lane).
+- Section 5 of the release work (a clean-checkout `make signoff`, the
+  `--release` runs, the renewed record, views of the release build and
+  release notes 1.2) has not started.
+
+What moved the ECO from -0.615 ns (eco-14) to -0.0317 ns: spare
+drivers chosen by a delay model; timing steps after the mapping that
+trade spares, take buffers away and add them (on base nets too) along
+failing paths; a fix on the routed change's own extraction; and, in the
+base, lane 1's `s2_past_last` fixed between its compares and its loads
+and the `s2_gt` registers held to 1.3 ns of extra setup uncertainty
+while the layout repairs, so that the compares' results that the change
+reads come early. The held route now releases held nets near a
+violation and ends clean, and a high constant comes from a free spare
+inverter where no base tie net has room.
 
 The placement ECO of release 1.1 (flow/atl/eco.tcl) stays in the tree
 for the fallback that the plan allows, but `make eco` no longer runs it.
