@@ -40,9 +40,11 @@ set eco(buffer_ns)  0.12
 set eco(drive_masters) {sg13g2_buf_4}
 set eco(time_target_ns) 0.40
 set eco(time_detour)    1.1
-# The fix aims 0.15 ns above zero: fixes judged +0.05 ns routed at
-# +0.019 and -0.022 ns (eco-22, eco-23).
-set eco(fix_target_ns)  0.15
+# The fix aims 0.30 ns above zero: fixes judged +0.05 ns routed at
+# +0.019 and -0.022 ns (eco-22, eco-23), one judged +0.15 ns at -0.022 ns
+# (eco-26), and three judged +0.30 ns at +0.237 ns (a probe on eco-26's
+# first pass).
+set eco(fix_target_ns)  0.30
 set eco(time_choices)   4
 set eco(time_trials)    600
 set eco(insert_um)      100.0
