@@ -153,7 +153,7 @@ Testbench runs are named by their ``+test`` plusarg.
        The ECO's timing steps trade spares along failing paths, and a
        fix on the routed change's extraction mends what remains.
      - The trial metal-only ECO at the slow corner and the ECO's
-       sign-off slack (runs eco-15 to eco-25)
+       sign-off slack (runs eco-15 to eco-27)
    * - DR-13
      - Islands beside word 0's pin row would overflow a row that uses
        every track.

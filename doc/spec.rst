@@ -940,8 +940,9 @@ component, pin and special net to equal the base's.
 
 The fix reads the first pass back with its own extraction at the slow
 corner and runs the timing steps again, on the spares that the change
-left free, for every endpoint short of 0.15 ns (fixes judged +0.05 ns
-routed at +0.019 and -0.022 ns in runs eco-22 and eco-23); the estimate of the edit
+left free, for every endpoint short of 0.30 ns (fixes judged +0.05 ns
+routed at +0.019 and -0.022 ns in runs eco-22 and eco-23, one judged
++0.15 ns at -0.022 ns in eco-26); the estimate of the edit
 may miss the routed delay of a path by 0.4 ns either way (runs eco-15
 and eco-18). The nets that a trial changes are estimated again before it
 is judged, and after its undo the parasitics are made afresh, since the

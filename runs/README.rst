@@ -19,7 +19,7 @@ are given once the stage that measures them has run. Runs 17 to 22 are
 the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
 its changes, so release 1.0's flow does not contain them. Runs 29 to 47
-and the trials eco-01 to eco-26 build the spare islands and the
+and the trials eco-01 to eco-27 build the spare islands and the
 metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
 
 .. list-table::
@@ -490,6 +490,16 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - metal-only ECO, fix in one pass, fanout kept; own checks (clock fails on the base's tree), sign-off subset so-eco26 (14 passed, slack open)
      - -0.022 (flow), -0.0317 (sign-off)
      - -0.022 (flow)
+     - +0.040 (flow, fast), +0.0336 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.222
+     - eco_02.rst
+   * - eco-27
+     - 8a6cdeb on run47
+     - metal-only ECO, fix aiming 0.30 ns; own checks (clock fails on the base's tree), sign-off subset so-eco27 (15 passed, slack failed only on its stale pending row)
+     - +0.237 (flow), +0.2336 (sign-off)
+     - 0
      - +0.040 (flow, fast), +0.0336 (sign-off, fast)
      - \-
      - 0 (sign-off)

@@ -194,12 +194,18 @@ equal to the base's.
      - 0 violations in every route
      - One pass: -0.022 ns (flow), -0.0317 ns at sign-off (so-eco24,
        section 7); a second and third pass made it -0.064 and -0.086 ns
-   * - eco-26 (kept)
+   * - eco-26
      - 158815a on run47: as eco-24, with a net that the change's loads
        take over the fanout limit given a spare buffer
      - 0 violations in both routes (10 nets released in the first)
      - First pass -0.171 ns, final -0.022 ns (flow); -0.0317 ns at
        sign-off (so-eco26, section 7), one endpoint; hold +0.0336 ns
+   * - eco-27 (kept)
+     - 8a6cdeb on run47: the fix aiming 0.30 ns above zero
+     - 0 violations in both routes (10 nets released in the first, 10
+       nets changed by the fix)
+     - First pass -0.171 ns; three fix steps; final +0.237 ns (flow),
+       +0.2336 ns at sign-off (so-eco27, section 7); hold +0.0336 ns
 
 3. Cause
 ========
@@ -430,8 +436,8 @@ Sign-off's subset on eco-19 (so-eco19, 5 min) passed ``slack`` (setup
 rows to go; ``frozen`` passed with ``base_layers`` kept; ``electrical``
 failed on the base's own two faults (spares_01.rst, run42).
 
-7. Sign-off of eco-26
-=====================
+7. Sign-off of eco-26 and eco-27
+================================
 
 The 16 sign-off checks of the trials on eco-26 (so-eco26, 7 min) passed
 14, ``frozen`` with ``base_layers`` kept, ``goals`` (0 cells changed),
@@ -477,10 +483,46 @@ bad copies, and the mask change list:
     10/0    Metal2.drawing       metal          5986180          5987982     2694.4213          2503          0  differs
     mask_diff: PASS front-end same on 8 layers, 9 back-end layers changed
 
-The three attempts that the plan names (siting, mapping, routing) and
-the base's room for the change (spares_01.rst, section 7) took the
-metal-only ECO from -0.6154 ns (eco-14) to -0.0317 ns at sign-off. By
-the plan, a placement ECO on the new base would ship as the ECO revision
-if the metal-only change cannot close; with 32 ps left and every other
-sign-off check of the subset passing, the metal-only change is kept as
-the ECO revision under work.
+A probe of the fix on eco-26's first pass, aiming 0.30 ns above zero,
+took three steps (10 nets) and routed at +0.237 ns; eco-27 is that
+setting in the flow (8a6cdeb), and its first pass and edit equal
+eco-26's. The same 16 checks on eco-27 (so-eco27) passed 15 and failed
+only ``slack``'s stale pending row, since removed:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 79 s
+    FAIL  slack        39 of 40 items passed, 79 s
+            fail pending/*: nothing fails under the pending row atl_eco:slack: remove the row
+    PASS  frozen       7 of 7 items passed, 83 s
+    PASS  routing      6 of 6 items passed, 366 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... setup_slack_ns=0.23362 hold_slack_ns=0.033596 timed_endpoints=51028 ... eco_cells_changed=0
+    SIGNOFF FAIL atl_eco (not signed off): 15 passed; failed: slack
+
+The worst endpoints of eco-27 at the slow corner (flow report) are the
+enables of lane 2's span queue gates and one register of lane 1's list:
+
+.. code-block:: text
+
+    +0.24 u_lane_2.u_span_queue.u_gate_head.u_cell_r02/GATE
+    +0.30 u_lane_2.u_span_queue.g_spare[2].u_gate.u_cell_r02/GATE
+    +0.36 u_lane_1.u_list.emit_dg[1]/D
+    +0.36 u_lane_2.u_span_queue.u_gate_head.u_cell/GATE
+
+The first leaves ``u_merge.abort_q``, takes the fix's ``buf_8`` of
+island ``lane1_s1`` (1.3 mm from its gate, on a base net), a base
+``o21ai_1`` that drives 133 fF in 1.56 ns, and then ``buf_4_47``,
+``and2_1_30``, ``a21oi_1_19`` and ``buf_8_53`` of island ``lane2_queue``
+to the gate copy.
+
+Its own checks read as eco-26's: all pass but the clock check (0.659 /
+0.604 ns, the base's tree); the fix's route changed 10 nets without a
+violation, and the mask change list again finds the front-end layers
+unchanged and nine back-end layers changed.
+
+The three attempts that the plan names (siting, mapping, routing), the
+timing steps and fix, and the base's room for the change
+(spares_01.rst, section 7) took the metal-only ECO from -0.6154 ns
+(eco-14) to +0.2336 ns at sign-off (eco-27), so the metal-only change is
+the ECO revision, and no placement ECO was made on the new base.

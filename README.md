@@ -29,8 +29,8 @@ the placement ECO of that commit.
 **Work towards release 1.2 (not signed off)**: main now carries spare
 cells in the base and a metal-only ECO built from them (section
 "Release 1.2 work" below). Its figures come from the working build of
-commit f759398 (base run47) and the ECO trial eco-26 of commit
-158815a (runs/spares_01.rst sections 7 and 8, runs/eco_02.rst sections 6
+commit f759398 (base run47) and the ECO trial eco-27 of commit
+8a6cdeb (runs/spares_01.rst sections 7 and 8, runs/eco_02.rst sections 6
 and 7); its open items keep it from release.
 
 ## Release 1.2 work
@@ -38,30 +38,29 @@ and 7); its open items keep it from release.
 Release 1.2 ships the ECO revision as a metal-only change on a base that
 carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
 What has landed, with its figures from the working build of run47 and
-its ECO trial eco-26:
+its ECO trial eco-27:
 
 ![Spare islands](doc/images/atl_spares.png)
 
-| Target | Specification | Base with spares (run47) | Metal-only ECO (eco-26) |
+| Target | Specification | Base with spares (run47) | Metal-only ECO (eco-27) |
 |---|---|---|---|
-| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.43% of 57,506 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, all but 13 within 250 um of their cells' places; 68 spare buffers from the mapping and its 18 timing steps, one more from the fix; 59 free spares under clock wiring left alone |
-| Cells added or moved | none in the ECO | \- | 0 and 0 (sign-off's goal reads 0, so-eco26; the splice found every component equal) |
-| Unchanged nets | wiring equal to the base's | \- | 5,124 clock and 51,846 signal nets equal to the base's after both routes; 555 nets changed by the held route (10 of them released neighbours) and 4 by the fix |
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.43% of 57,506 placed instances; every rule held (`make check-spares`) | 4 flops and 144 gates taken, all but 13 within 250 um of their cells' places; 68 spare buffers from the mapping and its 18 timing steps, three more from the fix; 59 free spares under clock wiring left alone |
+| Cells added or moved | none in the ECO | \- | 0 and 0 (sign-off's goal reads 0, so-eco27; the splice found every component equal) |
+| Unchanged nets | wiring equal to the base's | \- | 5,124 clock and 51,846 signal nets equal to the base's after both routes; 555 nets changed by the held route (10 of them released neighbours) and 10 by the fix |
 | Front-end masks | equal to the base's | \- | front-end layers unchanged; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`) |
-| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.4103 ns (sign-off so-base47) | -0.0317 ns (sign-off so-eco26), one endpoint |
-| Hold, fast corner | +20 ps | +33.3 ps (sign-off so-base47) | +33.6 ps (sign-off so-eco26) |
-| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.648 / 0.604 ns rise / fall (over) | 0.655 / 0.601 ns (the base's frozen tree, over) |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.4103 ns (sign-off so-base47) | +0.2336 ns (sign-off so-eco27) |
+| Hold, fast corner | +20 ps | +33.3 ps (sign-off so-base47) | +33.6 ps (sign-off so-eco27) |
+| Clock skew, slow corner | at most 0.6 ns (0.55 aimed) | 0.648 / 0.604 ns rise / fall (over) | 0.659 / 0.604 ns (the base's frozen tree, over) |
 | Clock insertion, slow corner | at most 3.0 ns | 2.827 / 2.835 ns | the base's tree |
 | Reset and test trees | slew within 0.5 ns | 0.506 ns on the status reset tree (over); the rest within | \- |
 | Global-route overflow | none | 0 | \- |
-| Router violations, antennas | 0 | 0, 0 (sign-off) | 0, 0 (sign-off so-eco26; both held routes clean) |
+| Router violations, antennas | 0 | 0, 0 (sign-off) | 0, 0 (sign-off so-eco27; both held routes clean) |
 | Equivalence | proven | proven with the spares present | proven against the patched RTL; a changed gate refused |
-| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base47) | 16 checks run (so-eco26): 14 passed, `frozen` with `base_layers`, `goals` (0 cells changed), `equiv`, `crossings` and `electrical` among them; slack open; routing failed only on its stale pending row, since removed |
+| Sign-off | SIGNOFF PASS | 30 checks passed; `record` failed, since runs/signoff.csv still holds release 1.1's figures (so-base47) | 16 checks run (so-eco27): 15 passed, `frozen` with `base_layers`, `goals` (0 cells changed), `equiv`, `crossings`, `electrical`, `routing` among them; `slack` passed and failed only on its stale pending row, since removed |
 
 Open before release 1.2, each listed in signoff/pending where a check
 judges it:
 
-- The metal-only ECO misses setup by 0.0317 ns at sign-off on one endpoint (eco-26, `atl_eco:slack`): the enable of a copy of lane 2's span queue head gate. The fix's estimate had put it 0.15 ns over, and a second and third fix pass made it worse (eco-24).
 - The base's clock skew at the slow corner is 0.648 / 0.604 ns, over
   the 0.6 ns limit by 48 and 4 ps: the early end is lane 0's loop
   memory, whose lead the balance stage trims to the least its windows
@@ -80,10 +79,11 @@ judges it:
   `--release` runs, the renewed record, views of the release build and
   release notes 1.2) has not started.
 
-What moved the ECO from -0.615 ns (eco-14) to -0.0317 ns: spare
+What moved the ECO from -0.615 ns (eco-14) to +0.2336 ns at sign-off: spare
 drivers chosen by a delay model; timing steps after the mapping that
 trade spares, take buffers away and add them (on base nets too) along
-failing paths; a fix on the routed change's own extraction; and, in the
+failing paths; a fix on the routed change's own extraction, aiming 0.30
+ns above zero; and, in the
 base, lane 1's `s2_past_last` fixed between its compares and its loads
 and the `s2_gt` registers held to 1.3 ns of extra setup uncertainty
 while the layout repairs, so that the compares' results that the change
