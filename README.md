@@ -177,7 +177,12 @@ rehearsal, on a clean clone of 0171660 after the mapping change
 eleven cores, its ECO final.def equal to the working build's. A clean clone of f2566bc (run37 and eco-14) gave "ci: 44 passed,
 0 failed, 1 listed misses" in 63 min on eleven cores (the held route's
 check, own:eco_route; the ECO's four route rounds take 35 min), both
-final.def files equal to the working build's. A
+final.def files equal to the working build's. A clean clone of 25334e2
+(run47 and eco-26) gave "ci: 42 passed, 0 failed, 3 listed misses" in 44
+min on eleven cores with an empty HOME (the clock checks of both
+revisions and the reset trees, signoff/pending), both final.def files
+equal to the working build's of that commit; the later commits (the
+fix's 0.30 ns aim, eco-27, its views and records) were not rehearsed. A
 clean clone of
 commit a699065 with an empty HOME passed CI
 with "ci: 37 passed, 0 failed, 0 listed misses" in 46 min, on five
