@@ -502,11 +502,22 @@ within 0.02 ns of the latest of its clock. The balance is repeated on the
 global routes, and once more on the extracted wires after detailed
 routing, in a stage of its own, where the subtrees would otherwise drift
 apart by about 0.1 ns. There the least cell adds about 0.10 ns at the slow
-corner, so the target lies one such step above the latest register, every
-subtree takes at least one cell, and the loop memories' leads are trimmed
-again in the same stage. That balance sets a target for each clock edge
-and stops a subtree when either edge reaches its target, since the delay
-cells are slower falling than rising.
+corner, so the target is the latest register itself and a subtree less
+than one such step below it stays as it is (a target one step above the
+latest lifted the late end by 0.06 ns while the loop memories stayed,
+0.648 ns of skew in run47). The loop memories' leads are trimmed again in
+the same stage, towards the slow window's lower end of 0.12 ns. That
+balance sets a target for each clock edge and stops a subtree when either
+edge reaches its target, since the delay cells are slower falling than
+rising. Where a lane's loop registers are then left earlier than its
+memory's hold allows, so that hold from the loop falls under 0.04 ns,
+the registers that launch those paths take a ``sg13g2_buf_8`` of their
+own on their leaf, at most 8 to a buffer, which starts them about 0.1 ns
+later (four bits of lane 0's ``held_word`` in run48). The stage also
+gives a reset tree's root, the synchronizer's bypass multiplexer, the
+next drive strength of its function where its loads see more than nine
+tenths of the trees' 0.5 ns slew limit (the status reset's ``mux2_1``
+read 0.506 ns in run47).
 
 Each memory hangs on the leaf of the flops that capture its outputs, and
 may be tapped up to 0.4 ns ahead of them. Word 0 of each lane is tapped

@@ -1,6 +1,6 @@
 .. ============================================================
 .. spares_01.rst
-.. Spare islands in the base, runs 29 to 37
+.. Spare islands in the base, runs 29 to 48
 .. ============================================================
 
 ==============================================
@@ -378,3 +378,62 @@ over its limit at the input of one of its six buffers. Both stay open
 
 ``make gds`` from the committed flow (f759398) rebuilt run47's final.def
 byte for byte.
+
+9. Skew and the status reset tree on the routed base: run48
+===========================================================
+
+Run48 is run47 from the same placement, clock tree and detailed route
+(their DEF files are byte for byte run47's); only the balance stage on
+the extracted wires and the final stage differ. The own checks of run47
+had failed on skew with derates (0.648 / 0.604 ns at the slow corner)
+and on the status reset tree's slew (0.506 ns).
+
+Skew. A probe of run47's arrivals, one corner loaded, read 0.533 ns of
+skew before the routed balance and 0.647 ns after it. The balance had
+aimed 0.10 ns above the latest subtree and lifted the latest registers
+from 2.764 to 2.826 ns, and the tree buffers' split on the middle column
+had made lane 0's loop memory 0.058 ns earlier; its lead could not be
+trimmed back, since four bits of lane 0's ``u_list.held_word`` hold its
+address with 0.040 ns at the fast corner, and no delay may go on the
+loop's data paths. Trials, each the flow of a working copy at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change of the balance stage
+     - Skew slow, rise / fall (ns)
+     - Flow's setup / hold (ns)
+   * - run48a
+     - Aim at the latest subtree (no lift); the status reset's
+       ``mux2_1`` root resized to ``mux2_2``
+     - 0.565 / 0.539
+     - +0.347 / +0.020: lane 0's loop hold under its 0.04 ns slack
+   * - run48b
+     - As run48a, lift 0.03 ns
+     - 0.584 / 0.514
+     - +0.392 / +0.020
+   * - run48c
+     - As run48a; registers that launch loop hold paths under their
+       slack get a clock buffer of their own (four bits of
+       ``held_word`` on three leaves)
+     - 0.609 / 0.590: lane 2's memory, 0.237 ns ahead of its loop,
+       0.097 ns over the trim's aim and so under its least cell, was
+       the early end
+     - +0.347 / +0.046
+   * - run48 (kept)
+     - As run48c, the routed trim aiming at the slow window's lower end
+       (0.12 ns); lane 2's memory took one ``buf_8``
+     - 0.573 / 0.543
+     - +0.347 / +0.046
+
+In run48 the late end is the four lifted ``held_word`` registers
+(2.751 ns); the other registers end at 2.708 ns. The aim of 0.55 ns is
+met on falling edges and missed by 0.023 ns on rising edges.
+
+Status reset tree. Its root, the bypass ``mux2_1``, drove six ``buf_8``
+inputs up to 90 um away. The balance stage now gives a tree root whose
+loads see more than nine tenths of the trees' limit the next drive
+strength of its own function: run48's status reset tree reads 0.265 ns
+(``make check-trees``), every tree within 0.5 ns (worst scan_en,
+0.395 ns).

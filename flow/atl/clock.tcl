@@ -105,14 +105,29 @@ set clock(balance_cells)     {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.3
 
 # On the routed wires the least step ahead of a subtree root, one
 # sg13g2_buf_8, adds about 0.10 ns at the slow corner, five times the
-# tolerance, so subtrees that lie less than that below the latest could not
-# be balanced there. The balance after detailed routing therefore aims one
-# step above the latest, and every subtree takes at least one cell. The
-# cells are listed with what each added there.
-set clock(routed_lift)      0.10
+# tolerance, so subtrees that lie less than that below the latest stay as
+# they are. The balance after detailed routing aims at the latest subtree
+# itself. Aiming one step above it (a lift of 0.10 ns) lifted the latest
+# registers by 0.06 ns in run47 while lane 0's loop memory stayed where
+# its loop hold holds it, 0.648 ns of skew with derates against 0.533 ns
+# before that balance. The cells are listed with what each added there.
+set clock(routed_lift)      0.0
 set clock(routed_cells)     {sg13g2_dlygate4sd1_1 0.31 sg13g2_buf_1 0.20 sg13g2_buf_4 0.15 sg13g2_buf_8 0.10}
 
 # The loop memories' leads are trimmed again after that balance. The fast
 # lead and the loop's hold leave about 0.05 ns there, so the trim needs a
 # step as small as one sg13g2_buf_8 ahead of the memory's own buffer.
 set clock(routed_loop_delays) {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.19 sg13g2_buf_4 0.13 sg13g2_buf_8 0.10}
+
+# On the extracted wires the trim aims at the slow window's lower end
+# itself, which leaves no routed drift to allow for. Aiming at loop_aim
+# there left lane 2's memory 0.237 ns ahead in a trial of run48 (run48c),
+# 0.097 ns over that aim and so under its least cell, and made it the
+# early end of the skew (0.609 ns).
+set clock(routed_loop_aim)  0.12
+
+# Loop registers whose hold into their memory stays under loop_hold_slack
+# after the trim take a clock buffer of their own on their leaf, which
+# starts them about 0.1 ns later at the slow corner (0.05 ns fast).
+set clock(loop_lift_cell)   sg13g2_buf_8
+set clock(loop_lift_rounds) 3

@@ -97,6 +97,59 @@ if {[llength [flow::clock_subtrees]]} {
 }
 
 # ------------------------------------------------------------------------------
+# Reset tree roots
+# ------------------------------------------------------------------------------
+
+# A synchronized reset's bypass multiplexer drives the first buffers of its
+# tree. The status reset's mux2_1 drove six buf_8 inputs up to 90 um away
+# and left 0.506 ns of slew on the routed wires of run47, over the trees'
+# limit of resets(max_slew). A root whose loads see more than nine tenths
+# of the limit at the slow corner takes the next drive strength of its own
+# function, so that the tree and its wires stay as they are.
+proc flow::stronger_master {master} {
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem drive]} { return NULL }
+    foreach step {2 4 8 16} {
+        if {$step <= $drive} continue
+        set stronger [[ord::get_db] findMaster ${stem}_$step]
+        if {$stronger ne "NULL"} { return $stronger }
+    }
+    return NULL
+}
+
+proc flow::strengthen_tree_roots {names limit} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "strengthen_tree_roots: no reset synchronizer $name" }
+        set net [[$inst findITerm X] getNet]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew eq "" || $slew eq "INF"} { error "strengthen_tree_roots: no slew at [$iterm getName]" }
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst <= 0.9 * $limit} continue
+        set stronger [flow::stronger_master [$inst getMaster]]
+        if {$stronger eq "NULL"} { error "strengthen_tree_roots: $name ([[$inst getMaster] getName]) has [format %.3f $worst] ns of slew on its loads and no stronger twin" }
+        set fixed [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $stronger
+        $inst setDoNotTouch $fixed
+        puts "strengthen_tree_roots: $name drove [format %.3f $worst] ns of slew, now [$stronger getName]"
+        incr changed
+    }
+    return $changed
+}
+
+flow::begin_routed_edits
+if {[flow::strengthen_tree_roots $resets(synchronizers) $resets(max_slew)]} {
+    flow::update_parasitics routed
+}
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
 # Subtrees and loop memories
 # ------------------------------------------------------------------------------
 
@@ -105,13 +158,66 @@ if {[llength [flow::clock_subtrees]]} {
 # loop memories' leads must be trimmed in the same step, since the balance
 # moves their loop registers later and leaves the memories behind (0.743 ns
 # of skew in run17's trial without it).
+#
+# The trim only delays a memory. Where the balance leaves a lane's loop
+# registers earlier than its memory allows, hold from the loop falls under
+# its slack, and no delay may go on the loop's data paths. The registers
+# that launch those paths then take a clock buffer of their own on their
+# leaf (at most fanout registers each), which starts them later. In a trial
+# of run48 without this step (run48a) the balance left lane 0 with 0.020 ns
+# of hold from four bits of u_list.held_word, the next start 0.09 ns
+# further off.
+proc flow::lift_loop_starts {lane registers memory pins slack cell fanout rounds} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set hold [flow::loop_hold_slack $lane $registers $memory $pins]
+        if {$hold >= $slack} break
+        set starts {}
+        foreach inst [$block getInsts] {
+            if {![flow::loop_sequential $inst] || [[$inst getMaster] isBlock]} continue
+            foreach pattern $registers {
+                if {[string match $lane.$pattern* [$inst getName]]} { lappend starts [$inst getName]/CLK; break }
+            }
+        }
+        set short [dict create]
+        foreach path [find_timing_paths -path_delay min -from [get_pins $starts] -to [get_pins [$memory getName]/$pins] \
+                          -group_path_count 256 -endpoint_path_count 16] {
+            if {[get_property $path slack] >= $slack} continue
+            set start [get_full_name [get_property $path startpoint]]
+            set inst [$block findInst [string range $start 0 [expr {[string last / $start] - 1}]]]
+            set clock_pin [$inst findITerm CLK]
+            dict lappend short [[$clock_pin getNet] getName] [$clock_pin getName]
+        }
+        set added {}
+        dict for {leaf pins_on_leaf} $short {
+            set pins_on_leaf [lsort -unique $pins_on_leaf]
+            for {set first 0} {$first < [llength $pins_on_leaf]} {incr first $fanout} {
+                set group [lrange $pins_on_leaf $first [expr {$first + $fanout - 1}]]
+                set name [string map {. _} $lane]_loop_lift
+                lappend added [insert_buffer -buffer_cell $cell -load_pins [get_pins $group] -buffer_name $name -net_name $name]
+                puts "lift_loop_starts: $lane round $round, [llength $group] registers on $leaf lifted ([join $group { }])"
+            }
+        }
+        if {![llength $added]} { error "lift_loop_starts: $lane has [format %.3f $hold] ns of hold from the loop and no start under $slack ns" }
+        foreach inst $added { [$block findInst [get_full_name $inst]] setDoNotTouch 1 }
+        flow::update_parasitics routed
+    }
+    set hold [flow::loop_hold_slack $lane $registers $memory $pins]
+    puts "lift_loop_starts: $lane hold from the loop [format %.3f $hold] ns"
+    if {$hold < $slack} { error "lift_loop_starts: $lane still has [format %.3f $hold] ns of hold from the loop after $rounds rounds" }
+}
+
 if {[llength [flow::clock_subtrees]]} {
     flow::begin_routed_edits
     flow::balance_subtrees routed $clock(balance_tolerance) $clock(balance_rounds) $clock(routed_cells) \
         $clock(routed_lift) {rise fall}
     foreach lane $clock(loop_lanes) {
         flow::trim_loop_lead $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
-            $clock(loop_lead) $clock(routed_loop_delays) $clock(loop_aim) routed $clock(loop_pins) $clock(loop_hold_slack)
+            $clock(loop_lead) $clock(routed_loop_delays) $clock(routed_loop_aim) routed $clock(loop_pins) $clock(loop_hold_slack)
+    }
+    foreach lane $clock(loop_lanes) {
+        flow::lift_loop_starts $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
+            $clock(loop_pins) $clock(loop_hold_slack) $clock(loop_lift_cell) $clock(max_fanout) $clock(loop_lift_rounds)
     }
     global_route -end_incremental
     flow::read_extracted balance
