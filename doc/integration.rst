@@ -59,7 +59,7 @@ West   Metal3  60    ``clk``, ``frame_start``, ``line_start``, ``ring_clk``,
                      ``test_mode``
 =====  ======  ====  ==========================================================
 
-From run run28 at commit 42cbee8.
+From run run48 at commit dd067d7.
 
 .. end of generated: pins
 
@@ -92,15 +92,15 @@ model gives the chip's timer, at zero clock slew.
 ======  ============  =============  ===========  =========  ====================
 Corner  Clock         Earliest (ns)  Latest (ns)  Skew (ns)  Model tree path (ns)
 ======  ============  =============  ===========  =========  ====================
-Slow    ``clk``       2.201          2.733        0.532      2.286 / 2.572
-Slow    ``ring_clk``  0.826          0.989        0.163      0.806 / 0.878
-Typ     ``clk``       1.400          1.760        0.359      1.456 / 1.658
-Typ     ``ring_clk``  0.526          0.626        0.100      0.518 / 0.560
-Fast    ``clk``       0.959          1.230        0.271      0.998 / 1.161
-Fast    ``ring_clk``  0.362          0.427        0.065      0.361 / 0.387
+Slow    ``clk``       2.178          2.751        0.573      2.262 / 2.590
+Slow    ``ring_clk``  0.706          0.794        0.088      0.683 / 0.696
+Typ     ``clk``       1.392          1.768        0.376      1.447 / 1.666
+Typ     ``ring_clk``  0.454          0.507        0.053      0.444 / 0.448
+Fast    ``clk``       0.948          1.218        0.270      0.987 / 1.150
+Fast    ``ring_clk``  0.309          0.351        0.042      0.306 / 0.316
 ======  ============  =============  ===========  =========  ====================
 
-From run run28 at commit 42cbee8.
+From run run48 at commit dd067d7.
 
 .. end of generated: latency
 
@@ -166,26 +166,26 @@ below.
 =====  ============  =====  ===============  ================
 Chain  Clock         Flops  Input            Output
 =====  ============  =====  ===============  ================
-0      ``clk``       670    ``scan_in[0]``   ``scan_out[0]``
-1      ``clk``       669    ``scan_in[1]``   ``scan_out[1]``
-2      ``clk``       670    ``scan_in[2]``   ``scan_out[2]``
-3      ``clk``       670    ``scan_in[3]``   ``scan_out[3]``
-4      ``clk``       669    ``scan_in[4]``   ``scan_out[4]``
-5      ``clk``       670    ``scan_in[5]``   ``scan_out[5]``
-6      ``clk``       669    ``scan_in[6]``   ``scan_out[6]``
-7      ``clk``       670    ``scan_in[7]``   ``scan_out[7]``
-8      ``clk``       670    ``scan_in[8]``   ``scan_out[8]``
-9      ``clk``       669    ``scan_in[9]``   ``scan_out[9]``
-10     ``clk``       670    ``scan_in[10]``  ``scan_out[10]``
-11     ``clk``       670    ``scan_in[11]``  ``scan_out[11]``
-12     ``clk``       669    ``scan_in[12]``  ``scan_out[12]``
-13     ``clk``       670    ``scan_in[13]``  ``scan_out[13]``
-14     ``clk``       669    ``scan_in[14]``  ``scan_out[14]``
-15     ``clk``       670    ``scan_in[15]``  ``scan_out[15]``
-16     ``ring_clk``  70     ``scan_in[16]``  ``scan_out[16]``
+0      ``clk``       672    ``scan_in[0]``   ``scan_out[0]``
+1      ``clk``       672    ``scan_in[1]``   ``scan_out[1]``
+2      ``clk``       672    ``scan_in[2]``   ``scan_out[2]``
+3      ``clk``       672    ``scan_in[3]``   ``scan_out[3]``
+4      ``clk``       672    ``scan_in[4]``   ``scan_out[4]``
+5      ``clk``       672    ``scan_in[5]``   ``scan_out[5]``
+6      ``clk``       672    ``scan_in[6]``   ``scan_out[6]``
+7      ``clk``       672    ``scan_in[7]``   ``scan_out[7]``
+8      ``clk``       671    ``scan_in[8]``   ``scan_out[8]``
+9      ``clk``       672    ``scan_in[9]``   ``scan_out[9]``
+10     ``clk``       672    ``scan_in[10]``  ``scan_out[10]``
+11     ``clk``       672    ``scan_in[11]``  ``scan_out[11]``
+12     ``clk``       672    ``scan_in[12]``  ``scan_out[12]``
+13     ``clk``       672    ``scan_in[13]``  ``scan_out[13]``
+14     ``clk``       672    ``scan_in[14]``  ``scan_out[14]``
+15     ``clk``       672    ``scan_in[15]``  ``scan_out[15]``
+16     ``ring_clk``  74     ``scan_in[16]``  ``scan_out[16]``
 =====  ============  =====  ===============  ================
 
-From run run28 at commit 42cbee8.
+From run run48 at commit dd067d7.
 
 .. end of generated: chains
 
