@@ -18,8 +18,8 @@ area without the 14 memories (2.101 mm2). Hold, overflow and DRC count
 are given once the stage that measures them has run. Runs 17 to 22 are
 the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
-its changes, so release 1.0's flow does not contain them. Runs 29 to 47
-and the trials eco-01 to eco-27 build the spare islands and the
+its changes, so release 1.0's flow does not contain them. Runs 29 to 48
+and the trials eco-01 to eco-28 build the spare islands and the
 metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
 
 .. list-table::
@@ -505,3 +505,33 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - 0 (sign-off)
      - 1.222
      - eco_02.rst
+   * - run48
+     - dd067d7
+     - balance stage changed (aim at the latest subtree, routed trim towards 0.12 ns, loop registers lifted, status reset root strengthened), final, GDS; own checks all pass; recorded by so-rec12
+     - +0.347 (flow), +0.4067 (sign-off)
+     - 0
+     - +0.046 (flow, fast), +0.0383 (sign-off, fast)
+     - 0
+     - 0
+     - 1.221
+     - spares_01.rst
+   * - eco-28
+     - dd067d7 on run48
+     - metal-only ECO, fix aiming 0.30 ns; own checks all pass; recorded by so-rec12e (bench, placement, slack, power, exceptions, constrained, routing, frozen, goals)
+     - +0.144 (flow), +0.1224 (sign-off)
+     - 0
+     - +0.048 (flow, fast), +0.0404 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.221
+     - eco_02.rst
+   * - signoff-07
+     - a102033 (clean checkout, release 1.2)
+     - make signoff: both revisions built (final.def equal to run48's and eco-28's), views, own checks, full sign-off of each; then both with --release
+     - +0.4067 (base), +0.1224 (ECO), sign-off
+     - 0
+     - +0.0383 (base), +0.0404 (ECO), sign-off, fast
+     - 0
+     - 0
+     - 1.221 (base), 1.221 (ECO)
+     - signoff_07.rst

@@ -1,6 +1,6 @@
 .. ============================================================
 .. eco_02.rst
-.. Metal-only ECO on the spare islands, trials eco-01 to eco-10
+.. Metal-only ECO on the spare islands, trials eco-01 to eco-28
 .. ============================================================
 
 ===============================================
@@ -526,3 +526,50 @@ timing steps and fix, and the base's room for the change
 (spares_01.rst, section 7) took the metal-only ECO from -0.6154 ns
 (eco-14) to +0.2336 ns at sign-off (eco-27), so the metal-only change is
 the ECO revision, and no placement ECO was made on the new base.
+
+8. eco-28 on run48, the ECO revision of release 1.2
+===================================================
+
+Run48 changed only the balance stage of the base (runs/spares_01.rst,
+section 9), so eco-28 is the ECO flow of commit dd067d7 unchanged on a
+base with the same placement and routing and a new balance. Its edit
+mapped 4 flops and 144 gates onto spares (13 farther than 250 um), took
+67 spare buffers and made 17 spare trades; it added, moved and resized
+no cell, unloaded 22 cells and rewired 74 pins, 548 nets in all. The held
+route changed 554 nets (10 neighbours released near a violation) with
+no router violation, no held net moved and no antenna; its splice found
+5,066 clock and 51,794 signal nets equal to the base's. The fix took one
+step on 4 nets; their splice found every component, pin and other net
+equal. The flow's final report reads +0.144 ns of setup at the slow
+corner and +0.048 ns of hold at the fast corner. ``make -k`` of the ECO's
+own checks on the working build passes all of them, the clock check at
+0.576 / 0.545 ns rise / fall at the slow corner (the base's tree), and
+``make mask-diff`` finds the front-end layers equal and nine back-end
+layers changed (Metal1 to Metal5, Via1 to Via4).
+
+``signoff run signoff/atl_eco.toml --record --only
+bench,placement,slack,power,exceptions,constrained,routing,frozen,goals``
+on the working build (so-rec12e) passed all nine and wrote the ECO rows
+of runs/signoff.csv: setup +0.1224 ns at the slow corner, hold
++0.0404 ns at the fast corner, 0 cells changed. The release build of
+signoff-07 rebuilt eco-28's final.def byte for byte and signed it off
+(runs/signoff_07.rst).
+
+The worst endpoints at the slow corner (flow report) are the enables of
+lane 2's span queue gates and registers of lane 1's list:
+
+.. code-block:: text
+
+    +0.14 u_lane_2.u_span_queue.g_spare[2].u_gate.u_cell_r02/GATE
+    +0.18 u_lane_2.u_span_queue.u_gate_head.u_cell_r02/GATE
+    +0.27 u_lane_2.u_span_queue.g_spare[2].u_gate.u_cell/GATE
+    +0.35 u_lane_1.u_list.emit_dg[1]/D
+
+The first leaves ``u_merge.abort_q``, runs through base gates to the
+base ``o21ai_1`` ``_33327_``, which drives 135 fF in 1.59 ns, and then
+through ``a21oi_1_18``, ``and2_1_28`` and ``buf_4_39`` of island
+``lane2_queue`` to the gate copy. The second takes the same base cell
+and then ``buf_4_47``, a base ``nand2_1``, ``and2_1_30``, ``a21oi_1_19``
+and ``buf_8_53`` of the same island. The fourth is a path of the base
+alone, from lane 1's word 0 read register through the list's compare
+chain.
