@@ -153,7 +153,8 @@ Testbench runs are named by their ``+test`` plusarg.
        The ECO's timing steps trade spares along failing paths, and a
        fix on the routed change's extraction mends what remains.
      - The trial metal-only ECO at the slow corner and the ECO's
-       sign-off slack (runs eco-15 to eco-27)
+       sign-off slack (runs eco-15 to eco-28; release 1.2's sign-off,
+       signoff-07)
    * - DR-13
      - Islands beside word 0's pin row would overflow a row that uses
        every track.
@@ -163,7 +164,7 @@ Testbench runs are named by their ``+test`` plusarg.
        reach 60 um.
      - Trial global route of the placement stage (overflow at word 0's
        edge), global-route overflow, ``make check-spares``, router
-       violations at sign-off
+       violations at sign-off (release 1.2: 0 and 0, signoff-07)
    * - DR-14
      - The ECO configuration names registers that a metal-only change
        cannot create.
@@ -171,12 +172,13 @@ Testbench runs are named by their ``+test`` plusarg.
      - A used spare keeps its name, its output net takes the register's
        name, and the exception list is dropped.
      - The ECO's sign-off ``crossings``, ``equiv`` and ``frozen`` checks
+       (release 1.2: signoff-07)
    * - DR-15
      - Spare count and island grid disagreed.
      - minor
      - Field islands of 14 cells on a 232.5 um grid and thirteen site
        islands, 1,395 spares in all (2.43% of the placed instances of
-       run47).
+       run48, release 1.2's base).
      - Population table of the specification; ``make check-spares``
    * - DR-16
      - The router moves unchanged wires, clock nets included.
@@ -186,7 +188,8 @@ Testbench runs are named by their ``+test`` plusarg.
        first.
      - The splice report of ``make eco`` (after the held route and
        again after the fix's route), ``make test-eco-splice``, and hold
-       at the fast corner at sign-off
+       at the fast corner at sign-off (release 1.2: 5,066 clock nets
+       equal after each route, hold +40.4 ps, signoff-07)
    * - DR-17
      - A reset joined in the ECO loads a reset tree built for eight.
      - minor

@@ -7,6 +7,244 @@
 Onitsha-ATL release notes
 =================================
 
+1.2
+===
+
+Contents
+--------
+
+Release 1.2 is commit a102033 (a10203382d7401c94081a10131bc79c976b03a3b)
+on main. Later commits on the same line add only the run record, these
+notes, the README, the layout picture and the mask change list. No tag
+names a release; each is found by its commit. Release 1.1 stays
+buildable from its commit, a699065, with its placement ECO (``git
+checkout a699065``, then ``make signoff``), and release 1.0 from
+254fd02. The revisions, their IDs and their sources are those of release
+1.0: the RTL, the ECO patches and the constraints are unchanged. What
+changed is the base's layout and the way the ECO revision is built:
+
+- Spare cells in the base (Onitsha-ATL specification, section 14;
+  runs/spares_01.rst): 1,395 spares, 2.43 % of the 57,396 placed
+  instances without fill (``make check-spares``), in 13 site islands sized at twice the trial count of the
+  cull by type and site and 67 field islands on a 232.5 um grid, fixed
+  before global placement outside the channel mouths and 40 um back from
+  word 0's pin edge; gates on shared tie cells, flops on their own
+  domain's clock, reset tree and scan chains.
+- The ECO revision as a metal-only change (specification, section 13.7;
+  runs/eco_02.rst): ``make eco`` maps the changed cones onto free spares
+  of the routed base, rewires pins and creates, deletes, moves and
+  resizes no cell. Only the changed nets are routed, with every other
+  net held as fixed wiring, and the result is compared with the base,
+  clock nets first. ``signoff/atl_eco.toml`` keeps ``base_layers`` with
+  placement and clock_tree under [frozen]; the cell goal reads 0.
+- The base makes room for the change: lane 1's ``s2_past_last`` is
+  fixed between its compares and its loads, and the layout's repairs
+  hold the ``s2_gt`` registers to 1.3 ns of extra setup uncertainty.
+- The balance on the extracted wires aims at the latest subtree, trims
+  the loop memories' leads towards 0.12 ns, gives loop registers whose
+  hold into their memory is short a clock buffer of their own, and
+  strengthens a weak reset tree root (runs/spares_01.rst, section 9).
+- A mask change list: ``make mask-diff`` compares the base's and the
+  ECO's GDS layer by layer and fails on any front-end difference
+  (scripts/mask_diff.py); runs/mask_changes_12.txt is the list of the
+  release build. The Onitsha-ATL integration datasheet gives the order
+  of the ECO's masks.
+- Hand-off views of both revisions rebuilt and committed (source commit
+  dd067d7), the integration datasheet's generated tables redone from
+  run48, and the sign-off record (runs/signoff.csv) renewed from run48
+  and eco-28.
+
+Sign-off
+--------
+
+Both revisions were signed off in run signoff-07 (runs/signoff_07.rst):
+``make signoff`` in a clean clone of the release commit with an empty
+build folder, then ``signoff run signoff/atl.toml --release`` and
+``signoff run signoff/atl_eco.toml --release`` on the same build. Each of
+the four runs ended in SIGNOFF PASS, and ``make signoff`` exited 0 with
+every own check passing. Both final.def files came out equal byte for
+byte to the working build's (run48 and eco-28). ``make signoff`` took
+116 minutes; the ``--release`` runs took 13 and 14 minutes, since a
+release of over 10,000 cells leaves out the kit's extra DRC rules (590
+rules ran in place of 862). The main figures are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Base (``atl``)
+     - ECO (``atl_eco``)
+   * - Verdict, plain run
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - Verdict, ``--release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - Setup WNS, func, slow
+     - +0.4067 ns
+     - +0.1224 ns
+   * - Hold WNS, fast
+     - +0.0383 ns
+     - +0.0404 ns
+   * - Frozen base (``frozen``)
+     - \-
+     - 7 of 7, ``base_layers`` with placement and clock_tree
+   * - Cells added, removed, resized, moved
+     - \-
+     - 0, 0, 0, 0 (cell goal 0 of at most 300); 558 nets rerouted
+   * - DRC, LVS
+     - 0 (862 rules), clean
+     - 0 (862 rules), clean
+   * - Router violations, antennas
+     - 0, 0
+     - 0, 0
+   * - IR drop, VDD
+     - 0.131 %
+     - 0.130 %
+   * - Power, workload
+     - 53.5 mW
+     - 53.6 mW
+   * - Full line, 1,536 triangles
+     - 1,554 cycles
+     - 1,554 cycles, 1,363 culled
+   * - Coverage, lines and branches
+     - 99.7 %, 98.4 %
+     - 99.7 %, 98.4 %
+   * - Mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Cells
+     - 39,688 synthesized, 57,382 placed, 1,395 of them spares
+     - 39,649 synthesized; 4 flops and 144 gates of the change on spares
+   * - Committed views
+     - 6 of 6 equal (rebuilt)
+     - 6 of 6 equal (rebuilt)
+
+Mask change list
+----------------
+
+``make mask-diff`` on the release build (runs/mask_changes_12.txt):
+
+- Front-end layers (Activ, GatPoly, Cont, pSD, NWell, the SRAM and
+  digital boundary layers and the diode recognition layer): the same.
+- Changed: Metal1, Metal2, Metal3, Metal4 and Metal5 and Via1 to Via4
+  (XOR areas of 100 to 8,535 um2 a layer).
+- TopVia1, TopMetal1, the pin and text layers and the boundary: the
+  same.
+
+Clock distribution
+------------------
+
+The measure is the one of releases 1.0 and 1.1: the latest late arrival
+less the earliest early arrival over every register and memory clock
+pin, with the sign-off's 5 % derates and each corner's wire load
+(``make check-clock``), in both modes; the shift mode reads the same as
+func. The figures come from the own checks of signoff-07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run28)
+     - Release 1.2 (run48)
+   * - Skew, slow, rise / fall
+     - 0.532 / 0.563 ns
+     - 0.573 / 0.543 ns
+   * - Skew, typical, rise / fall
+     - 0.359 / 0.380 ns
+     - 0.376 / 0.364 ns
+   * - Skew, fast, rise / fall
+     - 0.271 / 0.279 ns
+     - 0.270 / 0.258 ns
+   * - Skew, ECO revision, slow
+     - 0.531 / 0.559 ns
+     - 0.576 / 0.545 ns
+   * - Insertion, slow, with derates
+     - 2.733 / 2.760 ns
+     - 2.751 / 2.773 ns
+
+Against the targets of this release: the skew is within 0.6 ns at every
+corner and mode in both revisions, and the 0.55 ns aimed for at the slow
+corner is met on falling edges and missed on rising edges by 0.023 ns
+(base) and 0.026 ns (ECO). The late end is four bits of lane 0's
+``held_word`` that the balance stage starts later for lane 0's loop hold;
+the other registers end 0.043 ns earlier. The insertion stays under the
+3.0 ns limit and over the 2.0 ns aim. Setup at the slow corner in func is
++0.4067 ns (at least +0.10 ns kept), hold +38.3 ps at the fast corner
+(at least +20 ps), no delay inside a lane loop (``check-loop-delay``), no
+global-route overflow, no router violation, reset and test-port slews
+within 0.5 ns (``check-trees``: worst scan_en, 0.395 ns; the status reset
+tree 0.265 ns), all 17 scan chains shift (16 core chains of 671 and 672
+flops, the ring's of 74), and equivalence is proven with the spares
+present. The ECO revision's setup at sign-off is +0.1224 ns, above the
++0.05 ns aimed for.
+
+Hand-off views
+--------------
+
+Both folders in views/ hold the views of this release, built from commit
+dd067d7 (the newest commit that changes a build input), with manifests
+that name it. The sign-off's rebuilt check found every committed view
+equal to its rebuild in both revisions, and ``check-manifest`` in
+signoff-07 reproduced both manifests. The pins and their sides are those
+of release 1.0; the abstract's obstructions and the timing models
+changed with the layout. The Onitsha-ATL integration datasheet's pin,
+latency and scan tables come from run48.
+
+Open items
+----------
+
+The release is signed off by the sign-off command with nothing pending.
+The items below are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Skew aim at the slow corner
+     - 0.573 ns (base) and 0.576 ns (ECO) on rising edges, against the
+       0.55 ns aimed for; 0.543 and 0.545 ns on falling edges
+     - Lane 0's loop memory is bound by hold from its loop registers;
+       the four registers that the balance stage starts later for that
+       hold end 0.043 ns after the rest. The 0.6 ns limit is met.
+   * - Insertion aim
+     - 2.773 ns at the slow corner, with derates, against the 2.0 ns
+       aimed for
+     - The trunk, the channel buffers, the taps, the gates' trees and
+       the balance cells add up; the 3.0 ns limit is met.
+   * - Surviving mutants, base
+     - 2 of 30 and 1 of 20 in the sign-off's draw: the ring's
+       configuration request dropped after one ring cycle
+       (rtl/atl_ring.sv, line 180), a stepper stage's gated clock taken
+       from lane 0's frame-bit gate (rtl/atl_clock_gate.sv, line 13),
+       and lane 1's frame-bit group 3 enabled from the inverted
+       allocation (rtl/atl_free_map.sv, line 61)
+     - The bench has cases aimed at them (CTRL writes inside a long
+       core reset, the two resets nested both ways, early flushes of lane
+       1's records around the frame strobe, and, this release, a refill
+       of every record after an early flush, which kills a related
+       frame-bit mutant), and no port shows them in a zero-delay
+       simulation at the specified clocks. No assertion on the copy
+       request's hold until its acknowledge or on the stage registers'
+       clock edge was added; they are not proven equivalent.
+   * - Surviving mutants, ECO
+     - 3 of 24 aimed at the ECO logic
+     - Argued in eco/mutants.toml, not proven.
+   * - Density and metal fill
+     - not checked, no fill placed
+     - Left to the chip, whose fill covers the block (Onitsha-ATL
+       integration datasheet, section 8).
+   * - IR drop supplies
+     - 0.131 % with ideal supplies on the TopMetal1 pins
+     - The chip's bumps and its grid above the block are not known
+       here.
+
+Power under the workload is 53.5 mW (release 1.1: 52.2 mW), 15.5 mW of
+it in the clock; no power target is specified.
+
 1.1
 ===
 

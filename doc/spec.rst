@@ -1152,9 +1152,10 @@ onto word 0's pin edge.
 14.5 Population
 ---------------
 
-The routed base of run47 holds the spares in the table below, in 13
-site islands and 67 field islands (``make check-spares``). The 1,395
-spares are 2.43% of the 57,506 placed instances, fill left out. The tie
+The routed base of run48 (release 1.2) holds the spares in the table
+below, in 13 site islands and 67 field islands (``make check-spares``).
+The 1,395 spares are 2.43% of the 57,396 placed instances, fill left out
+(57,506 in run47, before the balance stage took fewer cells). The tie
 cells that hold their inputs come on top.
 
 ====================  =====
