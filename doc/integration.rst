@@ -212,8 +212,9 @@ straps at their ends.
 The requirements allow a static IR drop of 3 % on each rail, shared
 between the chip's grid and the block's. The block claims 0.5 % of it,
 which leaves 2.5 % to the chip from its supplies to the block's
-TopMetal1 pins. Sign-off run signoff-03 measured 0.117 % (1.40 mV) on
-``VDD`` and 0.100 % (1.19 mV) on ``VSS`` in the block, with ideal
+TopMetal1 pins. Sign-off run signoff-07 (release 1.2) measured 0.128 %
+(1.54 mV) on ``VDD`` and 0.131 % (1.57 mV) on ``VSS`` in the base
+revision, and 0.129 % and 0.130 % in the ECO revision, with ideal
 supplies on the whole of its TopMetal1 pins. The
 share is larger than that figure because the chip feeds the straps only
 where its TopMetal2 crosses them.
@@ -245,10 +246,11 @@ agree within 10 ps or 1 % of the figure, whichever is larger.
 10 Revisions
 ============
 
-Two revisions ship. The ECO revision is the base revision's routed
-layout with a functional change made in metal and added cells: the cull
-of the interface specification (Onitsha-ATL interface, section 8). The
-differences that the chip sees are given in the table below.
+Two revisions ship. From release 1.2 the ECO revision is the base
+revision's routed layout with a functional change made in metal alone,
+on spare cells that the base already carries: the cull of the interface
+specification (Onitsha-ATL interface, section 8). The differences that
+the chip sees are given in the table below (release 1.2, signoff-07).
 
 ======================  =====================  ==========================
 Item                    Base                   ECO
@@ -256,15 +258,23 @@ Item                    Base                   ECO
 ``ID``                  0xA1                   0xA2
 ``CTRL`` bit 1          reserved, reads 0      ``CULL_EN``, reset 0
 Outline, pins, grid     as section 1 and 7     the same
-Clock tree              as built               the same, four flops added
-                                               on existing leaves
-Cells                   as routed              142 cells added, none
-                                               moved
-Scan chains             section 6              chains 7 and 10 of
-                                               ``clk`` one flop longer
-                                               (671), chain 16 of
-                                               ``ring_clk`` two (72)
+Clock tree              as built               the same; the change's
+                                               four flops are spare
+                                               flops already on leaves
+Cells                   as routed, 1,395       none added, removed,
+                        spares among them      resized or moved; the
+                                               change's 4 flops and 144
+                                               gates, and its buffers,
+                                               are spares wired in
+Scan chains             section 6              the same chains and
+                                               lengths (the spare flops
+                                               were on them in the base)
+Masks                   full set               Metal1 to Metal5 and Via1
+                                               to Via4 new (section 11)
 ======================  =====================  ==========================
+
+Release 1.1's ECO revision, built from commit a699065, was a placement
+ECO: 189 cells added on its base, new masks on every layer.
 
 The ECO revision's views are made by the same targets with
 ``REV_BUILD=build/atl_eco VIEWS_DIR=build/views/atl_eco``. Its abstract
@@ -279,9 +289,9 @@ From release 1.2 the ECO revision is built from the base's spare cells
 and changes only metal and via layers, so its masks can be ordered after
 the base's without new front-end masks. ``make mask-diff`` compares the
 two GDS files layer by layer and fails if any front-end layer differs.
-The trial ECOs eco-05 on the base of run35 and eco-14 on the base of
-run37 (runs/eco_02.rst) give the split in the table below; the release
-build gives the list that is ordered.
+The release 1.2 build (signoff-07) gives the split in the table below;
+its list is runs/mask_changes_12.txt, and the trial ECOs eco-05, eco-14
+and eco-26 gave the same split (runs/eco_02.rst).
 
 =============================================  ==============================
 Layers                                         ECO revision
@@ -296,5 +306,4 @@ TopMetal2                                      empty in both, left to the
 
 The base's full mask set is ordered first. The ECO revision then needs
 only its nine metal and via masks, ordered against the same front-end
-wafers, which can be held after Cont until the ECO is approved. Sections
-1 to 10 describe release 1.1 until the release 1.2 build renews them.
+wafers, which can be held after Cont until the ECO is approved.

@@ -99,9 +99,9 @@ below.
    * - Router violations, antennas
      - 0, 0
      - 0, 0
-   * - IR drop, VDD
-     - 0.131 %
-     - 0.130 %
+   * - IR drop, VDD and VSS
+     - 0.128 %, 0.131 %
+     - 0.129 %, 0.130 %
    * - Power, workload
      - 53.5 mW
      - 53.6 mW
@@ -238,7 +238,7 @@ The items below are open.
      - Left to the chip, whose fill covers the block (Onitsha-ATL
        integration datasheet, section 8).
    * - IR drop supplies
-     - 0.131 % with ideal supplies on the TopMetal1 pins
+     - 0.131 % (VSS) with ideal supplies on the TopMetal1 pins
      - The chip's bumps and its grid above the block are not known
        here.
 

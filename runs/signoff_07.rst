@@ -43,8 +43,9 @@ The sign-off report ends:
 
 The DRC deck ran 862 rules (density not checked, memories as black
 boxes). The record check compared the run with the rows recorded from
-run48 in commit a102033 (so-rec12). The IR check read 0.131 % of drop on
-VDD with ideal supplies on the TopMetal1 pins; coverage 99.7 % of lines
+run48 in commit a102033 (so-rec12). The IR check read 0.128 % of drop on
+VDD and 0.131 % on VSS with ideal supplies on the TopMetal1 pins;
+coverage 99.7 % of lines
 and 98.4 % of branches; mutants 28 of 30 and 19 of 20 caught, the three
 survivors being those listed in the release notes.
 
@@ -90,7 +91,8 @@ The sign-off report ends:
 ``frozen`` kept ports, pins, pin order, outline, clock tree, placement
 and ``base_layers`` with 0 changes each; the run's figures read 0 cells
 added, removed, resized or moved and 558 nets rerouted, and the cell goal
-0 (at most 300). The DRC deck ran 862 rules. IR 0.130 %; coverage
+0 (at most 300). The DRC deck ran 862 rules. IR 0.129 % (VDD) and
+0.130 % (VSS); coverage
 99.7 % and 98.4 %; mutants 28 of 30 and 19 of 20; the bench's full line
 1,554 cycles, 1,363 with ``CULL_EN`` set.
 

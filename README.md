@@ -126,7 +126,7 @@ Open at release 1.2, each with its figure:
   target is specified.
 - DRC does not judge density, and no metal fill is placed; both are left
   to the chip.
-- The static IR drop (0.131 %) is computed with ideal supplies on the
+- The static IR drop (0.128 % on VDD, 0.131 % on VSS) is computed with ideal supplies on the
   block's TopMetal1 pins; the chip's bumps are not known here.
 - The lock check reads N/A in a clone outside the project's folder,
   which has no locked copy to compare with.
