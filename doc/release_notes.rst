@@ -14,8 +14,10 @@ Contents
 --------
 
 Release 1.2 is commit a102033 (a10203382d7401c94081a10131bc79c976b03a3b)
-on main. Later commits on the same line add only the run record, these
-notes, the README, the layout picture and the mask change list. No tag
+on main. Later commits on the same line add only records and documents
+(the run record, these notes, the README, the specification's and the
+integration datasheet's text, the design review's covers), the layout
+picture and the mask change list. No tag
 names a release; each is found by its commit. Release 1.1 stays
 buildable from its commit, a699065, with its placement ECO (``git
 checkout a699065``, then ``make signoff``), and release 1.0 from
@@ -25,8 +27,9 @@ changed is the base's layout and the way the ECO revision is built:
 
 - Spare cells in the base (Onitsha-ATL specification, section 14;
   runs/spares_01.rst): 1,395 spares, 2.43 % of the 57,396 placed
-  instances without fill (``make check-spares``), in 13 site islands sized at twice the trial count of the
-  cull by type and site and 67 field islands on a 232.5 um grid, fixed
+  instances without fill (``make check-spares``), in 13 site islands
+  sized at twice the trial count of the cull by type and site and 67
+  field islands on a 232.5 um grid, fixed
   before global placement outside the channel mouths and 40 um back from
   word 0's pin edge; gates on shared tie cells, flops on their own
   domain's clock, reset tree and scan chains.
