@@ -230,9 +230,16 @@ The items below are open.
        1's records around the frame strobe, and, this release, a refill
        of every record after an early flush, which kills a related
        frame-bit mutant), and no port shows them in a zero-delay
-       simulation at the specified clocks. No assertion on the copy
-       request's hold until its acknowledge or on the stage registers'
-       clock edge was added; they are not proven equivalent.
+       simulation at the specified clocks: a copy request of one ring
+       cycle (50 ns) always passes the core's two-stage synchronizer at
+       8 ns, and lane 1's stage-3 registers loaded at a falling edge
+       take the values that the next rising edge would give them. A
+       trial bench that checked the copy request's hold until its
+       acknowledge and the stage registers' clock edge on internal
+       signals failed on both mutants by hand, but the sign-off refuses
+       a bench that reaches inside the design (its design check counted
+       53 such places) and builds the mutants' bench on a flattened
+       netlist, so it was not kept. They are not proven equivalent.
    * - Surviving mutants, ECO
      - 3 of 24 aimed at the ECO logic
      - Argued in eco/mutants.toml, not proven.

@@ -115,10 +115,14 @@ Open at release 1.2, each with its figure:
   lane 0's frame-bit gate, lane 1's frame-bit group 3 enabled from the
   inverted allocation); the bench has cases aimed at them and no port
   shows them in a zero-delay simulation at the specified clocks. The
-  assertions that the review suggested (the copy request held until its
+  checks that the review suggested (the copy request held until its
   acknowledge, stage registers changing only at their clock's rising
-  edge) were not added. Three of the ECO's aimed mutants survive for the
-  reasons in eco/mutants.toml, argued and not proven.
+  edge) need the design's internal signals: a trial bench with them
+  failed on both mutants made by hand, but the sign-off refuses a bench
+  that reaches inside the design and builds the mutants' bench on a
+  flattened netlist, so it was not kept (release notes, section 1.2).
+  Three of the ECO's aimed mutants survive for the reasons in
+  eco/mutants.toml, argued and not proven.
 - OpenSTA's `report_clock_skew` is not the project's measure (it falls on
   a register into a clock gate's clock pin, which the gates' early clock
   makes by design; 1.857 ns read on run28).
