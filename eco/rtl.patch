@@ -1,8 +1,8 @@
 diff --git a/rtl/atl.sv b/rtl/atl.sv
-index 3ce6efa..f4ecdee 100644
+index 0a543e3..01de45c 100644
 --- a/rtl/atl.sv
 +++ b/rtl/atl.sv
-@@ -68,6 +68,7 @@ module atl (
+@@ -71,6 +71,7 @@ module atl (
    logic                   frame_start_q;
    logic                   line_go;
    logic [9:0]             line_num;
@@ -10,7 +10,7 @@ index 3ce6efa..f4ecdee 100644
    logic [LANES-1:0]       bucket_valid;
    logic [LANES*9-1:0]     bucket_head;
    logic                   abort;
-@@ -111,6 +112,7 @@ module atl (
+@@ -114,6 +115,7 @@ module atl (
    logic [LANES-1:0]       q_pop;
  
    logic                   intake_en;
@@ -18,7 +18,7 @@ index 3ce6efa..f4ecdee 100644
    logic                   config_copied;
    logic                   line_active;
    logic                   frame_seen;
-@@ -175,6 +177,7 @@ module atl (
+@@ -178,6 +180,7 @@ module atl (
      .frame_start_q (frame_start_q),
      .line_go       (line_go),
      .line_num      (line_num),
@@ -26,7 +26,7 @@ index 3ce6efa..f4ecdee 100644
      .bucket_valid  (bucket_valid),
      .bucket_head   (bucket_head),
      .abort         (abort),
-@@ -182,6 +185,7 @@ module atl (
+@@ -185,6 +188,7 @@ module atl (
      .flush_frame   (flush_frame),
      .busy          (busy),
      .line_done     (line_done),
@@ -34,7 +34,7 @@ index 3ce6efa..f4ecdee 100644
      .frame         (frame),
      .line_any      (line_any),
      .all_started   (all_started),
-@@ -217,6 +221,7 @@ module atl (
+@@ -220,6 +224,7 @@ module atl (
      .scan_en      (scan_en),
      .line_go      (line_go),
      .line_num     (line_num),
@@ -42,7 +42,7 @@ index 3ce6efa..f4ecdee 100644
      .bucket_valid (bucket_valid[0]),
      .bucket_head  (bucket_head[0 +: 9]),
      .abort        (abort),
-@@ -248,6 +253,7 @@ module atl (
+@@ -251,6 +256,7 @@ module atl (
      .scan_en      (scan_en),
      .line_go      (line_go),
      .line_num     (line_num),
@@ -50,7 +50,7 @@ index 3ce6efa..f4ecdee 100644
      .bucket_valid (bucket_valid[1]),
      .bucket_head  (bucket_head[9 +: 9]),
      .abort        (abort),
-@@ -279,6 +285,7 @@ module atl (
+@@ -282,6 +288,7 @@ module atl (
      .scan_en      (scan_en),
      .line_go      (line_go),
      .line_num     (line_num),
@@ -58,7 +58,7 @@ index 3ce6efa..f4ecdee 100644
      .bucket_valid (bucket_valid[2]),
      .bucket_head  (bucket_head[18 +: 9]),
      .abort        (abort),
-@@ -341,6 +348,7 @@ module atl (
+@@ -344,6 +351,7 @@ module atl (
      .rst_n          (core_rst_n),
      .scan_en        (scan_en),
      .intake_en      (intake_en),
@@ -181,7 +181,7 @@ index bb4604d..7a620de 100644
      end
    end
 diff --git a/rtl/atl_ring.sv b/rtl/atl_ring.sv
-index cbf370a..8a6265c 100644
+index 71a1749..05980f6 100644
 --- a/rtl/atl_ring.sv
 +++ b/rtl/atl_ring.sv
 @@ -18,6 +18,7 @@ module atl_ring (
@@ -233,35 +233,35 @@ index cbf370a..8a6265c 100644
        3'd1:    read_value = BLOCK_ID;
        3'd2:    read_value = {4'd0, snapshot[3:0]};
        3'd3:    read_value = snapshot[11:4];
-@@ -144,6 +148,7 @@ module atl_ring (
-   logic cfg_req;
+@@ -145,6 +149,7 @@ module atl_ring (
+   logic cfg_load;
    logic cfg_resend;
    logic cfg_value;
 +  logic cfg_cull_en;
    logic cfg_ack;
    logic cfg_ack_sync;
    logic cfg_req_sync;
-@@ -167,7 +172,8 @@ module atl_ring (
+@@ -168,7 +173,8 @@ module atl_ring (
  
    // A transfer follows a change, a ring reset or a request from the core.
-   assign cfg_start = !cfg_req && !cfg_ack_sync
+   assign cfg_start = !cfg_req && !cfg_load && !cfg_ack_sync
 -                  && (cfg_resend || copy_request_sync || cfg_value != ctrl_intake_en);
 +                  && (cfg_resend || copy_request_sync || cfg_value != ctrl_intake_en
 +                      || cfg_cull_en != ctrl_cull_en);
  
-   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-     if (!ring_rst_n) begin
-@@ -185,7 +191,8 @@ module atl_ring (
-   // it. The core reads it only while cfg_req is high.
+   // cfg_load, a flop that a ring reset can only clear, is the held value's
+   // load enable: the value is loaded at the edge after cfg_start, with the
+@@ -195,7 +201,8 @@ module atl_ring (
+   // cfg_ack_sync are both low.
    always_ff @(posedge ring_clk) begin
-     if (cfg_start) begin
+     if (cfg_load) begin
 -      cfg_value <= ctrl_intake_en;
 +      cfg_value   <= ctrl_intake_en;
 +      cfg_cull_en <= ctrl_cull_en;
      end
    end
  
-@@ -202,10 +209,12 @@ module atl_ring (
+@@ -212,10 +219,12 @@ module atl_ring (
        cfg_ack      <= 1'b0;
        copy_request <= 1'b1;
        intake_en    <= 1'b0;

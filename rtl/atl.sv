@@ -53,8 +53,11 @@ module atl (
     .rst_sync_n (ring_sync_rst_n)
   );
 
-  // The status snapshot on the ring side follows the core reset.
-  atl_reset_sync u_status_reset (
+  // The status side of the ring node follows the core reset, asserted and
+  // released at ring_clk edges, since the ring's forwarded byte reads it.
+  atl_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_status_reset (
     .clk        (ring_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),

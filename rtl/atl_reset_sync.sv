@@ -3,7 +3,13 @@
 // Reset synchronizer with test bypass
 // ============================================================================
 
-module atl_reset_sync (
+module atl_reset_sync #(
+  // 0: asserted asynchronously, released after two edges.
+  // 1: asserted and released at the second clk edge after the port reset
+  //    falls or rises, for a reset whose registers feed registers of
+  //    another reset domain of the same clock.
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -12,13 +18,13 @@ module atl_reset_sync (
 
   logic released;
 
-  // Asynchronous assertion, release after two edges
   atl_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b0),
+    .ASYNC_RESET (!SYNC_ASSERT)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (SYNC_ASSERT ? 1'b1 : rst_n),
+    .d     (SYNC_ASSERT ? rst_n : 1'b1),
     .q     (released)
   );
 

@@ -142,6 +142,7 @@ module atl_ring (
   // ==========================================================================
 
   logic cfg_req;
+  logic cfg_load;
   logic cfg_resend;
   logic cfg_value;
   logic cfg_ack;
@@ -166,25 +167,34 @@ module atl_ring (
   );
 
   // A transfer follows a change, a ring reset or a request from the core.
-  assign cfg_start = !cfg_req && !cfg_ack_sync
+  assign cfg_start = !cfg_req && !cfg_load && !cfg_ack_sync
                   && (cfg_resend || copy_request_sync || cfg_value != ctrl_intake_en);
 
+  // cfg_load, a flop that a ring reset can only clear, is the held value's
+  // load enable: the value is loaded at the edge after cfg_start, with the
+  // request, and never while the ring reset is asserted.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      cfg_load   <= 1'b0;
       cfg_req    <= 1'b0;
       cfg_resend <= 1'b1;
-    end else if (cfg_start) begin
-      cfg_req    <= 1'b1;
-      cfg_resend <= 1'b0;
-    end else if (cfg_req && cfg_ack_sync) begin
-      cfg_req    <= 1'b0;
+    end else begin
+      cfg_load <= cfg_start;
+      if (cfg_load) begin
+        cfg_req    <= 1'b1;
+        cfg_resend <= 1'b0;
+      end else if (cfg_req && cfg_ack_sync) begin
+        cfg_req    <= 1'b0;
+      end
     end
   end
 
   // No reset: a ring reset must not move the value while the core samples
-  // it. The core reads it only while cfg_req is high.
+  // it. The core reads it only while cfg_req_sync is high, which ends two
+  // clk edges after cfg_req falls; cfg_load rises only when cfg_req and
+  // cfg_ack_sync are both low.
   always_ff @(posedge ring_clk) begin
-    if (cfg_start) begin
+    if (cfg_load) begin
       cfg_value <= ctrl_intake_en;
     end
   end
@@ -218,13 +228,16 @@ module atl_ring (
   // ==========================================================================
 
   // The ring side is cleared by the core reset, like the status it copies,
-  // and keeps running through a ring reset so that the snapshot stays fresh.
+  // through a synchronizer of its own that asserts and releases it at
+  // ring_clk edges, and keeps running through a ring reset so that the
+  // snapshot stays fresh.
 
   logic                status_req;
   logic                status_req_sync;
   logic                status_ack;
   logic                status_ack_sync;
-  logic                status_capture;
+  logic                status_take;
+  logic                status_taken;
   logic                snapshot_load;
   logic [STATUS_W-1:0] status_held;
   logic                held_clk;
@@ -237,21 +250,29 @@ module atl_ring (
     .q     (status_req_sync)
   );
 
-  assign status_capture = status_req_sync && !status_ack;
-
+  // status_take, the held register's clock enable, and status_taken are
+  // flops that a core reset can only clear: the reset cannot open the gate,
+  // and the acknowledge rises one edge after the capture, so a capture that
+  // a core reset cuts into is never acknowledged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
-    end else if (status_capture) begin
-      status_ack <= 1'b1;
-    end else if (!status_req_sync && status_ack) begin
-      status_ack <= 1'b0;
+      status_take  <= 1'b0;
+      status_taken <= 1'b0;
+      status_ack   <= 1'b0;
+    end else begin
+      status_take  <= status_req_sync && !status_ack && !status_take && !status_taken;
+      status_taken <= status_take;
+      if (status_taken) begin
+        status_ack <= 1'b1;
+      end else if (!status_req_sync && status_ack) begin
+        status_ack <= 1'b0;
+      end
     end
   end
 
   atl_clock_gate u_held_gate (
     .clk     (clk),
-    .en      (status_capture),
+    .en      (status_take),
     .scan_en (scan_en),
     .gclk    (held_clk)
   );
