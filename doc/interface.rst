@@ -52,6 +52,9 @@ Port                Dir  Width  Clock      Edge   Function
 ``scan_out``        out  17     \-         west   Scan chain outputs
 ==================  ===  =====  =========  =====  ==================================
 
+Each edge at which ``line_start`` or ``frame_start`` is sampled high
+counts as one strobe.
+
 Port timing is given in the next table, as delays outside the block
 within the clock period.
 
@@ -74,7 +77,9 @@ Both streams use valid/ready. A transfer takes place at a rising edge of
 ``clk`` at which valid and ready are both high. Once ``span_valid`` is
 high it stays high, with ``span_data`` unchanged, until the span is
 taken. ``tri_ready`` may rise and fall without regard to ``tri_valid``.
-The source may hold ``tri_valid`` low at any time.
+The source may hold ``tri_valid`` low at any time. While ``tri_ready``
+is low the source may change ``tri_data`` or lower ``tri_valid``. The
+record on the pins at the accepting edge is taken.
 
 2.2 Modes
 ---------
@@ -239,17 +244,20 @@ line is at most ``L`` and that has not been unlinked is active. Each
 active triangle emits one span for line ``L``, in the order of section
 4.2, and is then unlinked if ``L`` is at least its bottom line.
 
-A line is complete when its last span has entered the output stage.
-A ``line_start`` that is sampled while a line is in progress, a flush
-is running or an append holds the bucket memories (at most 8 cycles) is
-held, one deep, and starts the next line as soon as the
-current one is complete. A ``line_start`` that arrives while one is
-already held is dropped and counted in ``LINE_DROPS``.
+A line is complete when the merge has taken the end-of-line marker of
+every lane, at most 8 cycles after its last span has entered the output
+stage. A ``line_start`` that is sampled while a line is in progress, a
+flush is running or an append holds the bucket memories (at most 8
+cycles) is held, one deep, and starts the next line as soon as the
+current one is complete. Any other ``line_start`` starts its line
+within 10 cycles after it is sampled, once an append that has begun has
+ended. A ``line_start`` that arrives while one is already held is
+dropped and counted in ``LINE_DROPS``.
 
-With ``span_ready`` held high, the first span of a line leaves within 40
-cycles after its ``line_start`` is sampled, and a line on which all
-1,536 triangles are active completes within 1,600 cycles of its
-``line_start``. The line period of the display is 1,953 cycles.
+With ``span_ready`` held high, a line whose ``line_start`` is not held
+sends its first span within 40 cycles after that ``line_start`` is
+sampled, and completes within 1,600 cycles of it, whatever the number of
+active triangles. The line period of the display is 1,953 cycles.
 
 5.4 Frame flush
 ---------------
@@ -257,8 +265,9 @@ cycles after its ``line_start`` is sampled, and a line on which all
 Every ``frame_start`` flushes the frame in progress. The flush takes
 these steps:
 
-1. A line in progress is aborted. Its spans that have not yet entered
-   the output stage are discarded. The output stage holds at most two
+1. A line in progress is aborted: no span enters the output stage after
+   the edge at which ``frame_start`` is sampled. Its spans that have not
+   yet entered the output stage are discarded. The output stage holds at most two
    spans and still delivers them, because a valid span is never
    withdrawn.
 2. Every record of the old frame is freed and the active lists are
@@ -272,10 +281,15 @@ these steps:
 
 ``tri_ready`` is low from the edge after ``frame_start`` is sampled
 until the flush ends, which is at most 600 cycles later. A held
-``line_start`` from before the strobe is discarded. A ``line_start``
-sampled at the same edge as ``frame_start`` or during the flush is held
-and starts line 0 when the flush ends. A ``frame_start`` sampled during
-a flush is dropped and counted in ``FRAME_DROPS``.
+``line_start`` from before the strobe, or one whose line has not yet
+started, is discarded. A ``line_start`` sampled at the same edge as
+``frame_start`` or during the flush is held and starts line 0 when the
+flush ends. A ``frame_start`` sampled during a flush, or at the edge at
+which it ends, is dropped and counted in ``FRAME_DROPS``, so a
+``frame_start`` is dropped exactly when the flush holds ``tri_ready``
+low at the next edge. A flush lasts at least three cycles, so a
+``frame_start`` within three edges after an accepted one is always
+dropped.
 
 At the end of a complete frame every old record has already been
 unlinked at its bottom line and every bucket holds new-frame lists, so
@@ -298,8 +312,9 @@ bucket memories                          bucket write) is atomic. Line control w
                                          append in progress, and no append starts while a
                                          line start or a flush is pending.
 A freed record and its reuse             A record is freed only after its last write-back.
-                                         Intake reuses it only after the line in which it
-                                         was unlinked has completed.
+                                         An acceptance may reserve it during the line in
+                                         which it was unlinked, and intake writes it only
+                                         after that line has completed.
 A configuration write and the copy into  The core always ends with the last value written.
 the core                                 It never holds a value that was not written, except
                                          while a ring reset is asserted.
@@ -337,7 +352,10 @@ Bits  Field       Meaning
 A packet with ``node`` equal to 0x2 and ``done`` at 0 is served. A write
 stores the data byte in the addressed register. A read replaces the data
 byte with the register's value. In both cases the forwarded header has
-``done`` set and the address byte is forwarded unchanged. Every other
+``done`` set, and the address byte and a write's data byte are
+forwarded unchanged. A header for this node with ``done`` at 0 is
+forwarded with ``done`` set even when fewer than three valid bytes
+follow, and such a truncated packet changes no register. Every other
 packet is forwarded unchanged. A write to a read-only or undefined
 address only sets ``done``. A read of an undefined address returns 0.
 
@@ -356,8 +374,10 @@ Address  Name             Type  Reset    Contents
 0x10     ``STATUS``       RO    \-       Bit 0 line in progress, bit 1 flush in progress,
                                          bit 2 ``tri_ready``, bit 3 frame started since
                                          the core reset
-0x11     ``LINE_LO``      RO    0x00     Last started line, bits 7:0
-0x12     ``LINE_HI``      RO    0x00     Last started line, bits 9:8 in bits 1:0
+0x11     ``LINE_LO``      RO    0x00     Last started line, kept until the next
+                                         frame's line 0 starts, bits 7:0
+0x12     ``LINE_HI``      RO    0x00     Last started line, kept until the next
+                                         frame's line 0 starts, bits 9:8 in bits 1:0
 0x13     ``LINE_DROPS``   RO    0x00     Dropped ``line_start`` strobes, stops at 255
 0x14     ``FRAME_DROPS``  RO    0x00     Dropped ``frame_start`` strobes, stops at 255
 0x15     ``FRAMES``       RO    0x00     Accepted ``frame_start`` strobes, modulo 256
@@ -365,7 +385,8 @@ Address  Name             Type  Reset    Contents
 
 ``CTRL`` lives in the ring domain, and the core works from a copy of it.
 A write to ``CTRL`` reaches the core's copy within 10 ``ring_clk``
-cycles after its data byte is sampled. The status registers live in the
+cycles after its data byte is sampled, and ``tri_ready`` follows the
+copy at the next ``clk`` edge. The status registers live in the
 core, are cleared by a core reset and are read through a snapshot that
 the ring node refreshes continuously. A read returns values sampled in
 the core at most 16 ``ring_clk`` cycles before its data byte is
@@ -375,7 +396,9 @@ forwarded.
 ----------------------
 
 After a core reset the core requests a copy of ``CTRL`` and keeps
-``tri_ready`` low until the copy has arrived. After a ring reset alone,
+``tri_ready`` low until the copy has arrived. The copy arrives within
+700 cycles after ``rst_n`` rises, or within 10 ``ring_clk`` cycles after
+a ring reset that ends later. After a ring reset alone,
 ``CTRL`` returns to its reset value and that value reaches the core's
 copy within 10 ``ring_clk`` cycles after the ring reset ends. These hold
 whatever number of writes came before either reset.
@@ -407,7 +430,10 @@ While ``rst_n`` is low, ``tri_ready`` and ``span_valid`` are low and
 ``span_ready`` is ignored. While ``ring_rst_n`` is low and for the first
 two ``ring_clk`` edges after it rises, bytes on ``ring_in_*`` are
 discarded. ``tri_ready`` is high again within 700 cycles after ``rst_n``
-rises, if intake is enabled. Both resets may be asserted together, in
+rises, or within 10 ``ring_clk`` cycles after a ring reset that ends
+later, if intake is enabled. ``line_start`` and ``frame_start`` are
+ignored while ``rst_n`` is low and at the first two ``clk`` edges after
+it rises. Both resets may be asserted together, in
 either order and at any time.
 
 8 ECO revision

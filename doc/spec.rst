@@ -320,8 +320,8 @@ the record and link writes.
 At a line start, line control reads and clears the line's bucket word,
 hands every lane its head and valid bit with ``line_go``, and marks the
 line as started for intake. The line is complete when the merge has
-taken every lane's marker. A held ``line_start`` then starts the next
-line.
+taken every lane's marker, which the interface specification bounds in
+section 5.3. A held ``line_start`` then starts the next line.
 
 When a ``frame_start`` is accepted, line control toggles the frame bit
 and restarts the line count. It keeps the old frame's bit for the flush
@@ -332,11 +332,9 @@ started (even and odd memories in parallel, at most 512 cycles).
 Intake tags each triangle, one edge after acceptance, with the inverse
 of the frame bit. A triangle whose tag equals the frame bit is appended
 before any line starts. The flush ends only when such a triangle has been
-appended, and a ``frame_start`` until then is dropped. Since
-``tri_ready`` rises one edge after the flush ends, a ``frame_start``
-sampled at the edge at which the flush ends is dropped too, so that a
-strobe is dropped exactly when ``tri_ready`` is still low at the next
-edge. If the merge
+appended, and ``tri_ready`` rises one edge after it ends. The
+``frame_start`` strobes that a flush drops are given in the interface
+specification, section 5.4. If the merge
 takes the last marker in the cycle in which ``frame_start`` is sampled,
 the line counts as complete.
 
