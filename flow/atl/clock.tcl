@@ -131,3 +131,13 @@ set clock(routed_loop_aim)  0.12
 # starts them about 0.1 ns later at the slow corner (0.05 ns fast).
 set clock(loop_lift_cell)   sg13g2_buf_8
 set clock(loop_lift_rounds) 3
+
+# Loop registers whose hold into their memory is under loop_hold_slack plus
+# loop_trim_room are lifted once before the trim as well, so that the
+# trim's least step (about 0.06 ns at the fast corner) still fits. In run50
+# four bits of lane 1's u_list.held_word left 0.054 ns of hold, the trim
+# could not take a step, and lane 1's memory stayed 0.266 ns ahead as the
+# early end of 0.605 ns of skew. A second lift in the same step made
+# held_word[20] the late end in run51 (2.813 ns, 0.669 ns of skew).
+set clock(loop_trim_room)   0.07
+set clock(loop_trim_lifts)  1

@@ -167,7 +167,7 @@ global_route -end_incremental
 # of run48 without this step (run48a) the balance left lane 0 with 0.020 ns
 # of hold from four bits of u_list.held_word, the next start 0.09 ns
 # further off.
-proc flow::lift_loop_starts {lane registers memory pins slack cell fanout rounds} {
+proc flow::lift_loop_starts {lane registers memory pins slack cell fanout rounds {strict 1}} {
     set block [ord::get_db_block]
     for {set round 0} {$round < $rounds} {incr round} {
         set hold [flow::loop_hold_slack $lane $registers $memory $pins]
@@ -198,13 +198,16 @@ proc flow::lift_loop_starts {lane registers memory pins slack cell fanout rounds
                 puts "lift_loop_starts: $lane round $round, [llength $group] registers on $leaf lifted ([join $group { }])"
             }
         }
-        if {![llength $added]} { error "lift_loop_starts: $lane has [format %.3f $hold] ns of hold from the loop and no start under $slack ns" }
+        if {![llength $added]} {
+            if {$strict} { error "lift_loop_starts: $lane has [format %.3f $hold] ns of hold from the loop and no start under $slack ns" }
+            break
+        }
         foreach inst $added { [$block findInst [get_full_name $inst]] setDoNotTouch 1 }
         flow::update_parasitics routed
     }
     set hold [flow::loop_hold_slack $lane $registers $memory $pins]
     puts "lift_loop_starts: $lane hold from the loop [format %.3f $hold] ns"
-    if {$hold < $slack} { error "lift_loop_starts: $lane still has [format %.3f $hold] ns of hold from the loop after $rounds rounds" }
+    if {$hold < $slack && $strict} { error "lift_loop_starts: $lane still has [format %.3f $hold] ns of hold from the loop after $rounds rounds" }
 }
 
 if {[llength [flow::clock_subtrees]]} {
@@ -212,6 +215,9 @@ if {[llength [flow::clock_subtrees]]} {
     flow::balance_subtrees routed $clock(balance_tolerance) $clock(balance_rounds) $clock(routed_cells) \
         $clock(routed_lift) {rise fall}
     foreach lane $clock(loop_lanes) {
+        flow::lift_loop_starts $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
+            $clock(loop_pins) [expr {$clock(loop_hold_slack) + $clock(loop_trim_room)}] $clock(loop_lift_cell) \
+            $clock(max_fanout) $clock(loop_trim_lifts) 0
         flow::trim_loop_lead $lane $clock(loop_registers) [[ord::get_db_block] findInst $lane.$clock(loop_memory)] \
             $clock(loop_lead) $clock(routed_loop_delays) $clock(routed_loop_aim) routed $clock(loop_pins) $clock(loop_hold_slack)
     }

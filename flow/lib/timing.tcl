@@ -165,22 +165,37 @@ proc flow::hold_loop_nets {lanes memory pins registers delay_cells buffer} {
             }
             if {$onpath} {
                 dict set seen [$net getName] 1
-                lappend kept $net
+                lappend kept [$net getName]
             }
         }
-        # Delay cells that placement used as buffers become plain buffers,
-        # and no buffer of the loop may be sized into a delay cell later.
+        # Hold buffers that placement's repair put into the loop come out,
+        # since the loop's hold is left to the clock (two on lane 1's address
+        # in run49). Delay cells that placement used as buffers become plain
+        # buffers, and no buffer of the loop may be sized into a delay cell
+        # later.
         set swapped 0
+        set removed 0
         dict for {name cell} $loop_cells {
-            if {[string match $delay_cells [[$cell getMaster] getName]]} {
+            set master [[$cell getMaster] getName]
+            if {[string match hold* $name] && ([string match *_buf_* $master] || [string match $delay_cells $master])} {
+                flow::remove_buffer $cell
+                incr removed
+                continue
+            }
+            if {[string match $delay_cells $master]} {
                 replace_cell $name $buffer
                 incr swapped
             }
             if {[string match *_buf_* [[$cell getMaster] getName]]} { $cell setDoNotTouch 1 }
         }
-        puts "hold_loop_nets: $lane: $ends address pins, $starts register outputs, [dict size $loop_cells] loop cells, $swapped delay cells made buffers"
+        puts "hold_loop_nets: $lane: $ends address pins, $starts register outputs, [dict size $loop_cells] loop cells, $removed hold buffers removed, $swapped delay cells made buffers"
     }
-    foreach net $kept { $net setDoNotTouch 1 }
+    set kept [lmap name $kept {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
+        set name
+    }]
     puts "hold_loop_nets: [llength $kept] nets kept from repair"
     return $kept
 }
