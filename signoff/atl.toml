@@ -79,13 +79,13 @@ reason = "request and acknowledge levels of the configuration copy and the statu
 scheme = "qualified"
 from   = ["u_ring.cfg_value"]
 to     = ["u_ring.intake_en"]
-reason = "CTRL value held in the ring domain while the copy request is high, taken in the core on the synchronized request"
+reason = "CTRL value held in the ring domain from one edge before the copy request rises until the request is acknowledged, never loaded during a ring reset (cfg_load), taken in the core on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.status_held"]
 to     = ["u_ring.snapshot"]
-reason = "status held in the core while the snapshot request is answered, taken in the ring domain on the synchronized acknowledge"
+reason = "status held in the core while the snapshot request is answered, its gate opened only by a flop (status_take) and acknowledged one edge after the capture, taken in the ring domain on the synchronized acknowledge"
 
 # Each reset is asserted asynchronously and released through its own
 # synchronizer.
@@ -99,9 +99,19 @@ reason = "ring reset, released synchronously to ring_clk"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.u_sync.meta", "u_core_reset.u_sync.q", "u_status_reset.u_sync.meta", "u_status_reset.u_sync.q"]
+to     = ["u_core_reset.u_sync.meta", "u_core_reset.u_sync.q"]
 modes  = ["func"]
-reason = "core reset, released synchronously to clk, and to ring_clk for the status side"
+reason = "core reset, released synchronously to clk"
+
+# The status side of the ring node takes the core reset as data, so that
+# it is asserted as well as released at ring_clk edges and the forwarded
+# read byte never samples a snapshot bit that the reset is clearing.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_status_reset.u_sync.meta"]
+modes  = ["func"]
+reason = "core reset into the status side's two-stage synchronizer on ring_clk"
 
 # ------------------------------------------------------------
 # Unused port bits
