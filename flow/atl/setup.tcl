@@ -91,9 +91,10 @@ set layers(pins_v)    Metal4
 set layers(track_x)   0.48
 set layers(track_y)   0.42
 
-# Metal2 keeps 70 % of its tracks for the channels' vertical traffic (60 %
+# Metal2 keeps 75 % of its tracks for the channels' vertical traffic (60 %
 # left one track over at lane 1's word 2 corner in run43, 65 % one at
-# lane 0's word 0 corner in run46). The
+# lane 0's word 0 corner in run46, 70 % one at lane 1's word 2 corner in
+# runs 49 to 52, 75 % none in run53). The
 # overflow left after the soft blockages at the channel mouths was
 # horizontal, where the pins of word 0 turn the corner into lane 0's inner
 # channel, so Metal3 keeps 65 % (0.50 left 28 tracks over in run06, 0.35
@@ -105,7 +106,7 @@ set layers(track_y)   0.42
 # pin on Metal4 or Metal5, so those keep 95 % (9 tracks over at 0.15, 6 at
 # 0.05, on run07's tree).
 set layers(adjust) {
-    Metal2 0.30
+    Metal2 0.25
     Metal3 0.25
     Metal4 0.05
     Metal5 0.05
