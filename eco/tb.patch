@@ -26,7 +26,7 @@
    // An empty line gives no span to wait for, so the next strobe follows
    // after this many cycles, twice what an empty line was seen to take. A
    // slower empty line shows as a count in LINE_DROPS.
-@@ -102,12 +112,16 @@
+@@ -113,12 +123,16 @@
    typedef struct {
      span_t span;
      int    id;
@@ -43,15 +43,15 @@
      int     remaining;
      longint strobe_edge;
      bit     started;
-@@ -122,6 +136,7 @@
+@@ -133,6 +147,7 @@
    string       test_name;
    string       phase;
    int          seed;
 +  int          workload_cull;
    realtime     period;
    realtime     ring_phase;
-   int          errors;
-@@ -165,6 +180,16 @@
+   realtime     ring_stretch;
+@@ -181,6 +196,16 @@
    bit          ctrl_intake;
    realtime     intake_off_from;
  
@@ -68,7 +68,7 @@
    // ring scoreboard
    longint      ring_edge;
    bit          ring_checks_on;
-@@ -174,7 +199,7 @@
+@@ -190,7 +215,7 @@
    bit          ring_served;
    bit          ring_write;
    logic [7:0]  ring_address;
@@ -77,7 +77,7 @@
    bit          expect_valid;
    logic [7:0]  expect_data;
    bit          expect_known;
-@@ -201,6 +226,7 @@
+@@ -217,6 +242,7 @@
      real period_arg;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -85,7 +85,7 @@
      if ($value$plusargs("period_ns=%f", period_arg)) period = period_arg;
      else period = 8.0;
      void'($urandom(seed));
-@@ -256,6 +282,13 @@
+@@ -290,6 +316,13 @@
      core_checks_on   = 0;
      ctrl_intake      = 1;
      intake_off_from  = NEVER;
@@ -99,7 +99,7 @@
      full_line_max    = 0;
      full_lines       = 0;
      first_span_worst = 0;
-@@ -273,7 +306,7 @@
+@@ -307,7 +340,7 @@
      ring_reset_seen = 0;
      ring_discard    = 0;
      ring_position   = 0;
@@ -108,7 +108,7 @@
      expect_valid    = 0;
      expect_known    = 0;
      expect_read     = 0;
-@@ -381,6 +414,7 @@
+@@ -415,6 +448,7 @@
        return;
      end
      ready_deadline = NEVER;
@@ -116,7 +116,7 @@
  
      if (released_edges <= BUCKET_CLEAR)
        fail($sformatf("tri_ready high %0d cycles after rst_n, before the bucket clear", released_edges));
-@@ -421,6 +455,7 @@
+@@ -455,6 +489,7 @@
      old_allowance = 0;
      old_spans.delete();
  
@@ -124,7 +124,7 @@
      if (expected.size() == 0) begin
        fail($sformatf("unexpected span: %s", span_text(got)));
        return;
-@@ -438,15 +473,15 @@
+@@ -472,15 +507,15 @@
        lines[0].first_edge = edge_count;
        if (lines[0].line == 0) line0_first_edge = edge_count;
        if (lines[0].timed && !lines[0].ready_low) begin
@@ -145,7 +145,7 @@
        full_lines++;
        if (edge_count - lines[0].strobe_edge > full_line_max)
          full_line_max = int'(edge_count - lines[0].strobe_edge);
-@@ -455,6 +490,36 @@
+@@ -489,6 +524,36 @@
      end
    endfunction
  
@@ -182,7 +182,7 @@
    // A held line starts when the line ahead completes or the flush ends
    function automatic void start_entry();
      lines[0].started = 1;
-@@ -467,8 +532,9 @@
+@@ -501,8 +566,9 @@
      if (lines.size() > 0 && !lines[0].started && lines[0].by_flush && edge_count > flush_over_edge)
        start_entry();
      while (lines.size() > 0 && lines[0].started && lines[0].remaining == 0) begin
@@ -194,7 +194,7 @@
        void'(lines.pop_front());
        if (lines.size() > 0) start_entry();
      end
-@@ -505,6 +571,7 @@
+@@ -539,6 +605,7 @@
    function automatic void apply_frame(bit during, longint strobe_edge, bit ready_at_strobe);
      int unstarted;
      unstarted = model.frame_seen ? (LINES - 1 - model.last_line) : 0;
@@ -202,7 +202,7 @@
      if (!model.frame_strobe(during)) return;
  
      foreach (expected[i]) old_spans.push_back(expected[i]);
-@@ -527,7 +594,8 @@
+@@ -561,7 +628,8 @@
      bit          busy;
      strobe_t     result;
      span_t       spans[$];
@@ -212,7 +212,7 @@
      line_entry_t entry;
  
      if (frame_deferred) begin
-@@ -548,13 +616,25 @@
+@@ -582,13 +650,25 @@
        busy = 1;
      end
  
@@ -240,7 +240,7 @@
      entry.remaining   = spans.size();
      entry.strobe_edge = edge_count;
      entry.held        = (result == STROBE_HELD);
-@@ -563,16 +643,52 @@
+@@ -597,16 +677,52 @@
      entry.timed       = !entry.held && edge_count >= idle_after_edge && edge_count > flush_over_edge;
      entry.ready_low   = (span_ready !== 1'b1);
      entry.first_edge  = -1;
@@ -295,7 +295,7 @@
    // Ring monitor
    // ------------------------------------------------------------
  
-@@ -584,8 +700,8 @@
+@@ -618,8 +734,8 @@
    function automatic logic [7:0] ring_register(logic [7:0] address, output bit known);
      known = 1;
      case (address)
@@ -306,7 +306,7 @@
        8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15: begin
          known = 0;
          return 8'h00;
-@@ -617,7 +733,7 @@
+@@ -651,7 +767,7 @@
        ring_checks_on = 1;
        ring_discard   = 2;
        ring_position  = 0;
@@ -315,7 +315,7 @@
        return;
      end
      if (ring_discard > 0) begin
-@@ -649,7 +765,7 @@
+@@ -683,7 +799,7 @@
        end
        default: begin
          if (ring_served && ring_write) begin
@@ -324,7 +324,7 @@
          end else if (ring_served) begin
            expect_data  = ring_register(ring_address, known);
            expect_known = known;
-@@ -660,11 +776,13 @@
+@@ -694,11 +810,13 @@
      endcase
    endfunction
  
@@ -341,7 +341,7 @@
        intake_off_from = NEVER;
      end else begin
        intake_off_from = $realtime + CTRL_COPY_RING * RING_PERIOD + 2 * period;
-@@ -760,21 +878,24 @@
+@@ -794,21 +912,24 @@
        rst_n = 0;
        model.reset();
        clear_core_state();
@@ -367,7 +367,7 @@
      endtask
  
      // Reset pulses at the minimum length, at any phase of either clock
-@@ -965,6 +1086,12 @@
+@@ -999,6 +1120,12 @@
        expect_reg(8'h15, model.frames[7:0]);
      endtask
  
@@ -380,7 +380,7 @@
      // With the core idle, tri_ready follows INTAKE_EN within the copy time
      task ctrl_write_and_wait(bit value, bit core_idle = 1);
        ring_write_reg(8'h00, {7'b0, value});
-@@ -1032,10 +1159,68 @@
+@@ -1066,10 +1193,68 @@
          feed.push_back(sized_triangle($urandom_range(top_hi, top_lo), $urandom_range(last_hi, last_lo)));
      endtask
  
@@ -449,7 +449,7 @@
      // Both resets at the minimum length from the random start state
      task power_on(bit ring_last);
        ring_reset_assert();
-@@ -1064,10 +1249,18 @@
+@@ -1098,10 +1283,18 @@
      // memory pins (DR-3) and the sized and spaced floorplan (DR-8, DR-9).
      task test_workload();
        int full_line;
@@ -469,7 +469,7 @@
        wait_fed(60000, phase);
        cycles(50);
        if (tri_ready !== 1'b0) fail("tri_ready high with every record in use");
-@@ -1077,7 +1270,8 @@
+@@ -1111,7 +1304,8 @@
          frame_go();
          run_to_line(full_line + 4);
          if (frame < 2) begin
@@ -479,7 +479,7 @@
            wait_fed(60000, phase);
          end
          run_to_line(LINES - 1);
-@@ -1089,10 +1283,45 @@
+@@ -1123,10 +1317,45 @@
        wait_quiet();
        expect_counters();
        if (full_lines < 3) fail($sformatf("%0d full lines measured, expected 3", full_lines));
@@ -525,7 +525,7 @@
      // ------------------------------------------------------------
      // Run: backpressure
      // ------------------------------------------------------------
-@@ -1868,7 +2097,7 @@
+@@ -1902,7 +2131,7 @@
        // Every register after reset
        phase = "registers after reset";
        expect_reg(8'h00, 8'h01);
@@ -534,7 +534,7 @@
        expect_status(8'h04);
        expect_counters();
        undefined = '{8'h02, 8'h03, 8'h0f, 8'h16, 8'h17, 8'h20, 8'h7f, 8'h80, 8'hff};
-@@ -1906,23 +2135,23 @@
+@@ -1940,23 +2169,23 @@
        ring_write_reg(8'h01, 8'h55);
        ring_write_reg(8'h15, 8'h55);
        ring_write_reg(8'h40, 8'h55);
@@ -562,7 +562,7 @@
        cycles(400);
        if (feed.size() == 0) fail("bench: intake drained before INTAKE_EN fell");
        expect_status(8'h00);
-@@ -2384,7 +2613,7 @@
+@@ -2542,7 +2771,7 @@
                ended_early = 1;
                break;
              end
@@ -571,7 +571,7 @@
              3: begin
                ctrl_write_and_wait(0);
                cycles($urandom_range(100));
-@@ -2407,17 +2636,380 @@
+@@ -2565,6 +2794,355 @@
        expect_counters();
      endtask
  
@@ -927,8 +927,9 @@
    endclass
  
    // ------------------------------------------------------------
-   // Main
-   // ------------------------------------------------------------
+@@ -2578,11 +3156,25 @@
+     return 1_500_000;
+   endfunction
  
 +  // Runs named in one +test, separated by commas
 +  function automatic void split_tests(string list, ref string names[$]);
@@ -946,14 +947,14 @@
      atl_sequences sequences;
 +    string        tests[$];
      #0.5;
--    limit_ns = (test_name == "workload") ? 3_000_000 : 1_500_000;
+-    limit_ns = watchdog_ns(test_name);
 +    split_tests(test_name, tests);
 +    limit_ns = 0;
-+    foreach (tests[i]) limit_ns += (tests[i] == "workload") ? 3_000_000 : 1_500_000;
++    foreach (tests[i]) limit_ns += watchdog_ns(tests[i]);
      fork
        begin
          #(limit_ns);
-@@ -2427,8 +3019,17 @@
+@@ -2592,8 +3184,17 @@
      join_none
  
      sequences = new();
@@ -970,16 +971,16 @@
 +  task automatic run_test(atl_sequences sequences, string name);
 +    phase = "start";
 +    case (name)
-       "workload":     sequences.test_workload();
-       "backpressure": sequences.test_backpressure();
-       "stores_full":  sequences.test_stores_full();
-@@ -2440,13 +3041,13 @@
-       "ring_reset":   sequences.test_ring_reset();
-       "reset_sweep":  sequences.test_reset_sweep();
-       "random":       sequences.test_random();
--      default:        fail($sformatf("unknown test %s", test_name));
-+      "cull":         sequences.test_cull();
-+      default:        fail($sformatf("unknown test %s", name));
+       "workload":           sequences.test_workload();
+       "backpressure":       sequences.test_backpressure();
+       "stores_full":        sequences.test_stores_full();
+@@ -2607,13 +3208,13 @@
+       "random":             sequences.test_random();
+       "timed_status_reset": sequences.test_timed_status_reset();
+       "timed_ring_reset":   sequences.test_timed_ring_reset();
+-      default:              fail($sformatf("unknown test %s", test_name));
++      "cull":               sequences.test_cull();
++      default:              fail($sformatf("unknown test %s", name));
      endcase
 -    phase = "end";
 +    phase = $sformatf("end of %s", name);

@@ -32,6 +32,17 @@ module atl_tb;
 
   localparam longint  NEVER           = 64'h3fff_ffff_ffff_ffff;
 
+  // Resets at a crossing's sampling edge. rst_n is held longer than its
+  // minimum in the CTRL case so that the ring side raises the transfer
+  // inside it on either revision of the ring node. The swept runs step the
+  // reset over a range that covers the layout's clock insertion delays.
+  localparam realtime COPY_RESET      = 200.0;
+  localparam int      CAPTURE_EDGE    = 5;
+  localparam int      RING_RESET_LAG  = 3;
+  localparam realtime SWEEP_FROM      = -5.0;
+  localparam realtime SWEEP_TO        = 4.0;
+  localparam realtime SWEEP_STEP      = 0.025;
+
   // ------------------------------------------------------------
   // Ports
   // ------------------------------------------------------------
@@ -124,6 +135,11 @@ module atl_tb;
   int          seed;
   realtime     period;
   realtime     ring_phase;
+  realtime     ring_stretch;
+  bit          timed_run;
+  realtime     sweep_from;
+  realtime     sweep_to;
+  realtime     sweep_step;
   int          errors;
   int          checked_spans;
   int          accepted_total;
@@ -205,8 +221,16 @@ module atl_tb;
     else period = 8.0;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 0);
-    ring_phase = 3.0 + ($urandom_range(4000) / 100.0);
-    phase      = "reset";
+    ring_phase   = 3.0 + ($urandom_range(4000) / 100.0);
+    ring_stretch = 0;
+    timed_run    = (test_name.substr(0, 5) == "timed_");
+    if (!$value$plusargs("sweep_from=%f", period_arg)) period_arg = SWEEP_FROM;
+    sweep_from   = period_arg;
+    if (!$value$plusargs("sweep_to=%f", period_arg)) period_arg = SWEEP_TO;
+    sweep_to     = period_arg;
+    if (!$value$plusargs("sweep_step=%f", period_arg)) period_arg = SWEEP_STEP;
+    sweep_step   = period_arg;
+    phase        = "reset";
   end
 
   initial begin
@@ -219,8 +243,18 @@ module atl_tb;
     ring_clk = 0;
     #1;
     #(ring_phase);
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch > 0) begin
+        #(ring_stretch);
+        ring_stretch = 0;
+      end
+    end
   end
+
+  // Reset edges in ps, which the timing check of a netlist run reads
+  always @(rst_n) if (timed_run) $display("RESET rst_n %b %0d", rst_n, longint'($realtime * 1000.0));
+  always @(ring_rst_n) if (timed_run) $display("RESET ring_rst_n %b %0d", ring_rst_n, longint'($realtime * 1000.0));
 
   // ------------------------------------------------------------
   // Reporting
@@ -2110,6 +2144,7 @@ module atl_tb;
     endtask
 
     task test_core_reset();
+      realtime offsets[7] = '{-0.5, -0.1, -0.01, 0.0, 0.01, 0.1, 0.5};
       core_reset_mid_traffic(2, 0);
       core_reset_mid_traffic(1, 1);
       core_reset_mid_traffic(4, 2);
@@ -2146,6 +2181,14 @@ module atl_tb;
       status_across_core_reset(1);
       status_across_core_reset(0);
       check_traffic("traffic after status reads");
+      expect_counters();
+
+      // rst_n before, at and after the edge that registers a STATUS read
+      core_reset_pulse();
+      wait_ready(READY_AFTER_RST + 10, "rst_n before the STATUS reads");
+      foreach (offsets[i]) status_read_at_reset(offsets[i]);
+      expect_status(8'h04);
+      check_traffic("traffic after STATUS reads across rst_n");
       expect_counters();
     endtask
 
@@ -2252,7 +2295,8 @@ module atl_tb;
     endtask
 
     task test_ring_reset();
-      int staggers[5] = '{-4, -1, 0, 1, 4};
+      int      staggers[5] = '{-4, -1, 0, 1, 4};
+      realtime offsets[7]  = '{-2.0, -0.3, -0.01, 0.0, 0.01, 0.3, 2.0};
       ring_reset_case(2, 1, 1);
       ring_reset_case(1, 0, 0);
       ring_reset_case(2, 0, 1);
@@ -2264,6 +2308,12 @@ module atl_tb;
         reset_inside_reset(1, staggers[i]);
       end
       check_traffic("traffic after nested resets");
+      expect_counters();
+
+      // The first ring_clk edge of a ring reset before, at and after the
+      // core's capture of the held CTRL value
+      foreach (offsets[i]) ring_reset_at_capture(offsets[i]);
+      check_traffic("traffic after ring resets at the capture");
       expect_counters();
     endtask
 
@@ -2294,6 +2344,91 @@ module atl_tb;
         if (ring_outer) rst_n = 1;
         else ring_reset_release();
       end
+      wait_ready(READY_AFTER_RST + 10, phase);
+      expect_reg(8'h00, 8'h01);
+    endtask
+
+    // ------------------------------------------------------------
+    // Resets at a crossing's sampling edge
+    // ------------------------------------------------------------
+
+    // A STATUS read with rst_n falling offset ns from the ring_clk edge that
+    // registers the read's data byte. After a core reset and one frame_start
+    // STATUS is 0x0c (frame started, tri_ready), so a byte with one of the
+    // two bits cleared shows. The byte must be the value before the reset or
+    // the reset value.
+    task status_read_at_reset(realtime offset);
+      logic [7:0] got;
+      int         reads_before;
+      phase = $sformatf("STATUS read with rst_n %0.3f ns from its data byte's edge", offset);
+      frame_go();
+      ring_cycles(STATUS_AGE_RING + 2);
+      if (tri_ready !== 1'b1) fail("bench: tri_ready low before the STATUS read");
+
+      reads_before = ring_reads.size();
+      fork
+        ring_bytes('{8'h20, 8'h10, 8'h5A});
+        begin
+          repeat (3) @(negedge ring_clk);
+          #(RING_PERIOD / 2.0 + offset);
+          core_reset_assert();
+          #(RESET_MIN);
+          rst_n = 1;
+        end
+      join
+      ring_cycles(2);
+
+      if (ring_reads.size() <= reads_before) begin
+        fail("no read data returned for STATUS across rst_n");
+      end else begin
+        got = ring_reads[reads_before];
+        if (timed_run) $display("SWEEP status %0d %h", longint'(offset * 1000.0), got);
+        if (got !== 8'h0c && got !== 8'h00)
+          fail($sformatf("STATUS read across rst_n returned %h, neither 0c nor 00", got));
+      end
+      wait_ready(READY_AFTER_RST + 10, phase);
+    endtask
+
+    // First rising clk edge at or after a time
+    function realtime clk_edge_from(realtime when);
+      realtime first;
+      first = 1.0 + period / 2.0;
+      if (when <= first) return first;
+      return first + $ceil((when - first) / period) * period;
+    endfunction
+
+    // CTRL written 0x02 (INTAKE_EN 0, and CULL_EN 1 in the ECO revision),
+    // then rst_n, inside which the ring side starts a transfer of the held
+    // value, and ring_rst_n three clk cycles after rst_n rises. The core
+    // takes the held value at the fifth clk edge after the release. The ring
+    // clock is stretched once, so that the first ring_clk edge of the ring
+    // reset comes offset ns after that edge. Ports only show that CTRL and
+    // the core's copy end at the reset value.
+    task ring_reset_at_capture(realtime offset);
+      realtime start;
+      realtime nominal;
+      realtime capture;
+      realtime release_at;
+      phase = $sformatf("ring_rst_n with its first ring_clk edge %0.3f ns from the core's capture", offset);
+      ring_write_reg(8'h00, 8'h02);
+      ring_cycles(CTRL_COPY_RING + 2);
+
+      @(posedge ring_clk);
+      start        = $realtime;
+      nominal      = start + 6 * RING_PERIOD;
+      capture      = clk_edge_from(nominal - offset);
+      ring_stretch = capture + offset - nominal;
+      release_at   = capture - (CAPTURE_EDGE - 0.5) * period;
+      #(release_at - COPY_RESET - start);
+      core_reset_assert();
+      #(COPY_RESET);
+      rst_n = 1;
+      #(RING_RESET_LAG * period);
+      ring_reset_assert();
+      #(RESET_MIN);
+      ring_reset_release();
+      if (timed_run) $display("SWEEP ring %0d", longint'(offset * 1000.0));
+
       wait_ready(READY_AFTER_RST + 10, phase);
       expect_reg(8'h00, 8'h01);
     endtask
@@ -2338,6 +2473,29 @@ module atl_tb;
         end
         check_traffic($sformatf("traffic after reset kind %0d", kind));
       end
+      expect_counters();
+    endtask
+
+    // ------------------------------------------------------------
+    // Runs: timed_status_reset, timed_ring_reset
+    // ------------------------------------------------------------
+
+    // The two cases above swept in steps of sweep_step ns from sweep_from to
+    // sweep_to, for a netlist run with delays and timing checks
+    task test_timed_status_reset();
+      core_reset_pulse();
+      wait_ready(READY_AFTER_RST + 10, "rst_n before the sweep");
+      for (realtime offset = sweep_from; offset <= sweep_to + sweep_step / 2.0; offset += sweep_step)
+        status_read_at_reset(offset);
+      expect_status(8'h04);
+      check_traffic("traffic after the sweep");
+      expect_counters();
+    endtask
+
+    task test_timed_ring_reset();
+      for (realtime offset = sweep_from; offset <= sweep_to + sweep_step / 2.0; offset += sweep_step)
+        ring_reset_at_capture(offset);
+      check_traffic("traffic after the sweep");
       expect_counters();
     endtask
 
@@ -2413,11 +2571,18 @@ module atl_tb;
   // Main
   // ------------------------------------------------------------
 
+  // A swept run takes about 8 us of simulated time a step
+  function automatic longint watchdog_ns(string name);
+    if (name == "workload") return 3_000_000;
+    if (name.substr(0, 5) == "timed_") return 1_000_000 + longint'((sweep_to - sweep_from) / sweep_step) * 10_000;
+    return 1_500_000;
+  endfunction
+
   initial begin
     longint       limit_ns;
     atl_sequences sequences;
     #0.5;
-    limit_ns = (test_name == "workload") ? 3_000_000 : 1_500_000;
+    limit_ns = watchdog_ns(test_name);
     fork
       begin
         #(limit_ns);
@@ -2429,18 +2594,20 @@ module atl_tb;
     sequences = new();
     sequences.power_on(test_name == "reset_sweep");
     case (test_name)
-      "workload":     sequences.test_workload();
-      "backpressure": sequences.test_backpressure();
-      "stores_full":  sequences.test_stores_full();
-      "extremes":     sequences.test_extremes();
-      "early_frame":  sequences.test_early_frame();
-      "line_strobes": sequences.test_line_strobes();
-      "ring":         sequences.test_ring();
-      "core_reset":   sequences.test_core_reset();
-      "ring_reset":   sequences.test_ring_reset();
-      "reset_sweep":  sequences.test_reset_sweep();
-      "random":       sequences.test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":           sequences.test_workload();
+      "backpressure":       sequences.test_backpressure();
+      "stores_full":        sequences.test_stores_full();
+      "extremes":           sequences.test_extremes();
+      "early_frame":        sequences.test_early_frame();
+      "line_strobes":       sequences.test_line_strobes();
+      "ring":               sequences.test_ring();
+      "core_reset":         sequences.test_core_reset();
+      "ring_reset":         sequences.test_ring_reset();
+      "reset_sweep":        sequences.test_reset_sweep();
+      "random":             sequences.test_random();
+      "timed_status_reset": sequences.test_timed_status_reset();
+      "timed_ring_reset":   sequences.test_timed_ring_reset();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     phase = "end";
     sequences.wait_quiet();
