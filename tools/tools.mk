@@ -45,3 +45,15 @@ SIMULATE_BENCH = $(SIMULATOR) sim --threads 1 --build-threads 1 -f $(1) --top $(
 # Four-state simulation of a netlist with the kit's cell models and no
 # timing checks: $(call SIMULATE_NETLIST,FILE_LIST,NETLIST,TOP,PLUSARGS)
 SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify -f $(1) $(2) --top $(3) $(4)
+
+# Four-state simulation of a netlist with SDF delays on one scope and every
+# timing check on, each violation written to a report. Negative limits act,
+# and notifiers stay at rest, so a violation is reported and the flop takes
+# the value that its delayed inputs give, without an X:
+# $(call SIMULATE_TIMED,FILE_LIST,NETLIST,TOP,SCOPE,SDF,REPORT,THREADS,PLUSARGS)
+SIMULATE_TIMED = $(SIMULATOR) sim --threads $(7) --build-threads $(7) -f $(1) $(2) --top $(3) \
+                 -sdf max:$(4)=$(5) +neg_tchk -tchk_report $(6) $(8)
+
+# The judge of a timed run's report and log, and the maker of its bad inputs
+TIMING_CHECK = python3 tools/timing_check.py
+TIMING_BAD   = python3 tools/timing_bad.py
