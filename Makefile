@@ -186,6 +186,9 @@ include eco/layout.mk
 include eco/checks.mk
 include eco/masks.mk
 
+# Timed netlist runs of the reset crossings
+include tests/timing/timing.mk
+
 ci:
 	bash scripts/ci.sh
 
