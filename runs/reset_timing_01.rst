@@ -159,13 +159,14 @@ checks, which the kit's model makes whatever SCE holds, so that a scan
 neighbour cleared by a reset showed as a violation at flops that do not
 sample it (``u_ring.position[0]`` before the fix).
 
-The simulator reads the SDF on ``atl_tb.dut`` with the max values,
-negative limits on, and each violation reported with notifiers at rest.
-With ``-tchk_xgen`` the STATUS sweep on the fixed layout failed with
-``tri_ready unknown`` at 163.7 us, after an allowed violation at
-``u_ring.u_copy_request_sync.meta`` had put an X through the second stage,
-so the option is left off. A mixed byte still reaches the ports without
-it, as the run before the fix shows.
+The simulator reads the SDF on ``atl_tb.dut`` with the max values and
+negative limits on, and reports each violation without driving the flop's
+output to X (``tools/README.rst`` gives its options). With an X on every
+violation, the STATUS sweep on the fixed layout failed with ``tri_ready
+unknown`` at 163.7 us, after an allowed violation at
+``u_ring.u_copy_request_sync.meta`` had carried an X through the second
+stage. A mixed byte reaches the ports without it, as the run before the
+fix shows.
 
 7. Not checked
 ==============
