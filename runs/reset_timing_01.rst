@@ -54,8 +54,9 @@ report, a crash or a time-out.
 3. Runs
 =======
 
-The runs below were made on commit ca09a1a of branch bench-26 with
-``make -j2 reset-timing``, two simulations side by side on two threads each.
+The runs below were made with the check of commit ca09a1a (branch bench-26),
+by ``make -j2 reset-timing``, two simulations side by side on two threads
+each.
 
 ==========================  ============================  ==========================  ==========
 Build                       Netlist                       Sources                     Wall time
@@ -65,12 +66,22 @@ Fixed RTL, first layout     /var/cache/atl-build/atl,     a2625d9               
                             final.v of 22:33
 Fixed RTL, rebuilt layout   /var/cache/atl-build/atl,     a2625d9                     2 min 45 s
                             final.v of 22:58
+ECO revision, first pass    /var/cache/atl-build/atl_eco  a2625d9 and the patches     2 min 57 s
+                            /first, netlist written from  of eco/
+                            final.odb
 ==========================  ============================  ==========================  ==========
 
 The fixed RTL's layout was built again while the check ran, and both of its
-netlists were checked. Each simulation took 126 to 141 s for 361 steps
-(about 2.0 ms of simulated time), of which about 5 s is the build, and the
-SDF takes 20 s. ``make test-reset-timing`` takes 13 s.
+netlists were checked. The ECO revision's build stopped at its fix stage
+(``ECO SPLICE FAIL: 1 differences from the base``) and left no final.v, so
+its first pass, which meets setup at the slow corner (+0.101 ns in its
+final report), was checked instead with ``make reset-timing-eco``: its
+netlist was written from its database by the layout tool into
+/var/cache/tbwt-build/eco-first, beside a link to its slow SPEF, and the
+ECO revision's bench wrote CTRL with CULL_EN set. Each simulation took 126
+to 152 s for 361 steps (about 2.0 ms of simulated time), of which about 5 s
+is the build, and the SDF takes 20 s. ``make test-reset-timing`` takes 13
+to 17 s.
 
 4. Results
 ==========
@@ -88,7 +99,8 @@ timed_ring_reset    FAIL: 186 violations,   PASS: 229 violations,  ``u_ring.inta
 ==================  ======================  =====================  ==========================================
 
 The first layout of the fixed RTL passed as well, with 279 and 213
-violations, all allowed. Before the fix the byte read 0x00 up to -1.775 ns,
+violations, all allowed, and so did the ECO revision's first pass, with 290
+and 229. Before the fix the byte read 0x00 up to -1.775 ns,
 0x08 from -1.750 to -1.600 ns, and 0x0c from -1.575 ns on, so bit 2 of the
 byte was registered after the clear and bit 3 before it. After the fix the
 byte read 0x0c at every offset, and rst_n met the edge at the status reset
@@ -171,10 +183,8 @@ fix shows.
 7. Not checked
 ==============
 
-* The ECO revision: its layout was not done, so only its bench tree
-  (``TIMING_TREE=build/eco/src``) ran, on the base netlist for three steps,
-  and both runs passed. The CULL_EN copy of case 2 is therefore unchecked
-  on a netlist.
+* The ECO revision's final layout, which its build did not reach. Its
+  first pass was checked in its place.
 * The typical and fast corners, and scan mode, whose SCD checks the SDF
   leaves out.
 * One memory timing check entry and 252 interconnect entries of the SDF
