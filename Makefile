@@ -283,7 +283,7 @@ early: $(BUILD)/place.def
 # The layout's own checks, then the whole sign-off on the routed database.
 OWN_CHECKS := check-floorplan test-check-floorplan check-clock test-clock-report check-tm2 test-check-tm2 \
               check-loop-delay test-check-loop-delay check-trees test-check-trees xcheck scan-check equiv test-equiv \
-              check-spares test-check-spares
+              check-spares test-check-spares reset-timing test-reset-timing
 
 # The hand-off views, which the sign-off compares with the committed ones
 VIEW_CHECKS := check-views test-check-views check-manifest test-check-manifest

@@ -85,7 +85,7 @@ check-tm2-eco: $(ECO_BUILD)/final.gds
 
 ECO_OWN_CHECKS := check-clock-eco test-clock-report-eco check-tm2-eco check-loop-delay-eco test-check-loop-delay-eco \
                   xcheck-eco scan-check-eco equiv-eco test-equiv-eco test-eco-spare check-eco-route test-check-eco-route \
-                  test-eco-splice mask-diff test-mask-diff
+                  test-eco-splice mask-diff test-mask-diff reset-timing-eco
 
 signoff-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 	@status=0; \

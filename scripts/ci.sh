@@ -84,6 +84,7 @@ step loop_delay_eco_faults make test-check-loop-delay-eco
 step tm2_eco make check-tm2-eco
 step xcheck_eco make xcheck-eco
 step scan_eco make scan-check-eco
+step reset_timing_eco make -j2 reset-timing-eco
 
 # Equivalence of the routed netlist against the RTL
 step equiv make equiv NETLIST=build/atl/final.v
@@ -111,6 +112,8 @@ step rebuilt_eco signoff run signoff/atl_eco.toml --only rebuilt --out build/sig
 step early make early
 step xcheck make xcheck
 step scan make scan-check
+step reset_timing make -j2 reset-timing
+step reset_timing_faults make test-reset-timing
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
