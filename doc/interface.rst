@@ -427,7 +427,9 @@ Reset             Minimum low time      Effect
 ================  ====================  =============================================
 
 While ``rst_n`` is low, ``tri_ready`` and ``span_valid`` are low and
-``span_ready`` is ignored. While ``ring_rst_n`` is low and for the first
+``span_ready`` is ignored. A status read whose data byte is sampled
+within two ``ring_clk`` cycles after ``rst_n`` falls returns either the
+register's value from before the reset or 0. While ``ring_rst_n`` is low and for the first
 two ``ring_clk`` edges after it rises, bytes on ``ring_in_*`` are
 discarded. ``tri_ready`` is high again within 700 cycles after ``rst_n``
 rises, or within 10 ``ring_clk`` cycles after a ring reset that ends

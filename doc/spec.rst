@@ -364,13 +364,36 @@ copy-request level is high (set by a core reset, cleared when a copy
 arrives). All handshake signals are levels, so a reset of either side
 alone leaves no transfer lost or doubled.
 
+The transfer register has no reset, and the core may capture it until
+two ``clk`` edges after the request falls. It is loaded from a load flop
+(``cfg_load``) one ``ring_clk`` edge after a transfer is decided,
+together with the rising request, and only when the request and the
+synchronized acknowledge are both low. A ring reset clears the load
+flop, so the register is never loaded while the ring reset is asserted,
+and its load enable cannot rise when a ring reset starts.
+
 Status is read the same way in the other direction: the ring side
 raises a request level, the core captures its status bytes into a held
 register and acknowledges, and the ring side copies the held register
-into its snapshot. The ring side repeats this continuously. The ring
-side of this handshake and the snapshot are cleared by the core reset,
-synchronized to ``ring_clk``, and keep running through a ring reset, so
-a read just after a ring reset still returns fresh status.
+into its snapshot. The ring side repeats this continuously. The core
+opens the held register's clock gate from a flop (``status_take``) and
+raises the acknowledge one edge after the capture, so a core reset can
+only close the gate, and a capture that a core reset cuts into is never
+acknowledged.
+
+The ring side of this handshake and the snapshot are cleared by the core
+reset through a synchronizer of their own that samples ``rst_n`` as data
+on ``ring_clk``: the status side is asserted at the second ``ring_clk``
+edge after ``rst_n`` falls and released at the second edge after it
+rises, so its registers change only at ``ring_clk`` edges and the
+forwarded read byte, which a ring-reset register takes from the
+snapshot, never samples a bit that the reset is clearing. With the
+minimum ``rst_n`` of three ``ring_clk`` cycles the status side is in
+reset before the core leaves it. A read in the first two ``ring_clk``
+cycles of a core reset returns the values sampled before it. The status
+side keeps running through a ring reset, so a read just after a ring
+reset still returns fresh status. In scan mode ``test_mode`` takes the
+port reset directly, as for the other resets.
 
 8 Memories
 ==========
