@@ -140,7 +140,8 @@ $(ECO_FIX)/fix.stamp: $(ECO_FIRST)/final.odb FORCE
 # the pass before), mends what is short on its extraction, routes the nets
 # that it changed around the held wiring of every other net, compares
 # every net that no pass changed and every cell with the base, and is read
-# back and extracted for the next. A pass that changes no net ends them.
+# back and extracted for the next. A changed net that a pass emptied is
+# listed as renamed to its driver's new net and leaves the changed list. A pass that changes no net ends them.
 # One pass is run: on run47 a single pass left a queue gate's enable
 # 0.022 ns short that its estimate had put 0.15 ns over, and a second and
 # third made it 0.064 and 0.086 ns short (eco-24), since a trial that
@@ -155,11 +156,12 @@ $(ECO_FIX)/final.def: $(ECO_FIX)/fix.stamp $(ECO_FIRST_HELD)/final.def scripts/e
 	    $(ECO_STAGE) BUILD_DIR=$$dir ECO_FIX_FROM=$$from ECO_FIX_TIES=$(ECO_BUILD)/eco_edit.ties ECO_STEP=fix \
 	        $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $$dir/logs/eco_fix.log 2>&1 || { tail -20 $$dir/logs/eco_fix.log; exit 1; }; \
 	    if [ ! -s $$dir/eco_fix.nets ]; then echo "fix: pass $$pass changed no net"; break; fi; \
-	    : > $$dir/none.renamed; \
 	    $(MAKE) --no-print-directory $$dir/held_route/final.def ECO_HELD=$$dir/held_route ECO_HELD_PATCHED=$$dir/eco_fix.def \
-	        ECO_HELD_NETS=$$dir/eco_fix.nets ECO_HELD_BASE=$$from/final.def ECO_HELD_RENAMED=$$dir/none.renamed || exit 1; \
-	    sort -u $(ECO_FIX)/changed.nets $$dir/held_route/changed.nets > $$dir/changed.nets; cp $$dir/changed.nets $(ECO_FIX)/changed.nets; \
-	    python3 scripts/eco_splice.py --base $(BUILD)/final.def --nets $(ECO_FIX)/changed.nets --renamed $(ECO_BUILD)/eco_edit.renamed \
+	        ECO_HELD_NETS=$$dir/eco_fix.nets ECO_HELD_BASE=$$from/final.def ECO_HELD_RENAMED=$$dir/eco_fix.renamed || exit 1; \
+	    sort -u $(ECO_FIX)/changed.nets $$dir/held_route/changed.nets | awk 'NR == FNR { gone[$$1] = 1; next } !($$0 in gone)' $$dir/eco_fix.renamed - \
+	        > $$dir/changed.nets; cp $$dir/changed.nets $(ECO_FIX)/changed.nets; \
+	    cat $(ECO_BUILD)/eco_edit.renamed $$dir/eco_fix.renamed > $$dir/all.renamed; \
+	    python3 scripts/eco_splice.py --base $(BUILD)/final.def --nets $(ECO_FIX)/changed.nets --renamed $$dir/all.renamed \
 	        --patched $$dir/held_route/final.def --routed $$dir/held_route/final.def --final $$dir/final.def > $$dir/reports/eco_splice.report 2>&1 \
 	        || { cat $$dir/reports/eco_splice.report; exit 1; }; \
 	    $(ECO_STAGE) BUILD_DIR=$$dir ECO_STEP=final $(ECO_LAYOUT_RUN) flow/$(BLOCK)/eco_metal.tcl > $$dir/logs/eco_final.log 2>&1 \

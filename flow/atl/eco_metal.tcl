@@ -1499,6 +1499,10 @@ if {$step eq "fix"} {
     set eco::touched {}
     set places {}
     foreach inst [$block getInsts] { dict set places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]] }
+    set drivers {}
+    foreach net [$block getNets] {
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { dict set drivers [$net getName] $iterm; break } }
+    }
 
     set spare_ties {}
     set handle [open $::env(ECO_FIX_TIES)]
@@ -1528,12 +1532,26 @@ if {$step eq "fix"} {
     eco::timing_parasitics $::env(ECO_FIX_FROM)/final.slow.spef
     eco::timing_pass $eco(fix_target_ns) $eco(time_trials)
     report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
+
+    # A trade can leave a net of the routed change with no pin, its driver
+    # now on a net of its own (_09159__spare_drive in eco-29). Such a net is
+    # listed as renamed to the net that its driver drives now.
+    set renamed {}
     foreach net [$block getNets] {
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [dict exists $eco::touched [$net getName]]} {
-            dict unset eco::touched [$net getName]
+        set name [$net getName]
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [dict exists $eco::touched $name]} {
+            dict unset eco::touched $name
+            if {[dict exists $drivers $name]} {
+                set now [[dict get $drivers $name] getNet]
+                if {$now eq "NULL" || ![dict exists $eco::touched [$now getName]]} { error "eco: the fix emptied net $name, and its driver is on no changed net" }
+                lappend renamed [list $name [$now getName]]
+            }
             odb::dbNet_destroy $net
         }
     }
+    set handle [open $design(build)/eco_fix.renamed w]
+    foreach item $renamed { puts $handle [join $item " "] }
+    close $handle
 
     # No cell comes, goes or moves, and no clock net changes.
     if {[llength [$block getInsts]] != [dict size $places]} { error "eco: the fix changed the cell count" }
