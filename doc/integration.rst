@@ -59,7 +59,7 @@ West   Metal3  60    ``clk``, ``frame_start``, ``line_start``, ``ring_clk``,
                      ``test_mode``
 =====  ======  ====  ==========================================================
 
-From run run48 at commit dd067d7.
+From run run53 at commit f816224.
 
 .. end of generated: pins
 
@@ -92,15 +92,15 @@ model gives the chip's timer, at zero clock slew.
 ======  ============  =============  ===========  =========  ====================
 Corner  Clock         Earliest (ns)  Latest (ns)  Skew (ns)  Model tree path (ns)
 ======  ============  =============  ===========  =========  ====================
-Slow    ``clk``       2.178          2.751        0.573      2.262 / 2.590
-Slow    ``ring_clk``  0.706          0.794        0.088      0.683 / 0.696
-Typ     ``clk``       1.392          1.768        0.376      1.447 / 1.666
-Typ     ``ring_clk``  0.454          0.507        0.053      0.444 / 0.448
-Fast    ``clk``       0.948          1.218        0.270      0.987 / 1.150
-Fast    ``ring_clk``  0.309          0.351        0.042      0.306 / 0.316
+Slow    ``clk``       2.100          2.646        0.546      2.180 / 2.490
+Slow    ``ring_clk``  0.643          0.770        0.126      0.620 / 0.676
+Typ     ``clk``       1.332          1.718        0.386      1.384 / 1.618
+Typ     ``ring_clk``  0.409          0.496        0.086      0.398 / 0.440
+Fast    ``clk``       0.904          1.198        0.294      0.941 / 1.130
+Fast    ``ring_clk``  0.284          0.338        0.054      0.281 / 0.304
 ======  ============  =============  ===========  =========  ====================
 
-From run run48 at commit dd067d7.
+From run run53 at commit f816224.
 
 .. end of generated: latency
 
@@ -173,8 +173,8 @@ Chain  Clock         Flops  Input            Output
 4      ``clk``       672    ``scan_in[4]``   ``scan_out[4]``
 5      ``clk``       672    ``scan_in[5]``   ``scan_out[5]``
 6      ``clk``       672    ``scan_in[6]``   ``scan_out[6]``
-7      ``clk``       672    ``scan_in[7]``   ``scan_out[7]``
-8      ``clk``       671    ``scan_in[8]``   ``scan_out[8]``
+7      ``clk``       673    ``scan_in[7]``   ``scan_out[7]``
+8      ``clk``       672    ``scan_in[8]``   ``scan_out[8]``
 9      ``clk``       672    ``scan_in[9]``   ``scan_out[9]``
 10     ``clk``       672    ``scan_in[10]``  ``scan_out[10]``
 11     ``clk``       672    ``scan_in[11]``  ``scan_out[11]``
@@ -182,10 +182,10 @@ Chain  Clock         Flops  Input            Output
 13     ``clk``       672    ``scan_in[13]``  ``scan_out[13]``
 14     ``clk``       672    ``scan_in[14]``  ``scan_out[14]``
 15     ``clk``       672    ``scan_in[15]``  ``scan_out[15]``
-16     ``ring_clk``  74     ``scan_in[16]``  ``scan_out[16]``
+16     ``ring_clk``  75     ``scan_in[16]``  ``scan_out[16]``
 =====  ============  =====  ===============  ================
 
-From run run48 at commit dd067d7.
+From run run53 at commit f816224.
 
 .. end of generated: chains
 

@@ -1,30 +1,30 @@
 name,figure,value
 atl,bench_full_line_cycles,1554
-atl,cell_area_um2,1.22148e+06
+atl,cell_area_um2,1.21412e+06
 atl,core_area_um2,5.19972e+06
 atl,die_area_um2,5.30103e+06
-atl,excepted_endpoints,4182
+atl,excepted_endpoints,4178
 atl,exceptions,10
-atl,hold_slack_ns,0.038293
+atl,hold_slack_ns,0.032152
 atl,max_delays_ns,8
 atl,period_ns,8
-atl,power_mw,53.4501
-atl,setup_slack_ns,0.406702
+atl,power_mw,53.5126
+atl,setup_slack_ns,0.11341
 atl,synth_cells,39688
-atl,timed_endpoints,51022
-atl,wire_length_um,4.96623e+06
+atl,timed_endpoints,51046
+atl,wire_length_um,4.87646e+06
 atl_eco,bench_full_line_cycles,1554
-atl_eco,cell_area_um2,1.22148e+06
+atl_eco,cell_area_um2,1.21412e+06
 atl_eco,core_area_um2,5.19972e+06
 atl_eco,die_area_um2,5.30103e+06
 atl_eco,eco_cells_changed,0
-atl_eco,excepted_endpoints,4184
+atl_eco,excepted_endpoints,4180
 atl_eco,exceptions,10
-atl_eco,hold_slack_ns,0.04044
+atl_eco,hold_slack_ns,0.03421
 atl_eco,max_delays_ns,8
 atl_eco,period_ns,8
-atl_eco,power_mw,53.5576
-atl_eco,setup_slack_ns,0.122402
+atl_eco,power_mw,53.6101
+atl_eco,setup_slack_ns,0.090774
 atl_eco,synth_cells,39649
-atl_eco,timed_endpoints,51028
-atl_eco,wire_length_um,5.01579e+06
+atl_eco,timed_endpoints,51052
+atl_eco,wire_length_um,4.93182e+06
