@@ -20,7 +20,9 @@ the designed clock distribution for release 1.1, made on branch
 clock-tree; merge 7774584 records that branch in main's history without
 its changes, so release 1.0's flow does not contain them. Runs 29 to 48
 and the trials eco-01 to eco-28 build the spare islands and the
-metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
+metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst). Runs 49 to 53
+and eco-29 and eco-30 lay out the ring node's reset fix of release 1.3
+(resets_01.rst).
 
 .. list-table::
    :header-rows: 1
@@ -535,3 +537,83 @@ metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst).
      - 0
      - 1.221 (base), 1.221 (ECO)
      - signoff_07.rst
+   * - run49
+     - a2625d9
+     - ring node's reset fix (RTL), flow as at release 1.2; check-loop-delay failed (2 hold buffers in lane 1's loop), global route 1 edge over
+     - +0.179 (flow)
+     - 0
+     - +0.071 (flow, fast)
+     - 1
+     - 0
+     - 1.221
+     - resets_01.rst
+   * - run50
+     - a2625d9 and the tree stage's removal of hold buffers from the loops
+     - skew 0.605 / 0.541 ns, over 0.6 (lane 1's loop memory held 0.266 ns ahead)
+     - +0.073 (flow)
+     - 0
+     - +0.053 (flow, fast)
+     - 1
+     - 0
+     - 1.223
+     - resets_01.rst
+   * - run51
+     - as run50, loop registers lifted before the trim (three rounds)
+     - skew 0.669 / 0.618 ns (a twice-lifted register the late end)
+     - +0.073 (flow)
+     - 0
+     - +0.071 (flow, fast)
+     - 1
+     - 0
+     - 1.223
+     - resets_01.rst
+   * - run52
+     - 33044d0
+     - one lift before the trim; skew 0.586 / 0.510 ns; sign-off subset so-slack52
+     - +0.073 (flow), +0.0863 (sign-off)
+     - 0
+     - +0.071 (flow, fast), +0.0643 (sign-off, fast)
+     - 1
+     - 0
+     - 1.223
+     - resets_01.rst
+   * - run53
+     - f816224
+     - Metal2 at 75 % of its tracks; skew 0.546 / 0.553 ns; own checks pass but check-views (own:views); recorded by so-rec13
+     - +0.101 (flow), +0.1134 (sign-off)
+     - 0
+     - +0.041 (flow, fast), +0.0322 (sign-off, fast)
+     - 0
+     - 0
+     - 1.214
+     - resets_01.rst
+   * - eco-29
+     - f816224 on run53
+     - metal-only ECO of the patch with cfg_load; the fix's splice failed (a net emptied by a spare trade)
+     - +0.101 (flow, first route)
+     - 0
+     - +0.043 (flow, fast)
+     - \-
+     - 0
+     - 1.214
+     - resets_01.rst
+   * - eco-30
+     - 25a25af on run53
+     - the fix lists emptied nets as renamed; own checks pass but check-views (own:views); recorded by so-rec13e
+     - +0.101 (flow), +0.0908 (sign-off)
+     - 0
+     - +0.043 (flow, fast), +0.0342 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.214
+     - resets_01.rst
+   * - signoff-08
+     - 91ed141 (working build, release 1.3)
+     - full sign-off of each revision on run53 and eco-30; CI rehearsal of a clean clone beside it (47 passed, 1 listed miss, both final.def equal)
+     - +0.1134 (base), +0.0908 (ECO), sign-off
+     - 0
+     - +0.0322 (base), +0.0342 (ECO), sign-off, fast
+     - 0
+     - 0
+     - 1.214 (base), 1.214 (ECO)
+     - signoff_08.rst

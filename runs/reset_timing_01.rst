@@ -100,7 +100,10 @@ timed_ring_reset    FAIL: 186 violations,   PASS: 229 violations,  ``u_ring.inta
 
 The first layout of the fixed RTL passed as well, with 279 and 213
 violations, all allowed, and so did the ECO revision's first pass, with 290
-and 229. Before the fix the byte read 0x00 up to -1.775 ns,
+and 229. Once the ECO's fix stage was mended (eco-30, runs/resets_01.rst),
+``make reset-timing-eco`` on its final layout passed both runs with 291
+and 229 violations, all allowed, and the CI rehearsal of release 1.3 passed
+``reset-timing`` and its ten bad inputs on run53. Before the fix the byte read 0x00 up to -1.775 ns,
 0x08 from -1.750 to -1.600 ns, and 0x0c from -1.575 ns on, so bit 2 of the
 byte was registered after the clear and bit 3 before it. After the fix the
 byte read 0x0c at every offset, and rst_n met the edge at the status reset
@@ -183,8 +186,6 @@ fix shows.
 7. Not checked
 ==============
 
-* The ECO revision's final layout, which its build did not reach. Its
-  first pass was checked in its place.
 * The typical and fast corners, and scan mode, whose SCD checks the SDF
   leaves out.
 * One memory timing check entry and 252 interconnect entries of the SDF
