@@ -7,6 +7,284 @@
 Onitsha-ATL release notes
 =================================
 
+1.3
+===
+
+Contents
+--------
+
+Release 1.3 is commit 91ed141 (91ed1415e3d0f67fce8a99ed1965e8ed412e6170) on main. Later commits on
+the same line add only records and documents (the run records, these
+notes, the README, the specification's, the interface's and the
+integration datasheet's text) and the layout picture. Release 1.2 stays
+buildable from its commit, a102033, release 1.1 from a699065 and
+release 1.0 from 254fd02. Release 1.3 mends the ring node's reset-domain
+crossings in both revisions and lays both out again:
+
+- The status side of the ring node takes the core reset through a
+  synchronizer of its own that samples ``rst_n`` as data on ``ring_clk``,
+  so it is asserted as well as released at ``ring_clk`` edges and a
+  status read's forwarded byte never samples a snapshot bit that the
+  reset is clearing. The core opens the status capture's clock gate from
+  a flop and acknowledges one edge after the capture. The held ``CTRL``
+  value is loaded from a flop, ``cfg_load``, one edge after a transfer is
+  decided and never while the ring reset is asserted (Onitsha-ATL
+  specification, section 7). The ECO patch's ring hunk loads
+  ``CULL_EN``'s held copy the same way.
+- The bench checks a status read with ``rst_n`` falling at the edge that
+  registers its data byte (``core_reset`` run) and a ring reset whose
+  first ``ring_clk`` edge meets the core's capture of the held value
+  (``ring_reset`` run). ``make reset-timing`` runs both, swept over the
+  clock edge, on the routed netlist of either revision with SDF delays
+  and timing checks, and fails on any violation outside a synchronizer's
+  first stage or a reset (runs/reset_timing_01.rst). On release 1.2's
+  netlist both runs fail; on this release's both pass.
+- The sign-off's crossing configuration names ``rst_n`` into the status
+  side's synchronizer under the synchroniser scheme.
+- The base laid out again (runs/resets_01.rst, run53): the tree stage
+  takes hold buffers that placement's repair put into a lane loop out
+  again, the balance stage lifts loop registers with less than 0.11 ns
+  of hold once before it trims the loop memories' leads, and Metal2
+  keeps 75 % of its tracks. The metal-only ECO built again on it
+  (eco-30), with the fix now listing a net that a spare trade empties
+  as renamed.
+- The interface specification corrected on line completion and line
+  start, and given the rules that a testbench needs (sections 2, 5, 6
+  and 7).
+- Hand-off views of both revisions rebuilt and committed (source commit
+  9e49f34), the integration datasheet's generated tables redone from
+  run53, and the sign-off record (runs/signoff.csv) renewed from run53
+  and eco-30.
+
+Sign-off
+--------
+
+Both revisions were signed off in run signoff-08 (runs/signoff_08.rst):
+``signoff run signoff/atl.toml`` and ``signoff run signoff/atl_eco.toml``
+on the build of the release commit (base run53, ECO eco-30), one after
+the other, then both again with ``--release``. Each of the four runs
+ended in SIGNOFF PASS; the ``--release`` runs leave out the kit's extra
+DRC rules at a release of over 10,000 cells (590 rules). A CI rehearsal of a clean clone of
+the release commit, with an empty HOME and on four cores, ran beside
+them ("ci: 47 passed, 0 failed, 1 listed misses" in 82 minutes, the
+listed miss being ``own:views``), and its base and ECO final.def files
+came out equal byte for byte to the working build's. The main figures are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Base (``atl``)
+     - ECO (``atl_eco``)
+   * - Verdict, plain run
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+   * - Verdict, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+   * - Setup WNS, func, slow
+     - +0.1134 ns
+     - +0.0908 ns
+   * - Hold WNS, fast
+     - +0.0322 ns
+     - +0.0342 ns
+   * - Frozen base (``frozen``)
+     - \-
+     - 7 of 7, ``base_layers`` with placement and clock_tree
+   * - Cells added, removed, resized, moved
+     - \-
+     - 0, 0, 0, 0 (cell goal 0 of at most 300); 573 nets
+       rerouted
+   * - DRC, LVS
+     - 0 (862 rules), clean
+     - 0 (862 rules), clean
+   * - Router violations, antennas
+     - 0, 0
+     - 0, 0
+   * - Crossings
+     - 8 of 8, ``rst_n`` into the status side's synchronizer among them
+     - 8 of 8
+   * - IR drop, VDD and VSS
+     - 0.103 %, 0.109 %
+     - 0.103 %, 0.109 %
+   * - Power, workload
+     - 53.5 mW
+     - 53.6 mW
+   * - Full line, 1,536 triangles
+     - 1,554 cycles
+     - 1,554 cycles
+   * - Coverage, lines and branches
+     - 99.7 %, 98.4 %
+     - 99.7 %, 98.4 %
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20 (the same four survivors)
+   * - Cells
+     - 39,651 synthesized, 56,748 placed without fill, 1,395 of them
+       spares
+     - 4 flops and 145 gates of the change on spares
+   * - Committed views
+     - 6 of 6 equal (rebuilt)
+     - 6 of 6 equal (rebuilt)
+
+Reset crossings
+---------------
+
+``make reset-timing`` writes an SDF of the routed netlist at the slow
+corner and runs two swept bench runs on it with the timing checks on:
+a status read whose data byte's edge meets ``rst_n`` falling, at 361
+offsets 25 ps apart, and a ring reset whose first ``ring_clk`` edge
+meets the core's capture of the held value, at 361 phases. A violation
+passes only at a synchronizer's first stage, at a reset synchronizer's
+second stage on recovery or removal, or at a register whose reset is
+asserted (tests/timing/crossings.txt). The results are given in the
+table below (runs/reset_timing_01.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Status read at ``rst_n``
+     - Ring reset at the capture
+   * - Release 1.2 (c383dc6)
+     - fails: STATUS read as 0x08 at offsets of -1.75 to -1.60 ns, setup
+       violations at ``u_ring.ring_out_data[2]`` and ``[3]``
+     - fails: setup violations at ``u_ring.intake_en``
+   * - Release 1.3, base (run53)
+     - passes, 291 violations, all allowed
+     - passes, 229 violations, all at first stages
+   * - Release 1.3, ECO (eco-30)
+     - passes, 291
+     - passes, 229
+
+Clock distribution
+------------------
+
+The measure is the one of the earlier releases: the latest late arrival
+less the earliest early arrival over every register and memory clock
+pin, with the sign-off's 5 % derates and each corner's wire load
+(``make check-clock``), in both modes; the shift mode reads the same as
+func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run48)
+     - Release 1.3 (run53)
+   * - Skew, slow, rise / fall
+     - 0.573 / 0.543 ns
+     - 0.546 / 0.553 ns
+   * - Skew, typical, rise / fall
+     - 0.376 / 0.364 ns
+     - 0.386 / 0.393 ns
+   * - Skew, fast, rise / fall
+     - 0.270 / 0.258 ns
+     - 0.294 / 0.281 ns
+   * - Skew, ECO revision, slow
+     - 0.576 / 0.545 ns
+     - 0.557 / 0.563 ns
+   * - Insertion, slow, with derates
+     - 2.751 / 2.773 ns
+     - 2.646 / 2.669 ns
+
+The skew is within 0.6 ns at every corner and mode in both revisions.
+The 0.55 ns aimed for at the slow corner is met on the base's rising
+edges and missed on its falling edges by 0.003 ns, and in the ECO
+revision by 0.007 and 0.013 ns. The early end is lane 1's loop memory,
+held 0.186 ns ahead of its loop by hold from the loop, and the late end a
+head register of the merge. Setup at the slow corner in func is +0.1134
+ns (at least +0.10 ns kept), hold +32.2 ps at the fast corner (at least
++20 ps), no delay inside a lane loop, no global-route overflow, no
+router violation, reset and test-port slews within 0.5 ns (worst
+scan_en, 0.385 ns; the status reset tree 0.253 ns), all 17 scan chains
+shift (16 core chains of 672 and 673 flops, the ring's of 75), and
+equivalence is proven with the spares present. The ECO revision's setup
+at sign-off is +0.0908 ns, above the +0.05 ns aimed for.
+
+Hand-off views
+--------------
+
+Both folders in views/ hold the views of this release, built from commit
+9e49f34 (the newest commit that changes a build input), with manifests
+that name it. The sign-off's rebuilt check found every committed view
+equal to its rebuild in both revisions. The pins and their sides are
+those of release 1.0. ``check-views`` finds three setup arcs of the
+models over its tolerance (open items). The Onitsha-ATL integration
+datasheet's pin, latency and scan tables come from run53.
+
+Open items
+----------
+
+The release is signed off by the sign-off command. One own check is
+listed in signoff/pending; it and the other open items are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Hand-off models (``own:views``)
+     - Setup of ``ring_in_data[5]``, ``[6]`` and ``[7]`` to ``ring_clk``
+       on rising data 10.3 to 16.9 ps above the read-back at the slow
+       corner and 12.0 to 13.5 ps at the typical one, both revisions,
+       against 10 ps or 1 %; every other arc of 2,034 at each corner
+       within it
+     - The models are the more pessimistic. The database's worst
+       endpoint is ``u_ring.select_ok`` (0.5241 ns at the slow corner,
+       the model 0.5405 ns). The cause in the model writer was not
+       found; ``make signoff`` exits non-zero while the check fails.
+   * - Skew aim at the slow corner
+     - 0.553 ns on the base's falling edges, 0.557 / 0.563 ns in the ECO
+       revision, against the 0.55 ns aimed for
+     - Lane 1's loop memory is bound by hold from its loop registers.
+       The 0.6 ns limit is met.
+   * - Insertion aim
+     - 2.669 ns at the slow corner, with derates, against the 2.0 ns
+       aimed for
+     - The trunk, the channel buffers, the taps, the gates' trees and
+       the balance cells add up; the 3.0 ns limit is met.
+   * - Surviving mutants, base
+     - 2 of 30 and 2 of 20 in the sign-off's draw: the ring's
+       configuration request dropped after one ring cycle
+       (rtl/atl_ring.sv, line 187), a stepper stage's gated clock taken
+       from lane 0's frame-bit gate (rtl/atl_clock_gate.sv, line 13),
+       lane 1's frame-bit group 3 enabled from the inverted allocation
+       (rtl/atl_free_map.sv, line 61), and the resend flag set again at
+       every load (rtl/atl_ring.sv, line 183)
+     - The first three stand for the reasons of release 1.2 (below). The
+       fourth makes the ring side copy ``CTRL`` to the core without
+       pause; each copy carries the value that the core already holds,
+       and a write still waits for at most one copy in flight, so it
+       reaches the core within the specified 10 ``ring_clk`` cycles. No
+       port shows it in a zero-delay simulation, and it is not proven
+       equivalent.
+   * - Surviving mutants, ECO
+     - 3 of 24 aimed at the ECO logic (``make eco-mutants``: 21 caught,
+       the 3 survivors those expected)
+     - Argued in eco/mutants.toml, not proven.
+   * - Bench cases of the crossings
+     - the zero-delay forms pass on release 1.2's RTL too
+     - Only the timed netlist check shows the faults; the held value's
+       reload shows at no port.
+   * - Line-completion bound
+     - 8 cycles in the interface specification
+     - Taken from the defect report's analysis of a marker's credit
+       wait; a probe over the bench's runs measured at most 4 cycles.
+   * - Density and metal fill
+     - not checked, no fill placed
+     - Left to the chip, whose fill covers the block (Onitsha-ATL
+       integration datasheet, section 8).
+   * - IR drop supplies
+     - 0.109 % (VSS) with ideal supplies on the TopMetal1 pins
+     - The chip's bumps and its grid above the block are not known
+       here.
+
+Power under the workload is 53.5 mW (release 1.2: 53.5 mW); no power
+target is specified.
+
 1.2
 ===
 

@@ -12,126 +12,142 @@ empty spans behind a new `CULL_EN` bit.
 ![Routed design](doc/images/atl_route.png)
 
 The picture (drawn by OpenROAD with `make doc-image`) shows the base
-revision of run48, whose final.def the release 1.2 build rebuilt byte for
-byte: the 12 record memories in three lane columns with the two inner
-channels between them, the two bucket memories at the top, and the
-routing, mostly on Metal5 across the bands.
+revision of run53, the layout of release 1.3: the 12 record memories in
+three lane columns with the two inner channels between them, the two
+bucket memories at the top, and the routing, mostly on Metal5 across the
+bands.
 
-**Status: release 1.2** is the signed-off release: commit a102033
-(a10203382d7401c94081a10131bc79c976b03a3b) on main, whose figures fill
-the tables below (signoff-07, runs/signoff_07.rst; release notes in
-doc/release_notes.rst). Its base carries spare cells, and its ECO
-revision is a metal-only change on that base: the ECO's masks reuse the
-base's front-end layers. Release 1.1 is commit a699065
-(a699065e66867842b04efce7f7506e736191d2d0) and release 1.0 commit
-254fd02 (254fd02cb3275751810ce0b23cf65b78e5f4212e); no tag names them.
-Each release builds, with its own ECO revision, from a clone checked out
-at its commit (`git checkout a699065`, then `make signoff`): release
-1.1's ECO revision is the placement ECO of that commit (189 cells added
-on its base), release 1.2's the metal-only ECO.
+**Status: release 1.3** is the signed-off release: commit 91ed141
+(91ed1415e3d0f67fce8a99ed1965e8ed412e6170) on main, whose figures fill the tables below (signoff-08,
+runs/signoff_08.rst; release notes in doc/release_notes.rst). It mends
+the ring node's reset-domain crossings in both revisions, and both were
+laid out again (base run53, metal-only ECO eco-30). One own check is
+open and listed in signoff/pending: the hand-off models' setup of three
+ring input bits reads up to 16.9 ps above the read-back (below). Release
+1.2 is commit a102033 (a10203382d7401c94081a10131bc79c976b03a3b),
+release 1.1 commit a699065 (a699065e66867842b04efce7f7506e736191d2d0)
+and release 1.0 commit 254fd02
+(254fd02cb3275751810ce0b23cf65b78e5f4212e); no tag names them. Each
+release builds, with its own ECO revision, from a clone checked out at
+its commit (`git checkout a102033`, then `make signoff`): release 1.1's
+ECO revision is the placement ECO of that commit (189 cells added on its
+base), releases 1.2 and 1.3 have the metal-only ECO.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 ships the ECO revision as a metal-only change on a base that
-carries spare cells (Onitsha-ATL specification, sections 13.7 and 14).
-Every figure below comes from signoff-07, the clean-checkout build of
-commit a102033 (base run48, ECO eco-28), unless a row names another run.
+Release 1.3 changes the ring node so that no reset of one domain changes
+a value that another domain is sampling (Onitsha-ATL specification,
+section 7): the status side's reset is asserted as well as released at
+`ring_clk` edges, the core's status capture starts from a flop and is
+acknowledged one edge later, and the held `CTRL` value is loaded from a
+flop that a ring reset clears. The ECO revision carries the same change
+in its patch. Every figure below comes from signoff-08 and the own checks
+on the build of commit 91ed141 (base run53, ECO eco-30), unless a row
+names another run.
 
 ![Spare islands](doc/images/atl_spares.png)
 
-The spare picture (`make doc-spares`) was drawn on run47. Run48 differs
-from run47 only from the balance stage on, and its islands are fixed
-cells at the same places (runs/spares_01.rst, section 9).
+The spare picture (`make doc-spares`) was drawn on run47 of release
+1.2. The islands are fixed in the floorplan, at the same places in
+run53.
 
-| Target | Specification | Base with spares (run48) | Metal-only ECO (eco-28) |
+| Target | Specification | Base with spares (run53) | Metal-only ECO (eco-30) |
 |---|---|---|---|
-| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 13 site and 67 field islands, 2.43% of 57,396 placed instances without fill; every rule held (`make check-spares`) | 4 flops and 144 gates of the change on spares, 13 of them farther than 250 um; 67 spare buffers and 17 spare trades from the mapping's timing steps, one fix step on 4 nets |
+| Reset crossings | no register samples a value that another domain's reset or load is changing | `make reset-timing`: both swept runs pass (291 and 229 violations, all at synchronizer first stages or inside a reset); release 1.2's netlist fails both | `make reset-timing-eco`: both pass (291 and 229) |
+| Spares | twice the trial count at each site, about 2 to 2.5% | 1,395 in 80 islands, 2.46% of 56,748 placed instances without fill; every rule held (`make check-spares`) | 4 flops and 145 gates of the change on spares, 12 of them farther than 250 um; 71 spare buffers and 11 spare trades from the mapping's timing steps, 18 fix steps on 36 nets |
 | Cells added, removed, resized or moved | none in the ECO | \- | 0 each; the cell goal reads 0 (at most 300) |
-| Frozen base | placement, clock tree and front-end layers kept | \- | `frozen` 7 of 7 with `base_layers`, placement and clock_tree, 0 changes each |
-| Unchanged nets | wiring equal to the base's | \- | 5,066 clock and 51,794 signal nets equal to the base's after the held route (554 nets changed), 5,066 and 52,345 after the fix's route (4 changed); 558 nets rerouted in all |
-| Front-end masks | equal to the base's | \- | front-end layers the same; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`, runs/mask_changes_12.txt) |
-| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.4067 ns | +0.1224 ns |
-| Hold, fast corner | +20 ps | +38.3 ps | +40.4 ps |
-| Clock skew with derates | at most 0.6 ns at every corner and mode (0.55 aimed at the slow corner) | 0.573 / 0.543 ns slow, 0.376 / 0.364 typical, 0.270 / 0.258 fast (rise / fall) | 0.576 / 0.545 ns slow (the base's tree) |
-| Clock insertion, slow corner | at most 3.0 ns | 2.751 / 2.773 ns | the base's tree |
-| Loop memories | ahead of their flops within 0.4 ns, no delay inside a lane loop | 0.242, 0.160 and 0.197 ns ahead in lanes 0 to 2 (`make check-clock`); 0 hold delays in the three loops (`make check-loop-delay`) | 0.239, 0.161 and 0.198 ns; 0 hold delays |
+| Frozen base | placement, clock tree and front-end layers kept | \- | `frozen` 7 of 7 with `base_layers`, placement and clock_tree |
+| Unchanged nets | wiring equal to the base's | \- | 5,109 clock and 51,095 signal nets equal to the base's after the held route, 5,109 and 51,626 after the fix's route (39 nets changed there); 573 nets rerouted in all (`frozen`) |
+| Front-end masks | equal to the base's | \- | front-end layers the same; Metal1 to Metal5 and Via1 to Via4 changed (`make mask-diff`, runs/mask_changes_13.txt) |
+| Setup, slow corner | +0.10 ns (base), 0 (ECO, +0.05 aimed) | +0.1134 ns | +0.0908 ns |
+| Hold, fast corner | +20 ps | +32.2 ps | +34.2 ps |
+| Clock skew with derates | at most 0.6 ns at every corner and mode (0.55 aimed at the slow corner) | 0.546 / 0.553 ns slow, 0.386 / 0.393 typical, 0.294 / 0.281 fast (rise / fall) | 0.557 / 0.563 ns slow (the base's tree) |
+| Clock insertion, slow corner | at most 3.0 ns | 2.646 / 2.669 ns | the base's tree |
+| Loop memories | ahead of their flops within 0.4 ns, no delay inside a lane loop | 0.193, 0.186 and 0.240 ns ahead in lanes 0 to 2 (`make check-clock`); 0 hold delays in the three loops (`make check-loop-delay`) | 0.194, 0.190 and 0.240 ns; 0 hold delays |
 | Global-route overflow | none | 0 | \- |
 | Router violations, antennas | 0 | 0, 0 | 0, 0; both held routes clean |
-| Reset and test trees | slew within 0.5 ns | worst 0.395 ns (scan_en); status reset 0.265 ns | \- |
-| Scan | 16 core chains within 5% | 17 chains shift, 4,475 bits (core chains of 671 and 672 flops, ring 74) | the same on the ECO netlist |
+| Reset and test trees | slew within 0.5 ns | worst 0.385 ns (scan_en); status reset 0.253 ns | \- |
+| Scan | 16 core chains within 5% | 17 chains shift, 4,472 bits (core chains of 672 and 673 flops, ring 75) | the same on the ECO netlist |
 | Equivalence | proven | proven with the spares present; a changed gate refused | proven against the patched RTL; a changed gate refused |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release`: SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed; `--release`: SIGNOFF PASS, 31 passed |
+| Hand-off views | models within 10 ps or 1 % of the read-back | 2,031 of 2,034 arcs at the slow corner and 2,032 at the typical one within it; ring_in_data[5] to [7] setup up to 16.3 ps over (open, `own:views`) | the same three arcs, up to 16.9 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed; `--release`: SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed; `--release`: SIGNOFF PASS, 32 passed |
 
-What moved the ECO from -0.615 ns (eco-14) to its sign-off margin: spare
-drivers chosen by a delay model; timing steps after the mapping that
-trade spares, take buffers away and add them (on base nets too) along
-failing paths; a fix on the routed change's own extraction, aiming 0.30
-ns above zero; and, in the base, lane 1's `s2_past_last` fixed between
-its compares and its loads and the `s2_gt` registers held to 1.3 ns of
-extra setup uncertainty while the layout repairs, so that the compares'
-results that the change reads come early. The held route releases held
-nets near a violation and ends clean, and a high constant comes from a
-free spare inverter where no base tie net has room
-(runs/eco_02.rst). What brought the base's skew back within 0.6 ns: the
-balance on the extracted wires aims at the latest subtree instead of one
-step above it, trims the loop memories' leads towards 0.12 ns, and gives
-the loop registers whose hold into their memory stays short a clock
-buffer of their own; the status reset tree's root takes the next drive
-strength (runs/spares_01.rst, section 9).
+What changed in the layout for it (runs/resets_01.rst): placement's
+repair had put two hold buffers on lane 1's word 0 address, inside the
+loop, and the tree stage now takes such buffers out; the balance stage
+lifts the loop registers with less than 0.11 ns of hold once before it
+trims the loop memories' leads, so that the trim can step; and Metal2
+keeps 75 % of its tracks, which left no global-route edge over at lane
+1's word 2 corner. The ECO's fix now lists a net that a spare trade
+empties as renamed, which its splice had refused as missing (eco-29).
 
 The placement ECO of release 1.1 (flow/atl/eco.tcl) stays in the tree
 for the fallback that the plan allows, but `make eco` no longer runs it.
 
 ## Closed and open
 
-Closed at release 1.2:
+Closed at release 1.3:
 
-- The base carries its spares and the ECO revision is a metal-only
-  change, signed off in both revisions with and without `--release` from
-  one clean-checkout build of the release commit (signoff-07): the ECO
+- Both reset crossings of the ring node are mended in both revisions,
+  with a bench case for each (`core_reset` and `ring_reset` runs) and a
+  timed netlist check that fails on release 1.2's layout and passes on
+  both of this release's; the crossing configuration names the status
+  side's synchronizer of `rst_n`.
+- Both revisions laid out again and signed off (signoff-08): the ECO
   reuses the base's front-end layers, adds and moves no cell, and keeps
   every unchanged net's wiring, clock nets included.
-- Every base figure of release 1.1 holds (table above): setup, hold,
+- Every base target of release 1.2 holds (table above): setup, hold,
   skew within 0.6 ns at every corner and mode, insertion, the loop
   memories' windows, no delay inside a lane loop, no global-route
   overflow, no router violation, the reset and test trees, the scan
-  chains, equivalence with the spares present.
-- The ECO revision's setup at sign-off is +0.1224 ns, over the +0.05 ns
-  aimed for (release 1.1: +0.0050 ns).
-- Hand-off views of both revisions rebuilt and committed, with manifests
-  that the clean build reproduced; the record rows renewed from run48
-  and eco-28; the pending list is empty.
+  chains, equivalence with the spares present. The ECO revision's setup
+  at sign-off is +0.0908 ns, over the +0.05 ns aimed for.
+- The interface specification is corrected on line completion and line
+  start, and states the rules that a testbench needs.
 
-Open at release 1.2, each with its figure:
+Open at release 1.3, each with its figure:
 
-- The 0.55 ns aimed for at the slow corner is met on falling edges and
-  missed on rising edges by 0.023 ns (base) and 0.026 ns (ECO). The late
-  end is four bits of lane 0's `held_word` that the balance stage starts
-  later for lane 0's loop hold; the other registers end 0.043 ns earlier.
-- Insertion delay 2.773 ns with derates at the slow corner, under the
+- `own:views` (signoff/pending): `check-views` compares 2,034 model arcs
+  at each corner with the block's own port timing; the setup of
+  `ring_in_data[5]`, `[6]` and `[7]` to `ring_clk` (rise) reads 10.4 to
+  16.9 ps above it at the slow corner and 12.2 to 13.5 ps at the typical
+  one, against 10 ps or 1 %, in both revisions. The model is the more
+  pessimistic, the database's worst endpoint is `u_ring.select_ok`, and
+  the cause in the model writer was not found. CI counts it as a listed
+  miss, and `make signoff` exits non-zero while it fails.
+- The 0.55 ns skew aim is met on the base's rising edges (0.546 ns) and
+  missed on its falling edges by 0.003 ns, and in the ECO revision by
+  0.007 / 0.013 ns (0.557 / 0.563 ns); the 0.6 ns limit is met.
+- Insertion delay 2.669 ns with derates at the slow corner, under the
   3.0 ns limit and over the 2.0 ns aimed for.
-- Three mutants survive in the base (the ring's configuration request
-  dropped after one ring cycle, a stepper stage's gated clock taken from
-  lane 0's frame-bit gate, lane 1's frame-bit group 3 enabled from the
-  inverted allocation); the bench has cases aimed at them and no port
-  shows them in a zero-delay simulation at the specified clocks. The
-  checks that the review suggested (the copy request held until its
-  acknowledge, stage registers changing only at their clock's rising
-  edge) need the design's internal signals: a trial bench with them
-  failed on both mutants made by hand, but the sign-off refuses a bench
-  that reaches inside the design and builds the mutants' bench on a
-  flattened netlist, so it was not kept (release notes, section 1.2).
-  Three of the ECO's aimed mutants survive for the reasons in
-  eco/mutants.toml, argued and not proven.
+- Four mutants survive in the base (the sign-off's draw; the bars are
+  met): the ring's configuration request dropped after one ring cycle, a
+  stepper stage's gated clock taken from lane 0's frame-bit gate, lane
+  1's frame-bit group 3 enabled from the inverted allocation, and, new
+  with this release's code, the ring's resend flag never cleared
+  (`cfg_resend` loaded with 1 at `cfg_load`), which makes the ring side
+  send the same `CTRL` value again and again. No port shows any of them
+  at the specified clocks in a zero-delay simulation: the copies that
+  the last one adds carry the value the core already holds, and a write
+  still reaches the core within the specified 10 `ring_clk` cycles
+  (release notes, section 1.3). Three of the ECO's aimed mutants survive
+  for the reasons in eco/mutants.toml, argued and not proven.
+- The zero-delay bench cases of the two crossings pass on release 1.2's
+  RTL too: only the timed netlist check shows the faults, and the second
+  one shows at no port in any simulation.
+- The 8-cycle line-completion bound of the interface specification was
+  taken from the defect report's analysis; a probe over the bench's runs
+  measured at most 4 cycles and did not reach the credit-wait case.
 - OpenSTA's `report_clock_skew` is not the project's measure (it falls on
   a register into a clock gate's clock pin, which the gates' early clock
   makes by design; 1.857 ns read on run28).
-- Power under the workload is 53.5 mW (52.2 mW at release 1.1); no power
-  target is specified.
+- Power under the workload is 53.5 mW (53.6 mW in the ECO revision); no
+  power target is specified.
 - DRC does not judge density, and no metal fill is placed; both are left
   to the chip.
-- The static IR drop (0.128 % on VDD, 0.131 % on VSS) is computed with ideal supplies on the
-  block's TopMetal1 pins; the chip's bumps are not known here.
+- The static IR drop (0.103 % on VDD, 0.109 % on VSS, in both revisions) is computed with ideal
+  supplies on the block's TopMetal1 pins; the chip's bumps are not known
+  here.
 - The lock check reads N/A in a clone outside the project's folder,
   which has no locked copy to compare with.
 
@@ -148,14 +164,15 @@ layout's sign-off checks, the ECO layout stage with its layout's sign-off
 checks (frozen base, goals), equivalence of both revisions' routed
 netlists, the own checks with their bad inputs, and the hand-off views of
 both revisions (read-back, manifest, and the sign-off's rebuilt check),
-and ends with a line `ci: N passed, N failed, N listed misses`. An own
+and the timed reset-crossing check of both revisions with its bad
+inputs, and ends with a line `ci: N passed, N failed, N listed misses`. An own
 check that signoff/pending lists as `own:NAME` still runs and prints,
 counts as a listed miss, and fails CI once it passes, so that its row is
 removed. The latest rehearsal, a clean clone of the release commit
-a102033 with an empty HOME on four cores beside the release sign-off,
-gave "ci: 45 passed, 0 failed, 0 listed misses" in 50 min, both final.def
-files equal to the working build's (run48 and eco-28). Earlier
-rehearsals: a clean clone of 25334e2 (run47 and eco-26) gave "ci: 42
+91ed141 with an empty HOME on four cores beside the release sign-off,
+gave "ci: 47 passed, 0 failed, 1 listed misses" (the listed miss is `own:views`) in 82 min, both final.def files equal to the working build's (run53 and eco-30); the ECO stage took 39 of those minutes. At release 1.2 a clean clone of a102033 gave "ci: 45
+passed, 0 failed, 0 listed misses" in 50 min. Earlier rehearsals: a
+clean clone of 25334e2 (run47 and eco-26) gave "ci: 42
 passed, 0 failed, 3 listed misses" in 44 min (the clock checks of both
 revisions and the reset trees, then listed); a clean clone of a699065
 (release 1.1) "ci: 37 passed, 0 failed, 0 listed misses" in 46 min; and
@@ -166,15 +183,19 @@ misses" (the two clock checks).
 builds their hand-off views, runs the own checks of each and the whole
 sign-off of each, one after the other (`signoff run signoff/atl.toml`,
 then `signoff run signoff/atl_eco.toml`). It exits non-zero while a
-listed own check fails. From a clean checkout of commit a102033 it took
-116 min (signoff-07), exited 0 and rebuilt both revisions' final.def
-byte for byte (run48 and eco-28).
+listed own check fails, so at release 1.3 it exits 1 on `own:views`.
+From a clean checkout of commit a102033 (release 1.2) it took 116 min
+(signoff-07), exited 0 and rebuilt both revisions' final.def byte for
+byte. At release 1.3 the whole sign-off of each revision was run on the
+working build (signoff-08), and the CI rehearsal's clean build stands in
+for the clean-checkout rebuild of both final.def files.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `balance`, `final`, `gds`, `eco`, `eco-bench`, `eco-mutants`, `mask-diff`, `views-all`,
 `check-views-all`, `manifest-all`, `check-manifest-all`,
 `commit-views-all` (copies the views and manifests into views/),
 `check-floorplan`, `check-clock`, `check-trees`, `check-loop-delay`,
-`check-tm2`, `scan-check`, `xcheck`, `equiv`, their `-eco` twins,
+`check-tm2`, `scan-check`, `xcheck`, `equiv`, `reset-timing`
+(`BUILD=DIR` for any layout folder), their `-eco` twins,
 `congestion-map`, `image STAGE=final`, and `make model` for the protocol
 models (outside CI). Every stage writes under `build/`, and a stage is
 redone only when the content of its inputs changes.
@@ -202,6 +223,7 @@ ECO revision runs the same checks on its own database (eco/checks.mk).
 | ECO held route | router violations, held nets moved and antennas of each held route of the ECO | scripts/check_eco_route.py |
 | ECO splice | every unchanged net's wiring and every component equal to the base's after each route of the ECO | scripts/eco_splice.py |
 | Mask change list | the base's and the ECO's GDS XORed layer by layer; any front-end difference fails | scripts/mask_diff.py |
+| Reset crossings | the routed netlist with SDF delays and timing checks under two swept reset cases; a violation passes only at a synchronizer's first stage or inside a reset | tests/timing, tools/timing_check.py |
 
 ## Tools
 
@@ -226,6 +248,8 @@ sign-off command, and rumur checks the protocol models.
 - views/README.rst: the committed hand-off views and their manifests.
 - tests/README.rst: the own checks' bad inputs and benches.
 - runs/README.rst: the table of runs, with a record of each;
-  runs/signoff_07.rst holds release 1.2's sign-off reports,
-  runs/signoff_06.rst release 1.1's and runs/signoff_05.rst release
-  1.0's; runs/mask_changes_12.txt is release 1.2's mask change list.
+  runs/signoff_08.rst holds release 1.3's sign-off reports,
+  runs/signoff_07.rst release 1.2's, runs/signoff_06.rst release 1.1's
+  and runs/signoff_05.rst release 1.0's; runs/mask_changes_13.txt and
+  runs/mask_changes_12.txt are the mask change lists of releases 1.3 and
+  1.2.
