@@ -13,10 +13,12 @@ Onitsha-ATL release notes
 Contents
 --------
 
-Release 1.3 is commit 91ed141 (91ed1415e3d0f67fce8a99ed1965e8ed412e6170) on main. Later commits on
-the same line add only records and documents (the run records, these
-notes, the README, the specification's, the interface's and the
-integration datasheet's text) and the layout picture. Release 1.2 stays
+Release 1.3 is commit 91ed141 (91ed1415e3d0f67fce8a99ed1965e8ed412e6170)
+on main. Later commits on the same line add records and documents (the
+run records, these notes, the README and the integration datasheet's
+text) and the layout picture, correct the figures of the pending row
+``own:views`` (111eb3e) and move the manifests' commit line to that
+commit (44151e2); the views themselves are unchanged. Release 1.2 stays
 buildable from its commit, a102033, release 1.1 from a699065 and
 release 1.0 from 254fd02. Release 1.3 mends the ring node's reset-domain
 crossings in both revisions and lays both out again:

@@ -19,7 +19,9 @@ bands.
 
 **Status: release 1.3** is the signed-off release: commit 91ed141
 (91ed1415e3d0f67fce8a99ed1965e8ed412e6170) on main, whose figures fill the tables below (signoff-08,
-runs/signoff_08.rst; release notes in doc/release_notes.rst). It mends
+runs/signoff_08.rst; release notes in doc/release_notes.rst). Later
+commits add records and documents, correct the pending row's figures
+(111eb3e) and move the manifests' commit line to it (44151e2). It mends
 the ring node's reset-domain crossings in both revisions, and both were
 laid out again (base run53, metal-only ECO eco-30). One own check is
 open and listed in signoff/pending: the hand-off models' setup of three
