@@ -54,7 +54,7 @@ report, a crash or a time-out.
 3. Runs
 =======
 
-The runs below were made with the check of commit ca09a1a (branch bench-26),
+The runs below were made with the check of commit 34ee0f8,
 by ``make -j2 reset-timing``, two simulations side by side on two threads
 each.
 
