@@ -246,7 +246,8 @@ active triangle emits one span for line ``L``, in the order of section
 
 A line is complete when the merge has taken the end-of-line marker of
 every lane, at most 8 cycles after its last span has entered the output
-stage. A ``line_start`` that is sampled while a line is in progress, a
+stage. A line with culled triangles (section 8.2) can complete later,
+within the bound below. A ``line_start`` that is sampled while a line is in progress, a
 flush is running or an append holds the bucket memories (at most 8
 cycles) is held, one deep, and starts the next line as soon as the
 current one is complete. Any other ``line_start`` starts its line
@@ -497,7 +498,8 @@ The other spans of the line keep the order of section 4.2, and their
 contents do not change. Sequence numbers are given at acceptance and
 are not reused by a cull, so the spans of a line with culled triangles
 show gaps in ``seq``. The line timing of section 5.3 holds with culls,
-since a culled triangle is still visited once on the line.
+since a culled triangle is still visited once on the line, except that
+such a line can complete later than 8 cycles after its last span.
 
 8.3 When CULL_EN applies
 ------------------------
