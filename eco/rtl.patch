@@ -67,7 +67,7 @@ index 0a543e3..01de45c 100644
      .status         ({frame_seen, tri_ready, flushing, line_active}),
      .line           (line_num),
 diff --git a/rtl/atl_lane.sv b/rtl/atl_lane.sv
-index d7cd4b4..1617ede 100644
+index d7cd4b4..40cc6d2 100644
 --- a/rtl/atl_lane.sv
 +++ b/rtl/atl_lane.sv
 @@ -12,6 +12,7 @@ module atl_lane #(
@@ -78,23 +78,7 @@ index d7cd4b4..1617ede 100644
    input  logic         bucket_valid,
    input  logic [8:0]   bucket_head,
    input  logic         abort,
-@@ -132,6 +133,7 @@ module atl_lane #(
-   logic        s2_marker;
-   logic [8:0]  s2_index;
-   logic        retire;
-+  logic        culled;
-   logic        pipe_busy;
-   logic        popped;
- 
-@@ -169,6 +171,7 @@ module atl_lane #(
-     .s2_marker    (s2_marker),
-     .s2_index     (s2_index),
-     .retire       (retire),
-+    .culled       (culled),
-     .pipe_busy    (pipe_busy),
-     .popped       (popped)
-   );
-@@ -187,6 +190,7 @@ module atl_lane #(
+@@ -187,6 +188,7 @@ module atl_lane #(
      .scan_en     (scan_en),
      .line_go     (line_go),
      .line_num    (line_num),
@@ -102,14 +86,6 @@ index d7cd4b4..1617ede 100644
      .abort       (abort),
      .emit_record (emit_record),
      .emit_marker (emit_marker),
-@@ -217,6 +221,7 @@ module atl_lane #(
-     .s2_marker   (s2_marker),
-     .s2_index    (s2_index),
-     .retire      (retire),
-+    .culled      (culled),
-     .span_push   (span_push),
-     .marker_push (marker_push),
-     .span        (span),
 diff --git a/rtl/atl_line_ctrl.sv b/rtl/atl_line_ctrl.sv
 index 715c693..478ebb7 100644
 --- a/rtl/atl_line_ctrl.sv
@@ -149,35 +125,80 @@ index 715c693..478ebb7 100644
    // Held line start, one deep
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-diff --git a/rtl/atl_list.sv b/rtl/atl_list.sv
-index bb4604d..7a620de 100644
---- a/rtl/atl_list.sv
-+++ b/rtl/atl_list.sv
-@@ -42,6 +42,7 @@ module atl_list (
-   input  logic         s2_marker,
-   input  logic [8:0]   s2_index,
-   input  logic         retire,
-+  input  logic         culled,
-   input  logic         pipe_busy,
-   input  logic         popped
- );
-@@ -246,7 +247,8 @@ module atl_list (
-   // Credits
-   // --------------------------------------------------------------------------
+diff --git a/rtl/atl_merge.sv b/rtl/atl_merge.sv
+index 70d5ba6..da5fa57 100644
+--- a/rtl/atl_merge.sv
++++ b/rtl/atl_merge.sv
+@@ -65,6 +65,8 @@ module atl_merge #(
+   logic             stop;
+   logic             line_end;
+   logic             take;
++  logic             drop;
++  logic             send;
+   logic             out_load;
+   logic             skid_valid;
+   logic [217:0]     push_span;
+@@ -75,6 +77,7 @@ module atl_merge #(
  
--  // Pops in flight at an abort are dropped with the queue.
-+  // Pops in flight at an abort are dropped with the queue. A culled record
-+  // pushes no span, so its credit is returned here instead of by a pop.
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       credits  <= 3'd4;
-@@ -256,7 +258,7 @@ module atl_list (
-       if (abort || aborting) begin
-         credits <= 3'd4;
-       end else begin
--        credits <= credits - {2'b00, advance && needs_credit} + {2'b00, popped};
-+        credits <= credits - {2'b00, advance && needs_credit} + {2'b00, popped} + {2'b00, culled};
-       end
+   logic [LANES-1:0] head_valid;
+   logic [LANES-1:0] head_marker;
++  logic [LANES-1:0] head_skip;
+   logic [LANES-1:0] valid_next;
+   logic [LANES-1:0] marker_next;
+   logic [217:0]     head_span [LANES];
+@@ -123,12 +126,18 @@ module atl_merge #(
+   assign taken    = take ? wins : '0;
+   assign line_end = active && !stop && &head_valid && &head_marker;
+ 
++  // A culled record's skip entry is taken in its turn, and only the output
++  // stage leaves it out.
++  assign drop = |(wins & head_skip);
++  assign send = take && !drop;
++
+   for (genvar k = 0; k < LANES; k++) begin : g_head
+     logic         head_clk;
+     logic [217:0] span;
+ 
+     assign q_pop[k]     = active && !stop && q_valid[k] && (!head_valid[k] || taken[k]);
+     assign head_seq[k]  = span[21:10];
++    assign head_skip[k] = &span[40:39];
+     assign queue_seq[k] = q_span[218*k + 10 +: 12];
+ 
+     atl_clock_gate u_head_gate (
+@@ -222,23 +231,23 @@ module atl_merge #(
+       span_valid <= 1'b0;
+       skid_valid <= 1'b0;
+     end else if (out_load) begin
+-      span_valid <= skid_valid || take;
++      span_valid <= skid_valid || send;
+       skid_valid <= 1'b0;
+-    end else if (take) begin
++    end else if (send) begin
+       skid_valid <= 1'b1;
+     end
+   end
+ 
+   atl_clock_gate u_out_gate (
+     .clk     (clk),
+-    .en      (out_load && (skid_valid || take)),
++    .en      (out_load && (skid_valid || send)),
+     .scan_en (scan_en),
+     .gclk    (out_clk)
+   );
+ 
+   atl_clock_gate u_skid_gate (
+     .clk     (clk),
+-    .en      (!out_load && take),
++    .en      (!out_load && send),
+     .scan_en (scan_en),
+     .gclk    (skid_clk)
+   );
+@@ -263,6 +272,7 @@ module atl_merge #(
+     end else begin
+       assert (wins == choose(head_valid, head_marker, first));
+       assert ($onehot0(wins));
++      assert (!span_valid || !(&out_span[40:39]));
+       assert (!$past(span_valid && !span_ready) || (span_valid && $stable(span_data)));
      end
    end
 diff --git a/rtl/atl_ring.sv b/rtl/atl_ring.sv
@@ -275,7 +296,7 @@ index 71a1749..05980f6 100644
        cfg_ack      <= 1'b0;
      end
 diff --git a/rtl/atl_stepper.sv b/rtl/atl_stepper.sv
-index 316cb09..1352994 100644
+index 316cb09..9bb1d00 100644
 --- a/rtl/atl_stepper.sv
 +++ b/rtl/atl_stepper.sv
 @@ -10,6 +10,7 @@ module atl_stepper (
@@ -286,15 +307,7 @@ index 316cb09..1352994 100644
    input  logic         abort,
  
    input  logic         emit_record,
-@@ -44,6 +45,7 @@ module atl_stepper (
-   output logic         s2_marker,
-   output logic [8:0]   s2_index,
-   output logic         retire,
-+  output logic         culled,
-   output logic         span_push,
-   output logic         marker_push,
-   output logic [217:0] span,
-@@ -323,6 +325,7 @@ module atl_stepper (
+@@ -323,6 +324,7 @@ module atl_stepper (
    // --------------------------------------------------------------------------
  
    logic [3:0]  gt_next;
@@ -302,7 +315,7 @@ index 316cb09..1352994 100644
    logic [14:0] xl_clamped [4];
    logic [14:0] xr_clamped [4];
  
-@@ -334,6 +337,9 @@ module atl_stepper (
+@@ -334,6 +336,9 @@ module atl_stepper (
      end
    end
  
@@ -312,7 +325,7 @@ index 316cb09..1352994 100644
    // Pixel part in Q11.4, clamped to 0 .. 20480 (1,280.0)
    function automatic logic [14:0] clamp_x(input logic [16:0] pixel);
      if (pixel[16]) begin
-@@ -377,7 +383,7 @@ module atl_stepper (
+@@ -377,7 +382,7 @@ module atl_stepper (
      s2_seq       <= s1_seq;
      s2_rows      <= s1_rows;
      s2_gt        <= gt_next;
@@ -321,17 +334,30 @@ index 316cb09..1352994 100644
      s2_xl        <= xl_clamped;
      s2_xr        <= xr_clamped;
      s2_z         <= z;
-@@ -391,8 +397,12 @@ module atl_stepper (
+@@ -391,13 +396,25 @@ module atl_stepper (
    // Retire, push and span
    // --------------------------------------------------------------------------
  
 +  // The retire flag already holds the cull, so the loop sees no new term.
 +  // cull_en holds through the line, since the next line starts only once
 +  // this stage is empty.
++  logic        culled;
++  logic [14:0] xl_first;
++
    assign retire      = s2_past_last;
--  assign span_push   = s2_record;
-+  assign culled      = s2_record && cull_en && !(|s2_gt);
-+  assign span_push   = s2_record && !culled;
+   assign span_push   = s2_record;
    assign marker_push = s2_marker;
  
++  // A culled record is still pushed, as a skip entry that keeps the merge
++  // going in sequence order and is dropped there. It is marked by bits 14
++  // and 13 of its first xl, a value above the clamp's 20480.
++  assign culled   = cull_en && !(|s2_gt);
++  assign xl_first = {s2_xl[0][14:13] | {2{culled}}, s2_xl[0][12:0]};
++
    assign span = {s2_alpha, s2_blue, s2_green, s2_red, s2_z,
+                  s2_xr[3], s2_xr[2], s2_xr[1], s2_xr[0],
+-                 s2_xl[3], s2_xl[2], s2_xl[1], s2_xl[0],
++                 s2_xl[3], s2_xl[2], s2_xl[1], xl_first,
+                  s2_gt & s2_rows, s2_seq, line_q};
+ 
+   // --------------------------------------------------------------------------
