@@ -61,7 +61,7 @@
       "+test=core_reset,ring_reset,reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cull"
+      "+test=cull,cull_line"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,21 +12,20 @@
    import atl_model_pkg::*;
  
    // ------------------------------------------------------------
-@@ -25,6 +28,13 @@
+@@ -25,6 +28,12 @@
    localparam int      ERROR_LIMIT     = 12;
    localparam int      FULL_LOAD       = LANES * LANE_RECORDS;
  
-+  // A lane visits one record every two cycles, culled or not. Each culled
-+  // record ahead of a lane's first span delays the line's first span by one
-+  // visit. Culled records after the last span are waited for at twice the
-+  // visit time, since no span shows when they are done.
++  // A lane visits one record every two cycles, culled or not. Culled
++  // records after a line's last span are waited for at twice the visit
++  // time, since no span shows when they are done.
 +  localparam int      RECORD_VISIT    = 2;
 +  localparam int      CULL_VISIT      = 2 * RECORD_VISIT;
 +
    // An empty line gives no span to wait for, so the next strobe follows
    // after this many cycles, twice what an empty line was seen to take. A
    // slower empty line shows as a count in LINE_DROPS.
-@@ -113,12 +123,16 @@
+@@ -113,12 +122,16 @@
    typedef struct {
      span_t span;
      int    id;
@@ -43,7 +42,7 @@
      int     remaining;
      longint strobe_edge;
      bit     started;
-@@ -133,6 +147,7 @@
+@@ -133,6 +146,7 @@
    string       test_name;
    string       phase;
    int          seed;
@@ -51,7 +50,7 @@
    realtime     period;
    realtime     ring_phase;
    realtime     ring_stretch;
-@@ -181,6 +196,16 @@
+@@ -181,6 +195,16 @@
    bit          ctrl_intake;
    realtime     intake_off_from;
  
@@ -68,7 +67,7 @@
    // ring scoreboard
    longint      ring_edge;
    bit          ring_checks_on;
-@@ -190,7 +215,7 @@
+@@ -190,7 +214,7 @@
    bit          ring_served;
    bit          ring_write;
    logic [7:0]  ring_address;
@@ -77,7 +76,7 @@
    bit          expect_valid;
    logic [7:0]  expect_data;
    bit          expect_known;
-@@ -217,6 +242,7 @@
+@@ -217,6 +241,7 @@
      real period_arg;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -85,7 +84,7 @@
      if ($value$plusargs("period_ns=%f", period_arg)) period = period_arg;
      else period = 8.0;
      void'($urandom(seed));
-@@ -290,6 +316,13 @@
+@@ -290,6 +315,13 @@
      core_checks_on   = 0;
      ctrl_intake      = 1;
      intake_off_from  = NEVER;
@@ -99,7 +98,7 @@
      full_line_max    = 0;
      full_lines       = 0;
      first_span_worst = 0;
-@@ -307,7 +340,7 @@
+@@ -307,7 +339,7 @@
      ring_reset_seen = 0;
      ring_discard    = 0;
      ring_position   = 0;
@@ -108,7 +107,7 @@
      expect_valid    = 0;
      expect_known    = 0;
      expect_read     = 0;
-@@ -415,6 +448,7 @@
+@@ -415,6 +447,7 @@
        return;
      end
      ready_deadline = NEVER;
@@ -116,7 +115,7 @@
  
      if (released_edges <= BUCKET_CLEAR)
        fail($sformatf("tri_ready high %0d cycles after rst_n, before the bucket clear", released_edges));
-@@ -455,6 +489,7 @@
+@@ -455,6 +488,7 @@
      old_allowance = 0;
      old_spans.delete();
  
@@ -124,19 +123,14 @@
      if (expected.size() == 0) begin
        fail($sformatf("unexpected span: %s", span_text(got)));
        return;
-@@ -472,15 +507,15 @@
-       lines[0].first_edge = edge_count;
-       if (lines[0].line == 0) line0_first_edge = edge_count;
-       if (lines[0].timed && !lines[0].ready_low) begin
--        if (edge_count - lines[0].strobe_edge > first_span_worst)
-+        if (lines[0].lead == 0 && edge_count - lines[0].strobe_edge > first_span_worst)
+@@ -475,17 +509,48 @@
+         if (edge_count - lines[0].strobe_edge > first_span_worst)
            first_span_worst = int'(edge_count - lines[0].strobe_edge);
--        if (edge_count - lines[0].strobe_edge > FIRST_SPAN_MAX)
+         if (edge_count - lines[0].strobe_edge > FIRST_SPAN_MAX)
 -          fail($sformatf("first span of line %0d came %0d cycles after line_start",
 -                         lines[0].line, edge_count - lines[0].strobe_edge));
-+        if (edge_count - lines[0].strobe_edge > FIRST_SPAN_MAX + RECORD_VISIT * lines[0].lead)
-+          fail($sformatf("first span of line %0d came %0d cycles after line_start, %0d culls ahead",
-+                         lines[0].line, edge_count - lines[0].strobe_edge, lines[0].lead));
++          fail($sformatf("first span of line %0d came %0d cycles after line_start, beyond the %0d-cycle bound, %0d culls ahead",
++                         lines[0].line, edge_count - lines[0].strobe_edge, FIRST_SPAN_MAX, lines[0].lead));
        end
      end
      lines[0].remaining--;
@@ -145,10 +139,13 @@
        full_lines++;
        if (edge_count - lines[0].strobe_edge > full_line_max)
          full_line_max = int'(edge_count - lines[0].strobe_edge);
-@@ -489,6 +524,36 @@
-     end
-   endfunction
- 
+       if (edge_count - lines[0].strobe_edge > FULL_LINE_MAX)
+-        fail($sformatf("full line %0d took %0d cycles", lines[0].line, edge_count - lines[0].strobe_edge));
++        fail($sformatf("full line %0d took %0d cycles to its last span, beyond the %0d-cycle bound",
++                       lines[0].line, edge_count - lines[0].strobe_edge, FULL_LINE_MAX));
++    end
++  endfunction
++
 +  // The first span at a place where a line walked with CULL_EN of either
 +  // value holds a span that the cull would drop tells which value it took
 +  function automatic void settle_either(span_t got);
@@ -176,12 +173,9 @@
 +      if (lines[i].id != id) continue;
 +      lines[i].spans     -= dropped;
 +      lines[i].remaining -= dropped;
-+    end
-+  endfunction
-+
-   // A held line starts when the line ahead completes or the flush ends
-   function automatic void start_entry();
-     lines[0].started = 1;
+     end
+   endfunction
+ 
 @@ -501,8 +566,9 @@
      if (lines.size() > 0 && !lines[0].started && lines[0].by_flush && edge_count > flush_over_edge)
        start_entry();
@@ -571,7 +565,7 @@
              3: begin
                ctrl_write_and_wait(0);
                cycles($urandom_range(100));
-@@ -2565,6 +2794,355 @@
+@@ -2565,6 +2794,424 @@
        expect_counters();
      endtask
  
@@ -924,10 +918,79 @@
 +      wait_quiet();
 +    endtask
 +
++    // ------------------------------------------------------------
++    // Run: cull_line
++    // ------------------------------------------------------------
++
++    task test_cull_line();
++      cull_line_timing(LANE_RECORDS);
++      cull_line_timing(LANE_RECORDS / 2);
++    endtask
++
++    // A full line after a core reset, on which lane 0's first records are
++    // culled and every other record is open. Each triangle covers lines 0
++    // to 2, so line 0 visits all 1,536 records.
++    task cull_line_timing(int closed);
++      longint strobe_edge;
++      longint probe_edge;
++      int     probe_id;
++      int     full_before;
++      phase = $sformatf("full line with %0d culls in lane 0", closed);
++      core_reset_pulse();
++      wait_ready(READY_AFTER_RST + 200, phase);
++      ctrl_set(8'h03);
++      for (int i = 0; i < FULL_LOAD; i++) begin
++        if (i % LANES == 0 && i / LANES < closed)
++          feed.push_back(colored(0, 4 * 2 + 3, px(300), 0, px(290), 0));
++        else
++          feed.push_back(colored(0, 4 * 2 + 3, px(100), -px(0.25), px(200), px(0.375)));
++      end
++      wait_fed(60000, phase);
++      frame_go();
++      wait_flush_over();
++
++      // Line 0, timed by the core monitor
++      full_before = full_lines;
++      pulse_line();
++      if (lines.size() != 1 || !lines[0].timed || lines[0].ready_low || lines[0].active != FULL_LOAD ||
++          lines[0].spans != FULL_LOAD - closed) begin
++        fail("bench: line 0 of the culled full line is not timed as built");
++        return;
++      end
++      strobe_edge = lines[0].strobe_edge;
++
++      // Completion, seen through a line_start sampled one edge past the
++      // bound. Line 0 must be complete by then, so line 1 starts at once and
++      // owes its first span within the first-span bound. The case judges
++      // that span itself, so that a late completion is reported as such.
++      while (edge_count < strobe_edge + FULL_LINE_MAX) @(negedge clk);
++      line_start = 1;
++      @(negedge clk);
++      line_start = 0;
++      if (lines.size() == 1 && lines[0].line == 1 && !lines[0].held) begin
++        probe_id       = lines[0].id;
++        probe_edge     = lines[0].strobe_edge;
++        lines[0].timed = 0;
++        while (edge_count <= probe_edge + FIRST_SPAN_MAX) @(negedge clk);
++        if (lines.size() > 0 && lines[0].id == probe_id &&
++            (lines[0].first_edge < 0 || lines[0].first_edge - probe_edge > FIRST_SPAN_MAX))
++          fail($sformatf("line 0 not complete within the %0d-cycle bound: line 1, strobed %0d cycles after it, sent no span within %0d cycles",
++                         FULL_LINE_MAX, probe_edge - strobe_edge, FIRST_SPAN_MAX));
++      end
++      wait_lines_done();
++      if (full_lines != full_before + 1) fail("bench: line 0 of the culled full line was not timed to its last span");
++
++      line_go();
++      wait_lines_done();
++      frame_go();
++      wait_quiet();
++      expect_all_free(phase);
++    endtask
++
    endclass
  
    // ------------------------------------------------------------
-@@ -2578,11 +3156,25 @@
+@@ -2578,11 +3225,25 @@
      return 1_500_000;
    endfunction
  
@@ -954,7 +1017,7 @@
      fork
        begin
          #(limit_ns);
-@@ -2592,8 +3184,17 @@
+@@ -2592,8 +3253,17 @@
      join_none
  
      sequences = new();
@@ -974,12 +1037,13 @@
        "workload":           sequences.test_workload();
        "backpressure":       sequences.test_backpressure();
        "stores_full":        sequences.test_stores_full();
-@@ -2607,13 +3208,13 @@
+@@ -2607,13 +3277,14 @@
        "random":             sequences.test_random();
        "timed_status_reset": sequences.test_timed_status_reset();
        "timed_ring_reset":   sequences.test_timed_ring_reset();
 -      default:              fail($sformatf("unknown test %s", test_name));
 +      "cull":               sequences.test_cull();
++      "cull_line":          sequences.test_cull_line();
 +      default:              fail($sformatf("unknown test %s", name));
      endcase
 -    phase = "end";
