@@ -47,43 +47,87 @@ from = "s2_past_last <= s1_past_last || cull_next;"
 to   = "s2_past_last <= s1_past_last;"
 
 [[mutant]]
-name = "culled_span_pushed"
+name = "culled_span_not_pushed"
 area = "cull term"
 file = "atl_stepper.sv"
-from = "assign span_push   = s2_record && !culled;"
-to   = "assign span_push   = s2_record;"
+from = "assign span_push   = s2_record;"
+to   = "assign span_push   = s2_record && !culled;"
 
 [[mutant]]
 name = "span_dropped_without_enable"
 area = "cull term"
 file = "atl_stepper.sv"
-from = "assign culled      = s2_record && cull_en && !(|s2_gt);"
-to   = "assign culled      = s2_record && !(|s2_gt);"
+from = "assign culled   = cull_en && !(|s2_gt);"
+to   = "assign culled   = !(|s2_gt);"
 
 [[mutant]]
 name = "span_dropped_on_covered_rows"
 area = "cull term"
 file = "atl_stepper.sv"
-from = "assign culled      = s2_record && cull_en && !(|s2_gt);"
-to   = "assign culled      = s2_record && cull_en && !(|(s2_gt & s2_rows));"
+from = "assign culled   = cull_en && !(|s2_gt);"
+to   = "assign culled   = cull_en && !(|(s2_gt & s2_rows));"
+
+[[mutant]]
+name = "skip_mark_one_bit"
+area = "cull term"
+file = "atl_stepper.sv"
+from = "assign xl_first = {s2_xl[0][14:13] | {2{culled}}, s2_xl[0][12:0]};"
+to   = "assign xl_first = {s2_xl[0][14] | culled, s2_xl[0][13:0]};"
 
 # ------------------------------------------------------------------------------
-# Credit return
+# Skip entries in the merge
 # ------------------------------------------------------------------------------
 
 [[mutant]]
-name = "credit_kept_by_cull"
-area = "credit return"
-file = "atl_list.sv"
-from = "+ {2'b00, popped} + {2'b00, culled};"
-to   = "+ {2'b00, popped};"
+name = "skip_sent"
+area = "merge"
+file = "atl_merge.sv"
+from = "assign send = take && !drop;"
+to   = "assign send = take;"
 
 [[mutant]]
-name = "credit_returned_every_cycle"
-area = "credit return"
-file = "atl_list.sv"
-from = "+ {2'b00, popped} + {2'b00, culled};"
-to   = "+ {2'b00, popped} + {2'b00, 1'b1};"
+name = "skip_seen_on_bit_40"
+area = "merge"
+file = "atl_merge.sv"
+from = "assign head_skip[k] = &span[40:39];"
+to   = "assign head_skip[k] = span[40];"
+
+[[mutant]]
+name = "skip_dropped_by_any_head"
+area = "merge"
+file = "atl_merge.sv"
+from = "assign drop = |(wins & head_skip);"
+to   = "assign drop = |(head_valid & head_skip);"
+
+[[mutant]]
+name = "span_valid_on_skip"
+area = "merge"
+file = "atl_merge.sv"
+from = "span_valid <= skid_valid || send;"
+to   = "span_valid <= skid_valid || take;"
+
+[[mutant]]
+name = "skid_set_on_skip"
+area = "merge"
+file = "atl_merge.sv"
+from = "end else if (send) begin"
+to   = "end else if (take) begin"
+
+[[mutant]]
+name = "output_loaded_on_skip"
+area = "merge"
+file = "atl_merge.sv"
+from = ".en      (out_load && (skid_valid || send)),"
+to   = ".en      (out_load && (skid_valid || take)),"
+survives = "the output register then takes the skip entry as span_valid falls, and span_data is read only while span_valid is set"
+
+[[mutant]]
+name = "skid_loaded_on_skip"
+area = "merge"
+file = "atl_merge.sv"
+from = ".en      (!out_load && send),"
+to   = ".en      (!out_load && take),"
+survives = "the skid register is read only with skid_valid set, which a skip entry never sets, and the next span to stall loads it again"
 
 # ------------------------------------------------------------------------------
 # CTRL register and its crossing
