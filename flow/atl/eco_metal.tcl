@@ -1528,26 +1528,49 @@ if {$step eq "fix"} {
     }
     puts "eco: [dict size $spare_role] spares of the change"
 
+    # Input net of each spare buffer's output net, for a buffer that the
+    # pass takes out
+    set buffer_input {}
+    foreach name [dict keys $spare_role] {
+        if {[lindex [dict get $spare_role $name] 0] ne "buffer"} continue
+        set inst [$block findInst $name]
+        set in [[$inst findITerm A] getNet]
+        set out [[$inst findITerm X] getNet]
+        if {$in ne "NULL" && $out ne "NULL"} { dict set buffer_input [$out getName] [$in getName] }
+    }
+
     set trades {}
     eco::timing_parasitics $::env(ECO_FIX_FROM)/final.slow.spef
     eco::timing_pass $eco(fix_target_ns) $eco(time_trials)
     report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
 
     # A trade can leave a net of the routed change with no pin, its driver
-    # now on a net of its own (_09159__spare_drive in eco-29). Such a net is
-    # listed as renamed to the net that its driver drives now.
-    set renamed {}
+    # now on a net of its own (_09159__spare_drive in eco-29), and a buffer
+    # that goes leaves its output net empty, its loads on its input net
+    # (_04443__spare_drive_5 in eco-31). Such a net is listed as renamed to
+    # the net that took its pins.
+    set emptied {}
     foreach net [$block getNets] {
         set name [$net getName]
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [dict exists $eco::touched $name]} {
-            dict unset eco::touched $name
-            if {[dict exists $drivers $name]} {
-                set now [[dict get $drivers $name] getNet]
-                if {$now eq "NULL" || ![dict exists $eco::touched [$now getName]]} { error "eco: the fix emptied net $name, and its driver is on no changed net" }
-                lappend renamed [list $name [$now getName]]
-            }
-            odb::dbNet_destroy $net
+            lappend emptied $name
         }
+    }
+    set renamed {}
+    foreach name $emptied {
+        dict unset eco::touched $name
+        if {[dict exists $drivers $name]} {
+            set now [[dict get $drivers $name] getNet]
+            set target [expr {$now eq "NULL" ? "" : [$now getName]}]
+            set from $name
+            for {set hops 0} {$target eq "" && $hops < 8 && [dict exists $buffer_input $from]} {incr hops} {
+                set target [dict get $buffer_input $from]
+                if {$target in $emptied} { set from $target; set target "" }
+            }
+            if {$target eq "" || ![dict exists $eco::touched $target]} { error "eco: the fix emptied net $name, and its pins are on no changed net" }
+            lappend renamed [list $name $target]
+        }
+        odb::dbNet_destroy [$block findNet $name]
     }
     set handle [open $design(build)/eco_fix.renamed w]
     foreach item $renamed { puts $handle [join $item " "] }
