@@ -20,11 +20,11 @@ atl_eco,die_area_um2,5.30103e+06
 atl_eco,eco_cells_changed,0
 atl_eco,excepted_endpoints,4180
 atl_eco,exceptions,10
-atl_eco,hold_slack_ns,0.03421
+atl_eco,hold_slack_ns,0.032431
 atl_eco,max_delays_ns,8
 atl_eco,period_ns,8
-atl_eco,power_mw,53.6101
-atl_eco,setup_slack_ns,0.090774
-atl_eco,synth_cells,39649
+atl_eco,power_mw,53.5672
+atl_eco,setup_slack_ns,0.072442
+atl_eco,synth_cells,40454
 atl_eco,timed_endpoints,51052
-atl_eco,wire_length_um,4.93182e+06
+atl_eco,wire_length_um,4.91312e+06
