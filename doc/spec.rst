@@ -750,10 +750,10 @@ Unit                       Registers                                    Change
 ``u_ring``                 ``cfg_req``                                  A change of ``CULL_EN`` starts a transfer
 ``u_ring``                 ``ring_out_data[1:0]``                       ``CTRL`` bit 1 and ``ID`` 0xA2 on reads
 ``u_lane_k.u_stepper``     ``s2_past_last``                             Cull term on its input
-``u_lane_k.u_list``        ``credits``                                  Credit returned for a culled record
-``u_lane_k.u_span_queue``  ``q_valid``, ``q_marker``, ``spare_count``,  No push for a culled record
-                           ``spare_marker``, ``write_sel``, enables of
-                           the head and spare clock gates
+``u_lane_k.u_span_queue``  ``q_span[40:39]`` and bits 40 and 39 of the  Skip mark of a culled record
+                           three spare entries
+``u_merge``                ``span_valid``, ``skid_valid``, enables of   A skip entry is taken but not sent
+                           the output and skid clock gates
 =========================  ===========================================  ==========================================
 
 ``cfg_value`` and ``cfg_resend`` also see the wider transfer start, but
@@ -799,27 +799,37 @@ t+6    ``s2_past_last`` takes ``s1_past_last`` or (``line_cull_en`` and no bit o
        registers at the same edge, before the ``top`` and ``bottom`` gating.
 t+7    ``retire`` is ``s2_past_last`` as in the base revision, so a culled record
        is not linked and is returned to the free map. ``culled`` is
-       ``s2_record`` and ``line_cull_en`` and no bit of ``s2_gt``. It blocks
-       ``span_push`` and returns one credit to ``credits``.
+       ``line_cull_en`` and no bit of ``s2_gt``. The record is pushed as in the
+       base revision, with bits 14 and 13 of its first ``xl`` (span bits 40 and
+       39) set by ``culled``. That value lies above the clamp of 20,480, so no
+       span holds it, and the entry is a skip entry.
 =====  ==========================================================================
 
-A culled record pushes no span, so no pop returns its credit, and
-``culled`` returns it instead. Without that return a lane would stall
-after four culls in one line. The write-back of words 1 to 3 still takes
+A skip entry takes a queue place and a credit as a span does, and its
+pop returns the credit. The merge orders it by its sequence number with
+the other heads and takes it in its turn, and the output stage does not
+load it: ``drop`` is set when the registered winner's head carries the
+skip mark, and ``send``, which is ``take`` without ``drop``, replaces
+``take`` at the output and skid registers and their clock gates. A lane
+that walks culled records therefore keeps the merge going, and the merge
+takes one head a cycle whether it is a span or a skip entry, so a line
+with culls has the timing of the same line without them (interface
+specification, section 5.3). The write-back of words 1 to 3 still takes
 place for a culled record and lands before the record is freed, as for a
 record on its bottom line.
 
 13.5 Lane loop
 --------------
 
-The list manager still sees the retire flag only as the output of
-``s2_past_last``. The sequence compare, the three-way select and the
-word-0 address of the loop cycle gain no logic, and the link lag of
-section 4.3 holds. The extra credit term comes from S2 registers and
-reaches only the data input of ``credits``. The cull term adds two
-gate levels behind the S2 compares. All 20 worst paths of the
-patched synthesis end in the S1 sub-row sums, as in the base revision,
-and none passes through the cull logic.
+The list manager is that of the base revision, and it still sees the
+retire flag only as the output of ``s2_past_last``. The sequence
+compare, the three-way select and the word-0 address of the loop cycle
+gain no logic, and the link lag of section 4.3 holds. The cull term adds
+two gate levels behind the S2 compares, and the skip mark one gate
+between an S2 register and the span queue's data inputs. In the merge,
+``drop`` and ``send`` lie between the winner and head registers and the
+output stage's enables, and the pops to the lanes still come from
+``take``.
 
 13.6 Size
 ---------
@@ -832,32 +842,32 @@ Unit                                Flops  Logic cells  Total
 Ring node, ``ring_clk`` side        2      6            8
 Ring node, ``clk`` side             1      1            2
 Line control                        1      1            2
-Steppers, three lanes               0      15           15
-List managers, three lanes          0      12           12
+Steppers, three lanes               0      21           21
+Merge and output stage              0      6            6
 Buffers on ``line_cull_en``         0      3            3
 All                                 4      38           42
 ==================================  =====  ===========  =====
 
 This is well inside the limit of 300 cells added or moved in the ECO
 layout. The synthesis runs of the base RTL (``make synth``) and of the
-patched sources (``make eco-synth``), both with ``THREADS=4`` and the
-same script, are compared in the next table. Standard cells and their
-area exclude the 14 memories.
+patched sources (``make eco-synth``) of commit a2814f3, both with
+``THREADS=4`` and the same script, are compared in the next table.
+Standard cells and their area exclude the 14 memories.
 
 ==============================  ===========  ===========  ==========
 Figure                          Base         ECO          Change
 ==============================  ===========  ===========  ==========
-Registers                       10,784       10,788       +4
-Standard cells                  39,688       39,649       -39
-Standard-cell area (um2)        794,952.0    795,576.5    +624.5
+Registers                       10,787       10,791       +4
+Standard cells                  39,651       40,454       +803
+Standard-cell area (um2)        794,699.7    799,052.2    +4,352.5
 ==============================  ===========  ===========  ==========
 
 The four added registers carry the names of section 13.1, and every
-register of the base netlist is present under its own name. The cell
-count falls because the whole block is synthesized again, so it does not
-measure the change. The area added is that of four flops (196 um2) and
-about 46 logic cells of the base netlist's average size (9.2 um2), close
-to the 38 logic cells expected.
+register of the base netlist is present under its own name. The whole
+block is synthesized again, and its logic comes out restructured (1,139
+more inverters and fewer two-input gates), so neither the cell count nor
+the area measures the change. The patch that the layout takes from the
+two netlists (section 13.7) holds the 4 registers and 71 logic cells.
 
 13.7 Metal-only layout
 ----------------------
