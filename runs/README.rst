@@ -22,7 +22,8 @@ its changes, so release 1.0's flow does not contain them. Runs 29 to 48
 and the trials eco-01 to eco-28 build the spare islands and the
 metal-only ECO of release 1.2 (spares_01.rst, eco_02.rst). Runs 49 to 53
 and eco-29 and eco-30 lay out the ring node's reset fix of release 1.3
-(resets_01.rst).
+(resets_01.rst), and eco-31 and eco-32 the ECO revision's skip entries
+of release 1.4 (cull_timing_01.rst).
 
 .. list-table::
    :header-rows: 1
@@ -617,3 +618,33 @@ and eco-29 and eco-30 lay out the ring node's reset fix of release 1.3
      - 0
      - 1.214 (base), 1.214 (ECO)
      - signoff_08.rst
+   * - eco-31
+     - a2814f3 on run53
+     - metal-only ECO of the patch with skip entries; the fix stopped on a net that a removed spare buffer emptied
+     - +0.061 (flow, first route)
+     - 0
+     - +0.041 (flow, fast)
+     - \-
+     - 0
+     - 1.214
+     - cull_timing_01.rst
+   * - eco-32
+     - 074acc1 on run53
+     - the fix lists a net emptied by a buffer's removal as renamed; own checks pass but check-views (own:views); recorded by so-rec14e
+     - +0.104 (flow), +0.0724 (sign-off)
+     - 0
+     - +0.041 (flow, fast), +0.0324 (sign-off, fast)
+     - \-
+     - 0 (sign-off)
+     - 1.214
+     - cull_timing_01.rst
+   * - signoff-09
+     - de99020 (working build, release 1.4)
+     - full sign-off of each revision on eco-32 and run53; CI rehearsal of a clean clone beside it
+     - +0.0724 (ECO), +0.1134 (base), sign-off
+     - 0
+     - +0.0324 (ECO), +0.0322 (base), sign-off, fast
+     - 0
+     - 0
+     - 1.214 (base), 1.214 (ECO)
+     - signoff_09.rst
