@@ -212,7 +212,7 @@ straps at their ends.
 The requirements allow a static IR drop of 3 % on each rail, shared
 between the chip's grid and the block's. The block claims 0.5 % of it,
 which leaves 2.5 % to the chip from its supplies to the block's
-TopMetal1 pins. Sign-off run signoff-08 (release 1.3) measured 0.103 %
+TopMetal1 pins. Sign-off run signoff-09 (release 1.4) measured 0.103 %
 (1.24 mV) on ``VDD`` and 0.109 % (1.30 mV) on ``VSS`` in the base
 revision, and the same in the ECO revision, with ideal
 supplies on the whole of its TopMetal1 pins. The
@@ -242,9 +242,9 @@ The read-back times every port of the routed database at each corner in
 a session of its own, with the same constraints, and compares it with
 the model's arc at zero input slew and the port's load. Every arc must
 agree within 10 ps or 1 % of the figure, whichever is larger. In release
-1.3 three arcs do not: the setup of ``ring_in_data[5]``, ``[6]`` and
-``[7]`` to ``ring_clk`` on rising data reads 10.3 to 16.9 ps above the
-read-back at the slow corner and 12.0 to 13.5 ps at the typical one, in
+1.4 three arcs do not: the setup of ``ring_in_data[5]``, ``[6]`` and
+``[7]`` to ``ring_clk`` on rising data reads 10.3 to 16.8 ps above the
+read-back at the slow corner and 12.0 to 13.6 ps at the typical one, in
 both revisions. The models are the more pessimistic there, against a
 20 ns input budget.
 
@@ -255,7 +255,8 @@ Two revisions ship. From release 1.2 the ECO revision is the base
 revision's routed layout with a functional change made in metal alone,
 on spare cells that the base already carries: the cull of the interface
 specification (Onitsha-ATL interface, section 8). The differences that
-the chip sees are given in the table below (release 1.3, signoff-08).
+the chip sees are given in the table below (release 1.4, base run53 and
+ECO eco-32).
 
 ======================  =====================  ==========================
 Item                    Base                   ECO
@@ -268,7 +269,7 @@ Clock tree              as built               the same; the change's
                                                flops already on leaves
 Cells                   as routed, 1,395       none added, removed,
                         spares among them      resized or moved; the
-                                               change's 4 flops and 145
+                                               change's 4 flops and 80
                                                gates, and its buffers,
                                                are spares wired in
 Scan chains             section 6              the same chains and
@@ -294,10 +295,11 @@ From release 1.2 the ECO revision is built from the base's spare cells
 and changes only metal and via layers, so its masks can be ordered after
 the base's without new front-end masks. ``make mask-diff`` compares the
 two GDS files layer by layer and fails if any front-end layer differs.
-The release 1.3 build (eco-30 on run53) gives the split in the table
-below; its list is runs/mask_changes_13.txt, release 1.2's list
-runs/mask_changes_12.txt gave the same split, and so did the trial ECOs
-eco-05, eco-14 and eco-26 (runs/eco_02.rst).
+The release 1.4 build (eco-32 on run53) gives the split in the table
+below, and its list is runs/mask_changes_14.txt. The lists of releases
+1.3 and 1.2 (runs/mask_changes_13.txt and runs/mask_changes_12.txt) gave
+the same split, and so did the trial ECOs eco-05, eco-14 and eco-26
+(runs/eco_02.rst).
 
 =============================================  ==============================
 Layers                                         ECO revision

@@ -7,6 +7,136 @@
 Onitsha-ATL release notes
 =================================
 
+1.4
+===
+
+Contents
+--------
+
+Release 1.4 is commit 9b5cb19 (9b5cb19095de2d9f11ad1862b017a0fdd7690c83) on main. Its build inputs are
+those of de99020, the commit whose clean clone the CI rehearsal built;
+the later commits add the specification's section 13 text, records and
+documents. Release 1.3 stays buildable from its commit, 91ed141, and
+the earlier releases from theirs. Release 1.4 changes the ECO revision
+only:
+
+- With ``CULL_EN`` set, a lane that visited culled records held up the
+  merge, because a culled record pushed nothing into its span queue and
+  the merge takes a head only when every lane's head is valid. A line of
+  1,536 triangles with lane 0's 512 culled sent its first span 1,042
+  cycles and its last 2,178 cycles after ``line_start``, against the
+  interface specification's 40 and 1,600 cycles (section 5.3). The ECO
+  patch now pushes a culled record as a skip entry, marked in its first
+  ``xl`` by a value above the clamp, which the merge takes in sequence
+  order and leaves out of the output stage (Onitsha-ATL specification,
+  section 13.4). The same line now gives its first span after 20 cycles
+  and its last after 1,554, as without culls. The list manager's credit
+  return for culled records and the span queue's blocked push are gone.
+- The ECO bench holds that line, and one with lane 0's first 256
+  records culled, to the two bounds (``cull_line``), and holds every
+  timed line to the 40-cycle first-span bound with no allowance for
+  culls. Both fail on release 1.3's ECO RTL. The ECO's aimed mutants
+  cover the skip mark and the merge's drop.
+- The interface specification says that a line with culled triangles
+  can complete later than 8 cycles after its last span (sections 5.3
+  and 8.2).
+- The metal-only ECO built again on run53 (eco-32). The fix now lists a
+  net that a removed spare buffer empties as renamed to the buffer's
+  input net, which had stopped eco-31 (runs/cull_timing_01.rst). The
+  base revision is release 1.3's run53, unchanged.
+- The ECO revision's views rebuilt and committed, both manifests naming
+  90179f2, and the ECO rows of the sign-off record renewed from eco-32
+  (so-rec14e).
+
+Sign-off
+--------
+
+Both revisions were signed off in run signoff-09 (runs/signoff_09.rst):
+``signoff run signoff/atl_eco.toml`` and ``signoff run signoff/atl.toml``
+on the working build of de99020 (ECO eco-32, base run53), one after the
+other, then both again with ``--release``. Each of the four runs ended in SIGNOFF PASS; the ``--release`` runs leave out the kit's extra DRC rules at a release of over 10,000 cells (590 rules). A CI rehearsal of
+a clean clone of de99020, with an empty HOME and on four cores, ran
+beside them ("ci: 47 passed, 0 failed, 1 listed misses" in 97 minutes, the listed miss being ``own:views``), and its base and ECO final.def files came out equal
+byte for byte to the working build's. The main figures are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Base (``atl``)
+     - ECO (``atl_eco``)
+   * - Verdict, plain run
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+   * - Verdict, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+   * - Setup WNS, func, slow
+     - +0.1134 ns
+     - +0.0724 ns
+   * - Hold WNS, fast
+     - +0.0322 ns
+     - +0.0324 ns
+   * - Frozen base (``frozen``)
+     - \-
+     - 7 of 7, ``base_layers`` with placement and clock_tree
+   * - Cells added, removed, resized, moved
+     - \-
+     - 0, 0, 0, 0 (cell goal 0 of at most 300); 396 nets rerouted
+   * - DRC, LVS
+     - 0 (862 rules), clean
+     - 0 (862 rules), clean
+   * - Router violations, antennas
+     - 0, 0
+     - 0, 0
+   * - Crossings
+     - 8 of 8
+     - 8 of 8
+   * - IR drop, VDD and VSS
+     - 0.103 %, 0.109 %
+     - 0.103 %, 0.109 %
+   * - Power, workload
+     - 53.5 mW
+     - 53.6 mW
+   * - Full line, 1,536 triangles
+     - 1,554 cycles
+     - 1,554 cycles
+   * - Coverage, lines and branches
+     - 99.7 %, 98.4 %
+     - 99.7 %, 98.4 %
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20 (the same four survivors); aimed at the ECO
+       logic, 25 of 30 caught and 5 expected survivors
+       (``make eco-mutants``)
+   * - Cells
+     - 39,651 synthesized, 56,748 placed without fill, 1,395 of them
+       spares
+     - 4 flops and 80 gates of the change on spares
+   * - Committed views
+     - 6 of 6 equal (rebuilt)
+     - 6 of 6 equal (rebuilt)
+
+Open
+----
+
+- ``own:views`` stays open in both revisions (10.3 to 16.8 ps at the
+  slow corner, 12.0 to 13.6 ps at the typical one), so ``make signoff``
+  exits non-zero.
+- The ECO revision's skew is 0.554 / 0.550 ns at the slow corner, 0.004
+  ns over the 0.55 ns aimed for on rising edges, within the 0.6 ns limit.
+- The ECO bench holds the 1,600-cycle bound only on lines that visit all
+  1,536 records and sees a line's completion only through the next
+  line's first span. The wait that it allows for culled records after a
+  line's last span is its own figure, since the interface specification
+  gives none.
+- The ECO's fix pass took one spare buffer out and put it back in 17 of
+  its 23 kept steps and used all 600 trials; the routed result meets its
+  target.
+- The other open items of release 1.3 stand.
+
+
 1.3
 ===
 
