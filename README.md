@@ -52,10 +52,12 @@ records. The bench case `cull_line` times the line of the table below
 | 1,536 triangles, lane 0's 512 culled | first span within 40 cycles, complete within 1,600 | first span 1,042 cycles, last 2,178 cycles after `line_start` | 20 and 1,554 cycles |
 | The same, lane 0's first 256 culled | the same | 530 and 1,865 cycles | 20 and 1,554 cycles |
 
-The base revision's figures below are release 1.3's run53, which
-release 1.4 does not change; the ECO column is eco-32. Every figure
-comes from signoff-09 and the own checks on the build of de99020,
-unless a row names another run.
+The base column is run53, which release 1.4 does not change, and the
+ECO column is eco-32. The sign-off figures of both come from signoff-09
+on the build of de99020, and the ECO's own-check figures from that
+build. The base's own-check figures are release 1.3's on run53; the CI
+rehearsal of de99020 rebuilt run53's final.def byte for byte and passed
+the same own checks on it (reset-timing again 291 and 229).
 
 ![Spare islands](doc/images/atl_spares.png)
 
