@@ -26,7 +26,7 @@ eco-32).
 1. Bench
 ========
 
-The bench case ``cull_line`` (commit 0e4bb9f, written from the
+The bench case ``cull_line`` (commit 729fed5, written from the
 interface specification) loads 1,536 triangles from a core reset with
 ``CTRL`` at 0x03, lane 0's records closed, and times line 0 against the
 40-cycle first-span bound and the 1,600-cycle bound. The first-span
