@@ -257,8 +257,9 @@ dropped and counted in ``LINE_DROPS``.
 
 With ``span_ready`` held high, a line whose ``line_start`` is not held
 sends its first span within 40 cycles after that ``line_start`` is
-sampled, and completes within 1,600 cycles of it, whatever the number of
-active triangles. The line period of the display is 1,953 cycles.
+sampled (later with culled triangles, section 8.2), and completes
+within 1,600 cycles of it, whatever the number of active triangles.
+The line period of the display is 1,953 cycles.
 
 5.4 Frame flush
 ---------------
@@ -499,7 +500,9 @@ contents do not change. Sequence numbers are given at acceptance and
 are not reused by a cull, so the spans of a line with culled triangles
 show gaps in ``seq``. The line timing of section 5.3 holds with culls,
 since a culled triangle is still visited once on the line, except that
-such a line can complete later than 8 cycles after its last span.
+such a line can complete later than 8 cycles after its last span, and
+can send its first span later than 40 cycles, by up to two cycles for
+each triangle culled ahead of it.
 
 8.3 When CULL_EN applies
 ------------------------

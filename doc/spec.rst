@@ -813,10 +813,11 @@ skip mark, and ``send``, which is ``take`` without ``drop``, replaces
 ``take`` at the output and skid registers and their clock gates. A lane
 that walks culled records therefore keeps the merge going, and the merge
 takes one head a cycle whether it is a span or a skip entry, so a line
-with culls has the timing of the same line without them (interface
-specification, section 5.3). The write-back of words 1 to 3 still takes
-place for a culled record and lands before the record is freed, as for a
-record on its bottom line.
+with culls completes as the same line without them would, and its first
+span can come later by up to two cycles for each triangle culled ahead
+of it (interface specification, sections 5.3 and 8.2). The write-back
+of words 1 to 3 still takes place for a culled record and lands before
+the record is freed, as for a record on its bottom line.
 
 13.5 Lane loop
 --------------
