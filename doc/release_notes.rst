@@ -39,7 +39,10 @@ only:
   cover the skip mark and the merge's drop.
 - The interface specification says that a line with culled triangles
   can complete later than 8 cycles after its last span (sections 5.3
-  and 8.2).
+  and 8.2). After the release commit, 64f75fc (documents only) adds to
+  section 8.2, and to the specification's section 13.4, that the first
+  span of such a line can come later than 40 cycles when triangles are
+  culled ahead of it; no bench case times such a line.
 - The metal-only ECO built again on run53 (eco-32). The fix now lists a
   net that a removed spare buffer empties as renamed to the buffer's
   input net, which had stopped eco-31 (runs/cull_timing_01.rst). The

@@ -21,7 +21,8 @@ mostly on Metal5 across the bands.
 (9b5cb19095de2d9f11ad1862b017a0fdd7690c83) on main, whose figures fill the tables below (signoff-09,
 runs/signoff_09.rst; release notes in doc/release_notes.rst). Its build
 inputs are those of de99020, and the later commits add documents and
-records. It mends the ECO revision's line timing with `CULL_EN` set:
+records (up to 64f75fc, a documents-only revision of the two
+specifications' line timing with culls). It mends the ECO revision's line timing with `CULL_EN` set:
 culled records no longer hold up the merge. The base revision is release
 1.3's (run53, unchanged), and the metal-only ECO was built again on it
 (eco-32). One own check is open and listed in signoff/pending: the
@@ -107,9 +108,12 @@ Closed at release 1.4:
   as skip entries that the merge takes and drops. The bench case
   `cull_line` fails on release 1.3's ECO RTL and passes on this one, and
   the bench holds every timed line to the 40-cycle first-span bound.
-- The interface specification says that a line with culled triangles can
-  complete later than 8 cycles after its last span (sections 5.3 and
-  8.2).
+- The interface specification gives the line timing with culled
+  triangles in section 8.2, to which section 5.3 points: such a line can
+  complete later than 8 cycles after its last span, and its first span
+  can come later than 40 cycles when triangles are culled ahead of it
+  (the second since 64f75fc, a documents-only commit after the release
+  commit; specification section 13.4 says the same of the merge).
 - The metal-only ECO built again on run53 (eco-32) and signed off
   (signoff-09): it reuses the base's front-end layers, adds and moves no
   cell, and keeps every unchanged net's wiring, clock nets included. Its
@@ -166,6 +170,14 @@ Open at release 1.4, each with its figure:
 - The 8-cycle line-completion bound of the interface specification was
   taken from the defect report's analysis; a probe over the bench's runs
   measured at most 4 cycles and did not reach the credit-wait case.
+- No bench case times a line whose first triangles are culled, so the
+  first-span delay that section 8.2 of the interface specification
+  allows there (up to two cycles for each triangle culled ahead) was not
+  measured here; the figures of 64f75fc's commit message (K + 19 cycles
+  for K culled in rotation, 418 cycles for 200 culled ahead in one lane)
+  are those of the defect report, and the bound rests on reasoning: a
+  lane visits one record every two cycles and the merge takes one head a
+  cycle.
 - The ECO bench holds the 1,600-cycle bound only on lines that visit all
   1,536 records, and sees a line's completion only through the next
   line's first span, so a completion late by less than about 22 cycles
